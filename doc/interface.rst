@@ -1,0 +1,161 @@
+Cepheus-RCE interface
+=====================
+
+This document gives what is seen at the ports and registers of ``cepheus_rce``: signals, timing, the register ring, the coded stream, and what happens at resets, errors and stalls. It is written to be verified from. Section numbers of the specification are given as "spec 5.2".
+
+Ports
+-----
+
+Pins stand on the two short edges only, in the order of this table from north to south. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF. Budgets count from the mean clock arrival at the registers.
+
+West edge
+~~~~~~~~~
+
+======================  ===  =====  ============  ========================================================
+port                    dir  bits   clock         meaning
+======================  ===  =====  ============  ========================================================
+``clk``                 in   1                    core clock, 888 ps
+``rst_n``               in   1                    core reset, active low, asynchronous assertion
+``ring_clk``            in   1                    ring clock, 5 ns, asynchronous to ``clk``
+``ring_rst_n``          in   1                    ring reset, active low, asynchronous assertion
+``pix_valid``           in   1      ``clk``       a pixel is on ``pix_data``; input delay 360 ps
+``pix_data``            in   12     ``clk``       raw pixel, unsigned
+``pix_sol``             in   1      ``clk``       first pixel of a row
+``pix_eol``             in   1      ``clk``       last pixel of a row
+``pix_sof``             in   1      ``clk``       first pixel of a frame
+``pix_eof``             in   1      ``clk``       last pixel of a frame
+``ring_in_valid``       in   1      ``ring_clk``  a ring word is on ``ring_in_data``; input delay 2.5 ns
+``ring_in_data``        in   16     ``ring_clk``  ring word
+``ft_in_valid``         in   1      ``clk``       statistics word valid; input delay 440 ps
+``ft_in_data``          in   72     ``clk``       statistics word
+``scan_in``             in   16     ``clk``       scan chain inputs (bit 15 on ``ring_clk``); 3.0 ns in shift
+``scan_en``             in   1                    scan shift enable, 0 in ``func``
+``scan_mode``           in   1                    scan mode, 0 in ``func``
+======================  ===  =====  ============  ========================================================
+
+East edge
+~~~~~~~~~
+
+======================  ===  =====  ============  ========================================================
+port                    dir  bits   clock         meaning
+======================  ===  =====  ============  ========================================================
+``out_valid``           out  1      ``clk``       a coded word is on ``out_data``; output delay 400 ps
+``out_last``            out  1      ``clk``       the word is the frame's last
+``out_data``            out  64     ``clk``       coded word
+``out_ready``           in   1      ``clk``       the fabric takes the word; input delay 400 ps
+``ring_out_valid``      out  1      ``ring_clk``  a ring word is on ``ring_out_data``; output delay 2.5 ns
+``ring_out_data``       out  16     ``ring_clk``  ring word
+``ft_out_valid``        out  1      ``clk``       statistics word valid; output delay 440 ps
+``ft_out_data``         out  72     ``clk``       statistics word
+``scan_out``            out  16     ``clk``       scan chain outputs (bit 15 on ``ring_clk``); 3.0 ns in shift
+======================  ===  =====  ============  ========================================================
+
+Every input goes straight to a flip-flop and every output comes straight from one, with one exception: ``out_ready`` drives the load enable of the two-entry skid buffer at the output, since a registered ready would either pass a word twice or halve the rate.
+
+Pixel input
+-----------
+
+A pixel is taken in every cycle in which ``pix_valid`` is high. The front end cannot be stalled, and the block never refuses a pixel once a frame has started. Pixels arrive in raster order, one sensor row of 2,048 pixels after another. ``pix_sol`` and ``pix_eol`` mark a row's first and last pixel, ``pix_sof`` the frame's first and ``pix_eof`` its last. Markers count only with ``pix_valid``. Line and frame blanking may be zero cycles, and ``pix_valid`` may also drop inside a row.
+
+A frame starts at a pixel with ``pix_sof`` and ``pix_sol`` while the pixel input is idle, the core holds a completed transfer of the settings, and ``CONTROL.enable`` is 1. The pixel input copies the settings then. While idle, other pixels are dropped without a flag.
+
+Once started, a frame takes exactly ``HEIGHT * 2048`` pixels, counted by the pixel input, and then the pixel input is idle again. The next frame's first pixel may follow in the next cycle.
+
+Malformed markers. Inside a frame the count decides where rows and the frame end. A marker that disagrees with the count (``pix_sol`` away from column 0, ``pix_eol`` away from column 2,047, ``pix_sof`` after the first pixel, ``pix_eof`` away from the frame's last pixel), or a missing marker where the count expects one, sets ``STATUS.marker``. The pixel is still taken. A front end that sends too few pixels therefore leaves the frame open until enough pixels have arrived; a frame marker inside a frame does not restart it.
+
+Coded output
+------------
+
+A word moves in a cycle in which ``out_valid`` and ``out_ready`` are both high. While ``out_valid`` is high and ``out_ready`` low, ``out_data`` and ``out_last`` hold. ``out_valid`` does not depend on ``out_ready`` in the same cycle. The output may run at one word a cycle with ``out_ready`` held high or toggling.
+
+Each frame's stream is its precincts in order. Each precinct is a header word, its body words, and then its filler words, if any. ``out_last`` is high on the frame's last word, which is the last precinct's last body word, or its header when the body is empty, or its last filler word when filler follows it.
+
+Precinct header:
+
+=======  ===============================================================
+bits     field
+=======  ===============================================================
+63:56    ``0xA5``
+55       escape: the precinct is coded as all zeros and has no body
+54       the frame's first precinct
+53       the frame's last precinct
+52:48    0
+47:32    precinct number in the frame, from 0
+31       0
+30:24    base index ``B`` (for an escape, the coarsest candidate)
+23:16    0
+15:0     body words
+=======  ===============================================================
+
+The body holds the codewords of spec 4.2, most significant bit first, in the order of spec 4.4, padded with zeros to a whole word. A filler word is ``0x5A00_0000_0000_0000``. The number of filler words after each precinct follows spec 5.2.
+
+Stall limits. ``out_ready`` may be low while ``out_valid`` is high for at most 16 cycles in total while the coder reads the frame's second-to-last precinct (from that precinct's header until its last body word has been sent), and at most 1,024 cycles in total for any other precinct (from its header to the next header). The limit is on the sum, because the writer of the next precinct never waits. Beyond it the body of the second-to-last precinct, or of the precinct after a long stall, is corrupt, although its length and the frame's size stay as stated.
+
+Feedthrough
+-----------
+
+``ft_out_valid`` and ``ft_out_data`` repeat ``ft_in_valid`` and ``ft_in_data`` exactly four cycles later. There is no back-pressure. ``ft_out_data`` holds its last value while ``ft_out_valid`` is low.
+
+Register ring
+-------------
+
+The ring carries 16-bit words with a valid bit on ``ring_clk``. Every word that enters at ``ring_in`` leaves at ``ring_out`` exactly one ``ring_clk`` cycle later, changed only as below. Each block on the ring is one node. A packet is two words in consecutive valid cycles, a header and a data word. After a ring reset the first valid word is a header, and then headers and data words alternate.
+
+Header:
+
+=======  =============================================================
+bits     field
+=======  =============================================================
+15:14    operation: 0 none, 1 write, 2 read, 3 response
+13:8     hop count
+7:0      register address
+=======  =============================================================
+
+A node passes a header of operation 0 or 3 unchanged. For a write or a read with a hop count above zero, it passes the packet with the hop count less one. With a hop count of zero the packet is the node's: it performs the access when the data word arrives, sends the header on with operation 3, and replaces the data word with the register's value after the access. A write to a read-only or unknown address changes nothing; an unknown address reads as zero. Software addresses the ``n``-th node after the ring's start with hop count ``n``.
+
+Registers
+~~~~~~~~~
+
+=======  ================  ====  ===========  ===========================================================
+address  name              type  default      contents
+=======  ================  ====  ===========  ===========================================================
+0x00     ``ID``            RO    0xCE01       block identifier
+0x01     ``CONTROL``       RW    0x0001       bit 0 ``enable``: frames may start
+0x02     ``HEIGHT``        RW    32           sensor rows a frame
+0x03     ``TARGET_LO``     RW    0x1000       target words, bits 15:0; a write is held until ``TARGET_HI`` is written
+0x04     ``TARGET_HI``     RW    0x0000       target words, bits 21:16 in bits 5:0; a write commits both halves
+0x05     ``LADDER``        RW    0x2804       bits 3:0 ``delta`` (D), bits 14:8 ``base`` (the first reference R)
+0x06     ``WEIGHT0``       RW    0x0608       bits 5:0 band 0, bits 13:8 band 1
+0x07     ``WEIGHT1``       RW    0x0204       bands 2 and 3
+0x08     ``WEIGHT2``       RW    0x0C00       bands 4 and 5
+0x09     ``WEIGHT3``       RW    0x080A       bands 6 and 7
+0x0A     ``WEIGHT4``       RW    0x0406       bands 8 and 9
+0x10     ``STATUS``        RW1C  0            bit 0 ``marker``, bit 1 ``refused`` (sticky, write 1 to clear); bit 2 ``busy``, bit 3 ``ready`` (live, read only)
+0x11     ``FRAMES``        RO    0            frames whose last word has been sent, modulo 65,536
+0x12     ``SIZE_LO``       RO    0            words of the last complete frame, bits 15:0
+0x13     ``SIZE_HI``       RO    0            bits 21:16 in bits 5:0
+0x14     ``LOOP_MAX``      RO    0            longest rate-loop latency since the core reset, in cycles (spec 9)
+=======  ================  ====  ===========  ===========================================================
+
+Band ``b`` is ``5 * lane + level`` (spec 2.2). Reads of ``TARGET_LO`` and ``TARGET_HI`` return the committed target. ``busy`` is 1 while a frame is between its marker and its last word. ``ready`` is 1 once the core holds a transfer of the settings made after its last reset.
+
+Checked writes. A write to ``HEIGHT``, or to ``TARGET_HI`` (with the held ``TARGET_LO``), is refused when the resulting pair breaks spec 5.3 or the height is not a multiple of 4 from 8 to 8,188. A write to ``LADDER`` is refused when ``delta`` is 0 or ``(C-1) * delta > 127``. A refused write changes nothing and sets ``STATUS.refused``. The response's data word shows the register's value after the access, so software can see the refusal in the response.
+
+Order of events
+~~~~~~~~~~~~~~~
+
+Register writes reach the core through the settings transfer, within about 60 ns. They never change a frame already started: the frame uses the settings copied at its marker (spec 11). A write and a frame marker in the same window give the frame either the old or the new settings, never a mixture. Status crosses back the same way, so a read shows the core's state of up to about 60 ns earlier.
+
+Resets
+------
+
+=======================  ======================================================================================
+event                    outcome
+=======================  ======================================================================================
+``rst_n`` low            The datapath empties. ``out_valid`` and ``ft_out_valid`` drop in the next cycle at the latest and stay low. Pixels and statistics words are dropped. The core's copies of the settings and ``LOOP_MAX`` clear. The ring and its registers go on.
+``rst_n`` released       The core leaves reset two or three ``clk`` cycles later. It takes pixels again at the first frame marker after a full transfer of the settings has completed (``STATUS.ready``). Statistics words are taken from the first cycle after the reset ends.
+``ring_rst_n`` low       The registers return to their defaults, the sticky status bits clear, and ``ring_out_valid`` drops. Ring words are dropped. The core goes on; frames in flight keep their settings.
+``ring_rst_n`` released  The ring takes words from the first ``ring_clk`` cycle after the release completes, and the first valid word is a header. The next transfer carries the defaults to the core.
+=======================  ======================================================================================
+
+No port takes a transfer while the logic behind it is in reset.

@@ -1,0 +1,315 @@
+Cepheus-RCE specification
+=========================
+
+Cepheus-RCE encodes one 2,048-column stripe of an 8K cinema sensor in the raw Bayer domain. It takes one 12-bit pixel a cycle at 1.125 GHz, splits the four colour planes, runs one vertical and four horizontal levels of reversible 5/3 lifting on each plane, and codes every precinct (two plane rows of all four planes, 8,192 coefficients) with an adaptive run-length Rice code at the finest base index that fits the frame's size budget. The coded stream leaves as 64-bit words with valid and ready. The SoC carries four copies side by side in the channel between the ISP and the display pipeline, so the block is a long east-west strip with pins only on its short edges. It is implemented flat in ASAP7 as one level, ``cepheus_rce``.
+
+The lifting and its symmetric extension follow *Analysis and Architecture Design of Lifting Based DWT and EBCOT for JPEG 2000* (Section II, Lifting Based DWT) and the integer 5/3 filter of JPEG 2000 Part 1 (Annex F). Everything else is our own design. Ports, registers, the ring packet and the bitstream are specified in the interface document (:doc:`interface`). This document defines what the block computes, the order in which it computes it, and how it is built.
+
+The reference model in ``model/`` implements sections 1 to 5 without timing. The testbench compares the RTL with it word for word.
+
+1. Frame geometry
+-----------------
+
+A frame has ``H`` sensor rows of ``W = 2048`` pixels. ``H`` is a multiple of 4 between 8 and 8,188 (register ``HEIGHT``). Pixel ``p`` at sensor row ``y`` and column ``x`` belongs to plane
+
+============  ==============  ==============
+row parity    even column     odd column
+============  ==============  ==============
+even ``y``    R (plane 0)     Gr (plane 1)
+odd ``y``     Gb (plane 2)    B (plane 3)
+============  ==============  ==============
+
+Each plane has ``H/2`` plane rows of 1,024 samples. Plane row ``m`` of planes 0 and 1 is sensor row ``2m``, and of planes 2 and 3 sensor row ``2m+1``. The sample value is the pixel minus 2,048 (level shift), a signed 12-bit number.
+
+A precinct is plane rows ``2n`` and ``2n+1`` of all four planes after the vertical step, that is the low-pass row ``s[n]`` and the high-pass row ``d[n]`` of each plane. A frame has ``P = H/4`` precincts, numbered 0 to ``P-1``.
+
+2. Wavelet
+----------
+
+2.1 Vertical step
+~~~~~~~~~~~~~~~~~
+
+For each plane and column, with plane rows ``x[0] .. x[2N-1]`` (``N = P``)::
+
+    d[n] = x[2n+1] - floor((x[2n] + x[2n+2]) / 2)
+    s[n] = x[2n]   + floor((d[n-1] + d[n] + 2) / 4)
+
+with symmetric extension ``x[2N] = x[2N-2]`` and ``d[-1] = d[0]``. ``s[n]`` goes to lane L and ``d[n]`` to lane H.
+
+The hardware keeps 32 bits of state per plane column in the line store. After even plane row ``2n`` it holds ``x[2n]`` and ``v = 4 x[2n] + d[n-1] + 2`` (``v = 4 x[0] + 2`` for the first row, with a frame flag that doubles ``d[0]`` later). After odd row ``2n+1`` it holds ``u = 2 x[2n+1] - x[2n]`` and ``v``. When ``x[2n+2]`` arrives, ``d[n] = (u - x[2n+2] + 1) >> 1`` and ``s[n] = (v + d[n]) >> 2`` (arithmetic shifts). On the frame's last plane row, which is odd, ``x[2n+2] = x[2n]`` and the precinct completes on that row. Both forms give the same integers.
+
+2.2 Horizontal levels
+~~~~~~~~~~~~~~~~~~~~~
+
+Each row of 1,024 coefficients, in both lanes, gets four levels of the same 5/3 lifting along the row. Level 1 splits the row into 512 high-pass ``H1`` and 512 low-pass ``L1`` coefficients. Level ``j`` splits ``L(j-1)`` the same way. Each level extends symmetrically at both ends (``x[M] = x[M-2]`` for a row of even length ``M``, and ``d[-1] = d[0]``). A row gives five bands:
+
+=====  ======  ==============
+level  band    coefficients
+=====  ======  ==============
+0      H1      512
+1      H2      256
+2      H3      128
+3      H4      64
+4      L4      64
+=====  ======  ==============
+
+The band number ``b`` used for weights is ``5 * lane + level`` (lane L is 0, lane H is 1), so ``b`` runs from 0 to 9.
+
+Coefficients fit in 16 bits signed. The largest gain of the six lifting steps on a 12-bit input is below 13.5, so no coefficient exceeds 27,700 in magnitude.
+
+2.3 Slot order
+~~~~~~~~~~~~~~
+
+Each plane row leaves its lane in a fixed order of 1,024 slots, ``k = 16 g + r`` with ``g`` from 0 to 63:
+
+==============  =======================
+``r``           coefficient
+==============  =======================
+0               ``L4[g]``
+odd             ``H1[8 g + (r-1)/2]``
+2, 6, 10, 14    ``H2[4 g + (r-2)/4]``
+4, 12           ``H3[2 g + (r-4)/8]``
+8               ``H4[g]``
+==============  =======================
+
+A band's first coefficient is at slot 0 (L4), 1 (H1), 2 (H2), 4 (H3) or 8 (H4), and its last at slot 1008 (L4), 1023 (H1), 1022 (H2), 1012 (H3) or 1016 (H4).
+
+A sensor row carries two planes, the even-column plane ``E`` (R or Gb) and the odd-column plane ``O`` (Gr or B). Its lane positions alternate ``E`` slot 0, ``O`` slot 0, ``E`` slot 1, and so on, 2,048 positions a row. A precinct's lane order is the R/Gr row (positions 0 to 2,047) followed by the Gb/B row (positions 2,048 to 4,095). Both lanes use the same positions, and position ``i`` of lane L and of lane H leave in the same cycle.
+
+The hardware emits slot ``k`` of a plane row a fixed number of that plane's advances after its sample ``k``. An advance is a sample arrival during the row and one drain step after it. After the row's last pixel the two planes drain alternately, ``E`` first, one step a cycle. Every coefficient of a row therefore leaves before any coefficient of the next row, with any line blanking from zero up, and the lane never holds two coefficients in one cycle. This settles the two overlap cases of the plan review (see :doc:`design_review`, cases S2 and S4).
+
+3. Quantizer
+------------
+
+A band's step is ``s = min(w[b] + B, 127)`` in eighth-octaves, where ``w[b]`` is the band's weight (0 to 63) and ``B`` the precinct's base index (0 to 127). With ``e = s >> 3`` and ``f = s & 7``::
+
+    q = (|c| * M[f]) >> (15 + e)
+
+``M`` = 32768, 30048, 27554, 25268, 23170, 21247, 19484, 17867 (``round(2^15 * 2^(-f/8))``). The sign of ``c`` is kept, and a coefficient with ``q = 0`` has no sign.
+
+4. Code
+-------
+
+4.1 Band state
+~~~~~~~~~~~~~~
+
+Every band of every plane row is coded with its own state: a Rice parameter ``k`` (0 to 14) and a run count ``r`` (0 to 15). At the band's first coefficient the state is ``k = 2``, ``r = 0``. The state does not carry from one row to the next.
+
+4.2 Codewords
+~~~~~~~~~~~~~
+
+Bits are written most significant first. ``unary(u)`` is ``u`` ones followed by a zero. ``sign`` is one bit, 1 for a negative coefficient.
+
+Regular mode, ``k >= 1``. With ``u = q >> k``:
+
+- ``u <= 10``: ``unary(u)``, then the ``k`` low bits of ``q``, then ``sign`` if ``q != 0``.
+- ``u >= 11``: escape, eleven ones, then ``q`` in 15 bits, then ``sign``.
+
+Run mode, ``k = 0``:
+
+- ``q = 0``: if ``r = 15`` or the coefficient is the band's last, a single one is written and ``r`` becomes 0. Otherwise nothing is written and ``r`` grows by one.
+- ``q != 0``: a zero, then ``r`` in 4 bits, then ``q - 1`` as in regular mode with ``k = 0`` (``unary(q-1)`` if ``q - 1 <= 10``, else eleven ones and ``q - 1`` in 15 bits), then ``sign``. ``r`` becomes 0.
+
+A decoder knows each band's length, so a run cut short by the band's end needs no count. The longest codeword is 32 bits (run mode with an escape), so the two lanes' codewords of one cycle always fit one 64-bit word.
+
+4.3 Adaptation
+~~~~~~~~~~~~~~
+
+After each coefficient, with the ``k`` it was coded with:
+
+- regular mode: ``u >= 2`` gives ``k = min(k + 1, 14)``; else ``q < 2^(k-1)`` gives ``k = k - 1``; else ``k`` stays.
+- run mode: ``q >= 2`` gives ``k = 1``; else ``k`` stays 0.
+
+4.4 Precinct body and length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A precinct's body is the codewords of lane positions 0 to 4,095, lane L before lane H at each position, padded with zeros to a whole 64-bit word. Its cost is ``1 + ceil(bits / 64)`` words, counting the header word. The coder codes in exactly this order with exactly the estimator's states, so the body that it writes always has the length that the estimator measured for the chosen base index.
+
+5. Rate control
+---------------
+
+5.1 Candidates
+~~~~~~~~~~~~~~
+
+The estimator measures each precinct at ``C`` base indices (parameter ``CANDIDATES``, 4 to 12, built with 8), ``B_j = B_0 + j * D`` for ``j = 0 .. C-1``, finest first, where ``D`` is register ``LADDER.delta`` (1 to 15, with ``(C-1) * D <= 127``).
+
+The ladder's start depends only on precincts that finished two places earlier, so no blanking can change it::
+
+    B_0(n) = clamp(R(n-2) - (C/2) * D, 0, 127 - (C-1) * D)
+
+with ``R(-2) = R(-1) =`` register ``LADDER.base``. ``R(n)`` is the base index chosen for precinct ``n``. After an escape (section 5.2), ``R(n) = B_(C-1)(n) + (C/2 + 1) * D``, so that the ladder of precinct ``n+2`` starts just above the old coarsest candidate. ``C/2`` is rounded down.
+
+5.2 Choice, slack and filler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the frame's first coefficient the controller takes the frame's target ``T`` in words and ``P``, and sets::
+
+    budget = floor(T / P)
+    slack  = T - P * budget
+    cap    = floor(T / 64)
+
+For each precinct, with ``cost_j`` the cost of candidate ``j`` (section 4.4):
+
+1. The finest ``j`` with ``cost_j <= budget + slack`` is chosen, and the precinct costs ``cost_j``.
+2. If none fits, the precinct escapes. It is coded with all coefficients taken as zero and costs its header word alone.
+3. ``slack = slack + budget - cost``. If ``slack > cap``, ``slack - cap`` filler words follow the precinct and ``slack = cap``.
+
+The slack never goes below zero, because the target is at least ``P`` words (section 5.3). A frame therefore costs ``T - slack`` words, with the final slack at most ``T / 64``, so every frame lands between 98.4% and 100% of its target.
+
+5.3 Legal settings
+~~~~~~~~~~~~~~~~~~
+
+The target and the height are checked together whenever either changes: ``P <= T <= 2048 * P``. A write that breaks this is refused, the last legal pair stays, and ``STATUS.refused`` is set. The upper bound keeps a precinct's body and filler inside the time that the coder has for it (section 8.3).
+
+6. Cadence
+----------
+
+A precinct appears in bursts. Precinct ``n`` (``n < P-1``) is emitted while sensor rows ``4n+4`` and ``4n+5`` arrive: the coding rows. Rows ``4n+6`` and ``4n+7`` emit nothing: the store rows, in which the coder codes precinct ``n``. The last precinct is emitted with rows ``H-2`` and ``H-1``, right after precinct ``P-2``, with no store rows between them: the back-to-back pair. It is coded during rows 0 to 3 of the next frame, which emit nothing.
+
+Line and frame blanking may both be zero. 8K at 120 fps uses 94% of the cycles, but the design takes no credit for the idle ones.
+
+7. Units
+--------
+
+Cell counts are first estimates at eight candidates, before scan and repair.
+
+===================  ============================  ==========================================================================  =======
+unit                 modules                       job                                                                         cells
+===================  ============================  ==========================================================================  =======
+pixel input          ``rce_pixel_in``              registers the pins, checks markers, counts rows and columns, level shift    600
+vertical lifting     ``rce_vlift``                 one engine for four planes, column state in the line store                  2,500
+horizontal lifting   ``rce_hlift``,                four levels a lane, state for four planes, slot order, drain                8,000
+                     ``rce_hlift_level``
+quantizer            ``rce_quant``                 ``q`` in two stages                                                         450 each
+Rice length, state   ``rce_rice_state``            codeword length and next state of one band                                  300 each
+estimator            ``rce_estimator``             ``C`` candidates x 2 lanes, band states, one length accumulator each        21,000
+controller           ``rce_rate_ctrl``             budget, slack, cap, ladder, choice, escape, filler                          1,500
+coefficient store    ``rce_coef_store``            eight macros and the write delay                                            2,500
+coder                ``rce_coder``, ``rce_packer``  two lanes of quantizer and Rice coder, headers, filler, packing, skid       7,000
+feedthrough          ``rce_feedthrough``           four stations for the 73-bit statistics stream                              500
+register ring        ``rce_ring_node``,            ring node, registers, handshakes, frame copies                              3,500
+                     ``rce_regs``
+wrappers             ``rce_sram_256x64``,          the only places that name macros and kit cells                              500
+                     ``rce_clock_gate``,
+                     ``rce_sync``,
+                     ``rce_reset_sync``
+===================  ============================  ==========================================================================  =======
+
+7.1 Internal buses
+~~~~~~~~~~~~~~~~~~
+
+The lane bus runs from ``rce_hlift`` to the estimator and to the coefficient store. Both lanes share one tag, because position ``i`` of both lanes leaves in the same cycle.
+
+=====================  =====  ====================================================================
+signal                 bits   meaning
+=====================  =====  ====================================================================
+``lane_valid``         1      a position of both lanes is on the bus
+``lane_coef_l``        16     lane L coefficient, signed
+``lane_coef_h``        16     lane H coefficient, signed
+``lane_odd``           1      odd-column plane (Gr or B)
+``lane_level``         3      0 H1, 1 H2, 2 H3, 3 H4, 4 L4
+``lane_band_first``    1      first coefficient of its band in this plane row
+``lane_band_last``     1      last coefficient of its band in this plane row
+``lane_first``         1      position 0 of a precinct
+``lane_last``          1      position 4,095 of a precinct
+``lane_frame_first``   1      the precinct is the frame's first
+``lane_frame_last``    1      the precinct is the frame's last
+=====================  =====  ====================================================================
+
+The controller hands each precinct's result to the coder as one command: base index, escape flag, body words, filler words, precinct number and the two frame flags.
+
+``rce_quant`` has ports ``clk``, ``in_valid``, ``coef[15:0]``, ``step[6:0]`` and gives ``mag[14:0]`` and ``neg`` two cycles later. ``rce_rice_state`` is combinational: from ``q[14:0]``, ``k[3:0]``, ``r[3:0]`` and ``band_last`` it gives the codeword length ``len[5:0]``, the escape flag, the unary count, and the next ``k`` and ``r``. The estimator and the coder both use these two modules, which is what keeps their lengths equal.
+
+8. Memories
+-----------
+
+All 16 macros are ``fakeram_256x64`` (256 words of 64 bits, single port, 16.72 x 42.0 um, pins on M4 along one long edge, typical-only Liberty). Each is used only through ``rce_sram_256x64``.
+
+8.1 Line store
+~~~~~~~~~~~~~~
+
+Eight macros (``u_line_0`` to ``u_line_7``). Macros 0 to 3 hold planes R and Gr, 4 to 7 planes Gb and B. Word ``j`` of a group (1,024 words, macro ``j >> 8``) holds column ``j`` of both planes of the group, 32 bits each. A word is read when the even-column pixel of its column arrives and written back in a later odd-column pixel's cycle, so a read and a write never fall in one cycle. The last writes of a row complete during the next row, which uses the other group.
+
+8.2 Coefficient store
+~~~~~~~~~~~~~~~~~~~~~
+
+Eight macros (``u_coef_0`` to ``u_coef_7``), 0 to 3 for lane L and 4 to 7 for lane H. Word ``a`` of a lane (1,024 words, macro ``a >> 8``) holds positions ``4a`` to ``4a+3`` of that lane, position ``4a`` in bits 15:0. The coder reads in address order.
+
+There is one precinct of space. Precinct ``n+1`` overwrites precinct ``n`` word by word, so the coder must stay ahead of the writer. In the back-to-back pair the writer of the last precinct starts one cycle after the previous precinct's last coefficient, while the coder waits up to 10 cycles for the step. A write delay of 8 words a lane, in flip-flops, holds the writer back by 32 positions. It is flushed at each precinct's end.
+
+8.3 Coder time and the longest stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coder reads one position of each lane a cycle, so a precinct's body takes 4,096 cycles, followed by its filler (at most ``budget`` words, since the slack before it is at most the cap). Normally it has the 8,192 cycles of the two store rows and the next two coding rows. In the back-to-back pair the writer of the last precinct is only 32 positions behind, less the rate loop and the coder's read latency, about 20 cycles of margin. The output FIFO holds 8 words.
+
+``out_ready`` may be low, while ``out_valid`` is high, for at most 16 cycles in total while the coder reads precinct ``P-2``, and at most 1,024 cycles in total for any other precinct (from its header to the next header). Stalls add up, so the limit is on their sum. A stall beyond these limits lets the writer overwrite unread coefficients, and the precinct's body is then wrong. The bench runs at both limits.
+
+9. Rate loop
+------------
+
+The chosen step reaches the coder at most 10 cycles after a precinct's last coefficient enters the estimator. The split is two cycles of quantizer, one of length, one of lane sum and accumulation, one station from the estimator to the controller, two of compare and pick, and one station to the coder, leaving two spare. The block measures the loop on every precinct and keeps the longest in register ``LOOP_MAX``.
+
+10. Feedthrough
+---------------
+
+The 72-bit statistics word and its valid cross from the west pins to the east pins through four register stations owned by the block, placed at about 0, 1/3, 2/3 and the full length. A word presented in cycle ``t`` leaves in cycle ``t + 4``. The stations are clock-gated by the valid bit of the station before them.
+
+11. Clocks, resets and modes
+----------------------------
+
+==============  =========  ==============  =========  ======================================================
+clock           port       ``func``        ``shift``  drives
+==============  =========  ==============  =========  ======================================================
+``clk``         ``clk``    888 ps          10 ns      datapath, memories, feedthrough, scan chains 0 to 14
+``ring_clk``    ``ring_clk``  5.0 ns, asynchronous  10 ns   ring node and registers, scan chain 15
+==============  =========  ==============  =========  ======================================================
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is asserted asynchronously at its synchronizer and released through it. The registers behind it reset synchronously from the synchronizer's output, because ASAP7's scan flip-flops have no asynchronous reset. In scan mode the synchronizers' outputs are held released.
+
+Configuration crosses from ``ring_clk`` to ``clk`` by a request and acknowledge handshake that runs continuously: the ring side loads a holding register from its registers while both request and acknowledge are low, raises the request, and the core side copies the holding register on the request's rising edge and acknowledges. Status crosses back the same way. The holding registers have no reset and change only while the handshake is idle, so a reset of either side never tears a copy.
+
+Each stage keeps its own copy of the settings for a frame: the pixel input copies the core's settings at the frame marker, the estimator and the controller copy the pixel input's copy at the frame's first coefficient, and the coder copies theirs at the frame's first precinct. One frame is therefore coded with one set of settings from its marker to its last word, whenever the registers are written.
+
+Reset of one domain alone:
+
+- ``rst_n`` alone empties the datapath, drops ``out_valid`` and ``ft_out_valid``, and clears the core's copies of the settings. The ring and its registers keep their values. The pixel input ignores pixels until a full transfer of the settings has completed after the reset and a frame marker then arrives.
+- ``ring_rst_n`` alone returns the ring registers to their defaults and drops ``ring_out_valid``. The next transfer carries the defaults to the core. Frames already started keep their copies.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. Every flip-flop but those of the reset synchronizers is a scan flip-flop, in 16 chains stitched by placement from ``scan_in[15:0]`` (west) to ``scan_out[15:0]`` (east). Chain 15 holds the ``ring_clk`` flip-flops and is timed on ``ring_clk``. No chain mixes clocks.
+
+Clock gates are ICG cells behind ``rce_clock_gate``, with the test enable on ``scan_en``. Each gated unit is enabled by its own work: the horizontal lifting and the estimator while their pipelines hold valid data, the coder while a precinct is pending, its FIFO holds words or filler is due, and each feedthrough station while the word before it is valid. The output register is never gated while ``out_valid`` is high.
+
+12. Floorplan
+-------------
+
+The outline is a 5:1 strip, fixed at RTL freeze from the measured cell area at 46% starting utilization (cells and macros over the core). The first estimate is about 445 x 89 um.
+
+Macros stand in two rows along the long edges, turned 90 degrees so that each is 42.0 um long and 16.72 um deep, with the pin edge facing the centre channel. The line store takes the west half of both rows and the coefficient store the middle. That leaves a channel about 50 um high for the logic, and the east end free for the coder and the output.
+
+::
+
+     west                                                                east
+     +------------------------------------------------------------------------+
+     | L0   L1   L2   L3  | C0   C1   C2   C3  |                             |
+     |--------------------+--------------------+                             |
+ in  | vlift  hlift       | estimator    ctrl  |  coder, packer, FIFO        | out
+ ring| line control       |   ring node        |                             | ring
+ ft  |--------------------+--------------------+                             | ft
+ scan| L4   L5   L6   L7  | C4   C5   C6   C7  |                             | scan
+     +------------------------------------------------------------------------+
+
+The data flows west to east. The only returns are the rate loop's step to the coder and the ladder from the controller back across the estimator. Pins stand only on the short edges, in the order of the interface document.
+
+The power grid has M1 and M2 rails and M5 and M6 straps. A turned macro's M4 supply stripes run north-south, parallel to M5, so each macro gets a grid of M6 straps across its stripes, joined to M4 by stacked vias. The clock enters on the west edge and runs along the channel in a trunk with balanced taps, so that registers at both ends see the same mean arrival.
+
+13. Timing budget
+-----------------
+
+The 888 ps cycle leaves about 700 ps for logic and wire between scan flip-flops at SS: 888 ps less 27 ps of setup uncertainty and 35 ps of setup, divided by the 1.05 derate, less 78 ps of clock-to-output (SDFHx1) and about 10 ps of clock derate on paths that cross the strip. The quantizer, the band-state update, the compare and the pick are pipelined against that figure.
+
+The SRAMs have only a typical view, timed with a 10% derate (240 ps clock-to-output, 55 ps setup). The kit's own ratio from TT to SS for its cells is about 1.45, so their real SS figures are nearer 320 ps and 72 ps. We plan with the larger figures: memory outputs are registered before use, and SRAM inputs come from flip-flops beside the pin edge. Figures that rest on the SRAM view are estimates. At FF the SRAM's 50 ps hold plus 10 ps of uncertainty exceeds a flip-flop's clock-to-output by about 10 ps, so every SRAM input needs a hold buffer (about 1,200 cells).
+
+14. Long buses
+--------------
+
+The bus plan, with widths, stations, layers and latencies, is in :doc:`bus_plan`.
