@@ -1,7 +1,7 @@
 Cepheus-RCE specification
 =========================
 
-Cepheus-RCE encodes one 2,048-column stripe of an 8K cinema sensor in the raw Bayer domain. It takes one 12-bit pixel a cycle at 1.125 GHz, splits the four colour planes, runs one vertical and four horizontal levels of reversible 5/3 lifting on each plane, and codes every precinct (two plane rows of all four planes, 8,192 coefficients) with an adaptive run-length Rice code at the finest base index that fits the frame's size budget. The coded stream leaves as 64-bit words with valid and ready. The SoC carries four copies side by side in the channel between the ISP and the display pipeline, so the block is a long east-west strip with pins only on its short edges. It is implemented flat in ASAP7 as one level, ``cepheus_rce``.
+Cepheus-RCE encodes one 2,048-column stripe of an 8K cinema sensor in the raw Bayer domain. It takes one 12-bit pixel a cycle at 1.125 GHz, splits the four colour planes, runs one vertical and four horizontal levels of reversible 5/3 lifting on each plane, and codes every precinct (two plane rows of all four planes, 8,192 coefficients) with an adaptive Rice code, in which runs of zeros cost one bit a coefficient, at the finest base index that fits the frame's size budget. The coded stream leaves as 64-bit words with valid and ready. The SoC carries four copies side by side in the channel between the ISP and the display pipeline, so the block is a long east-west strip with pins only on its short edges. It is implemented flat in ASAP7 as one level, ``cepheus_rce``.
 
 The lifting and its symmetric extension follow *Analysis and Architecture Design of Lifting Based DWT and EBCOT for JPEG 2000* (Section II, Lifting Based DWT) and the integer 5/3 filter of JPEG 2000 Part 1 (Annex F). Everything else is our own design. Ports, registers, the ring packet and the bitstream are specified in the interface document (:doc:`interface`). This document defines what the block computes, the order in which it computes it, and how it is built.
 
@@ -55,7 +55,7 @@ level  band    coefficients
 
 The band number ``b`` used for weights is ``5 * lane + level`` (lane L is 0, lane H is 1), so ``b`` runs from 0 to 9.
 
-Coefficients fit in 16 bits signed. The largest gain of the six lifting steps on a 12-bit input is below 13.5, so no coefficient exceeds 27,700 in magnitude.
+Coefficients are carried in 16 bits signed. The largest gain of the five lifting levels on a 12-bit input is 5.61 (band H4 of lane H), so no coefficient exceeds 11,488 in magnitude. The reference model's range check reaches 11,486 with a worst-case sign pattern.
 
 2.3 Slot order
 ~~~~~~~~~~~~~~
@@ -72,7 +72,7 @@ odd             ``H1[8 g + (r-1)/2]``
 8               ``H4[g]``
 ==============  =======================
 
-A band's first coefficient is at slot 0 (L4), 1 (H1), 2 (H2), 4 (H3) or 8 (H4), and its last at slot 1008 (L4), 1023 (H1), 1022 (H2), 1012 (H3) or 1016 (H4).
+A band's first coefficient is at slot 0 (L4), 1 (H1), 2 (H2), 4 (H3) or 8 (H4), and its last at slot 1008 (L4), 1023 (H1), 1022 (H2), 1020 (H3) or 1016 (H4).
 
 A sensor row carries two planes, the even-column plane ``E`` (R or Gb) and the odd-column plane ``O`` (Gr or B). Its lane positions alternate ``E`` slot 0, ``O`` slot 0, ``E`` slot 1, and so on, 2,048 positions a row. A precinct's lane order is the R/Gr row (positions 0 to 2,047) followed by the Gb/B row (positions 2,048 to 4,095). Both lanes use the same positions, and position ``i`` of lane L and of lane H leave in the same cycle.
 
@@ -93,32 +93,28 @@ A band's step is ``s = min(w[b] + B, 127)`` in eighth-octaves, where ``w[b]`` is
 4.1 Band state
 ~~~~~~~~~~~~~~
 
-Every band of every plane row is coded with its own state: a Rice parameter ``k`` (0 to 14) and a run count ``r`` (0 to 15). At the band's first coefficient the state is ``k = 2``, ``r = 0``. The state does not carry from one row to the next.
+Every band of every plane row is coded with its own Rice parameter ``k`` (0 to 14). At the band's first coefficient ``k = 2``. The state does not carry from one row to the next.
 
 4.2 Codewords
 ~~~~~~~~~~~~~
 
-Bits are written most significant first. ``unary(u)`` is ``u`` ones followed by a zero. ``sign`` is one bit, 1 for a negative coefficient.
-
-Regular mode, ``k >= 1``. With ``u = q >> k``:
+Bits are written most significant first. ``unary(u)`` is ``u`` ones followed by a zero. ``sign`` is one bit, 1 for a negative coefficient. With ``u = q >> k``:
 
 - ``u <= 10``: ``unary(u)``, then the ``k`` low bits of ``q``, then ``sign`` if ``q != 0``.
 - ``u >= 11``: escape, eleven ones, then ``q`` in 15 bits, then ``sign``.
 
-Run mode, ``k = 0``:
+The longest codeword is 27 bits, so the two lanes' codewords of one cycle always fit one 64-bit word.
 
-- ``q = 0``: if ``r = 15`` or the coefficient is the band's last, a single one is written and ``r`` becomes 0. Otherwise nothing is written and ``r`` grows by one.
-- ``q != 0``: a zero, then ``r`` in 4 bits, then ``q - 1`` as in regular mode with ``k = 0`` (``unary(q-1)`` if ``q - 1 <= 10``, else eleven ones and ``q - 1`` in 15 bits), then ``sign``. ``r`` becomes 0.
-
-A decoder knows each band's length, so a run cut short by the band's end needs no count. The longest codeword is 32 bits (run mode with an escape), so the two lanes' codewords of one cycle always fit one 64-bit word.
+At ``k = 0`` a zero costs one bit, so a run of zeros is written as its length in unary, ahead of the code of the nonzero coefficient that ends it. We write the run where it happens, one bit a zero, because a run count written at the run's end cannot be decoded once the bands are interleaved in lane order: a decoder could not tell whether a band in a run wrote anything at a given position.
 
 4.3 Adaptation
 ~~~~~~~~~~~~~~
 
-After each coefficient, with the ``k`` it was coded with:
+After each coefficient, with the ``k`` it was coded with and ``u = q >> k``:
 
-- regular mode: ``u >= 2`` gives ``k = min(k + 1, 14)``; else ``q < 2^(k-1)`` gives ``k = k - 1``; else ``k`` stays.
-- run mode: ``q >= 2`` gives ``k = 1``; else ``k`` stays 0.
+- ``u >= 2`` gives ``k = min(k + 1, 14)``.
+- Otherwise, for ``k >= 1``, ``q < 2^(k-1)`` gives ``k = k - 1``.
+- Otherwise ``k`` stays.
 
 4.4 Precinct body and length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,7 +214,7 @@ signal                 bits   meaning
 
 The controller hands each precinct's result to the coder as one command: base index, escape flag, body words, filler words, precinct number and the two frame flags.
 
-``rce_quant`` has ports ``clk``, ``in_valid``, ``coef[15:0]``, ``step[6:0]`` and gives ``mag[14:0]`` and ``neg`` two cycles later. ``rce_rice_state`` is combinational: from ``q[14:0]``, ``k[3:0]``, ``r[3:0]`` and ``band_last`` it gives the codeword length ``len[5:0]``, the escape flag, the unary count, and the next ``k`` and ``r``. The estimator and the coder both use these two modules, which is what keeps their lengths equal.
+``rce_quant`` has ports ``clk``, ``in_valid``, ``coef[15:0]``, ``step[6:0]`` and gives ``mag[14:0]`` and ``neg`` two cycles later. ``rce_rice_state`` is combinational: from ``q[14:0]`` and ``k[3:0]`` it gives the codeword length ``len[5:0]``, the escape flag, the unary count and the next ``k``. The estimator and the coder both use these two modules, which is what keeps their lengths equal.
 
 8. Memories
 -----------
@@ -240,9 +236,9 @@ There is one precinct of space. Precinct ``n+1`` overwrites precinct ``n`` word 
 8.3 Coder time and the longest stall
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The coder reads one position of each lane a cycle, so a precinct's body takes 4,096 cycles, followed by its filler (at most ``budget`` words, since the slack before it is at most the cap). Normally it has the 8,192 cycles of the two store rows and the next two coding rows. In the back-to-back pair the writer of the last precinct is only 32 positions behind, less the rate loop and the coder's read latency, about 20 cycles of margin. The output FIFO holds 8 words.
+The coder reads one position of each lane a cycle, so a precinct's body takes 4,096 cycles, followed by its filler (at most ``budget`` words, since the slack before it is at most the cap). Normally it has the 8,192 cycles of the two store rows and the next two coding rows. In the back-to-back pair the writer of the last precinct is only 32 positions behind. Less the rate loop and the coder's read latency, that leaves 26 cycles by which the coder may fall behind (25 when precinct ``P-2`` escapes). Each stall cycle costs the coder at most one cycle, so the stated limit of 16 keeps 9 cycles of margin. The output FIFO holds 8 words.
 
-``out_ready`` may be low, while ``out_valid`` is high, for at most 16 cycles in total while the coder reads precinct ``P-2``, and at most 1,024 cycles in total for any other precinct (from its header to the next header). Stalls add up, so the limit is on their sum. A stall beyond these limits lets the writer overwrite unread coefficients, and the precinct's body is then wrong. The bench runs at both limits.
+``out_ready`` may be low, while ``out_valid`` is high, for at most 16 cycles in total from the header of precinct ``P-2`` until its last body word has been sent, and at most 1,024 cycles in total for any other precinct (from its header to the next header). Stalls add up, so the limit is on their sum. A stall beyond these limits lets the writer overwrite unread coefficients, and the precinct's body is then wrong. The bench runs at both limits.
 
 9. Rate loop
 ------------

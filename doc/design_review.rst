@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, by reading it against the requirements and working concrete cases through it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second, and S7 from the reference model, which found a fault in the code while the RTL was being written. Each row names the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. Where a row says "open", the covering test has not yet passed on the integrated design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Clock gates keyed on the row type stopped the coder in store rows, exactly when it codes the previous precinct, and a gated output register showed a held word twice.
+     - serious
+     - Every unit is enabled by its own work. The output register is never gated while ``out_valid`` is high (specification, section 11).
+     - ``workload``, ``toggle``
+   * - R2
+     - Filler sent only at a frame's end could not leave before the next frame overwrote the store (150,000 to 800,000 words for a flat 8K frame at a generous target).
+     - serious
+     - The slack is capped at ``T/64`` and the excess leaves as filler right after each precinct (section 5.2).
+     - ``flat``; model run on an 8K-height flat frame
+   * - R3
+     - One settings copy at the frame marker fed units that work on different frames, so a weight change reached the coder but not the estimator and a frame went over target.
+     - serious
+     - Per-stage copies handed down from the pixel input's copy (section 11).
+     - ``backtoback``
+   * - R4
+     - With zero line blanking the writer of the last precinct overwrote the previous one before the coder, which waits for its step, had read it. The ladder also used a result that was not ready.
+     - serious
+     - Zero blanking is legal. A write delay of 8 words a lane covers the rate loop and the read latency, the stall limit is stated, and the ladder uses precinct ``n-2`` (sections 5.1 and 8).
+     - ``backtoback``, ``gaps``
+   * - R5
+     - The 830 ps logic budget ignored the scan flip-flop, setup, uncertainty and derate. About 700 ps is left.
+     - serious
+     - Budget restated, the band-state update takes two cycles, and the rate loop keeps two spare cycles (sections 9 and 13).
+     - placed timing at SS with scan flip-flops, derates and uncertainty
+   * - R6
+     - The ladder followed the previous choice without bounds, drove the base index negative on a lens-cap frame, and climbed back too slowly after an escape.
+     - moderate
+     - ``B_0`` is clamped, and after an escape the next ladder starts above the old coarsest candidate (section 5.1).
+     - ``noise`` at 8 candidates; model at 4 and 12
+   * - R7
+     - The escape did not keep the slack non-negative when the target was below one header word a precinct, and bit lengths were compared against word output.
+     - moderate
+     - Target and height are checked together and a breaking write is refused and flagged. Costs are whole words, header included (sections 4.4 and 5.3).
+     - ``smalltarget``, ``escape``
+   * - R8
+     - A turned macro's M4 supply stripes run north-south, parallel to M5, so M5 straps meet them only by chance.
+     - moderate
+     - Each macro gets a grid of M6 straps across its stripes with stacked vias (section 12).
+     - check_power_grid at the floorplan; sign-off grid and IR
+   * - R9
+     - The bus table missed the candidate lengths and the ladder, which are long buses inside the rate loop, and named vertical layers for east-west runs.
+     - moderate
+     - Bus plan corrected (:doc:`bus_plan`).
+     - bus-plan check on the placed and routed design
+   * - R10
+     - The SRAM's typical-only view, derated by 10%, understates its SS delay (about 320 ps against 240 ps).
+     - minor
+     - The larger figure is planned for, SRAM outputs are registered, and figures resting on the view are marked as estimates (section 13).
+     - sign-off timing
+   * - R11
+     - A registered ``out_ready`` either passes a word twice or halves the port's rate.
+     - minor
+     - ``out_ready`` drives the load enable of a two-entry skid buffer.
+     - ``toggle``; sign-off port timing
+   * - R12
+     - Scan chain 15 holds ``ring_clk`` flip-flops but its ports were timed on ``clk``.
+     - minor
+     - ``scan_in[15]`` and ``scan_out[15]`` are timed on ``ring_clk`` in ``shift``.
+     - sign-off timing in ``shift``; scan flush
+   * - R13
+     - At FF every SRAM input misses hold by about 10 ps.
+     - minor
+     - About 1,200 hold buffers are budgeted in the area that fixes the outline.
+     - sign-off hold at FF
+   * - R14
+     - The unit table did not add up to the stated total.
+     - minor
+     - Totals corrected.
+     - first synthesis cell count
+   * - S1
+     - The estimator copied a weight at the frame's first coefficient and the coder copied a later value at its first precinct, so the coder quantized more finely than measured. A height written before the first coefficient gave the pixel input and the controller different precinct counts.
+     - serious
+     - One copy is taken at the frame marker and handed down stage to stage (section 11).
+     - ``backtoback`` with writes between the marker and the first coefficient, and between that and the coder's start
+   * - S2
+     - With fixed slots and no buffer, the last precinct's first coefficients entered the lanes while the previous precinct's tail was still leaving, so one accumulator and one store order mixed two precincts.
+     - serious
+     - The finer bands are delayed so that every row leaves its lane as one block, in the fixed slot order, before the next row's first coefficient (section 2.3).
+     - ``workload`` and ``backtoback`` at zero blanking
+   * - S3
+     - A limit on the longest single ``out_ready`` stall did not stop overwriting, because the coder never regains lost cycles in the back-to-back pair and stalls add up.
+     - serious
+     - The limit is on the total stall while precinct ``P-2`` is read, and on the total for other precincts (section 8.3 and the interface document).
+     - ``backtoback`` with several stalls adding up to the limit
+   * - S4
+     - With two cycles of line blanking, a row's first coefficients fell into lane slots that the previous row's tail still held.
+     - serious
+     - Slots advance with the plane's samples and drain alternately after the row's end, so the next row's outputs always follow the tail (section 2.3).
+     - ``gaps`` with every line blanking from 0 to 64 cycles
+   * - S5
+     - A legal target became illegal when the height was raised afterwards, and the slack went negative.
+     - moderate
+     - Height and target are checked together on a write of either (section 5.3).
+     - ``smalltarget``
+   * - S6
+     - After a core reset alone nothing restored the core's copy of the settings, so the next frame used the defaults while the ring read back the programmed values.
+     - moderate
+     - The settings transfer runs continuously, and the pixel input takes no frame until a transfer has completed after the reset (section 11).
+     - ``resets`` with no register write after the core reset
+   * - S7
+     - The first code wrote a zero run's count at the run's end. With bands interleaved in lane order, a decoder could not tell whether a band in a run wrote anything at a position: lane L ``q = 1`` with lane H ``q = 0`` gave the same bits as the reverse. Found by the reference model's decoding check.
+     - serious
+     - At ``k = 0`` every zero costs one bit, so a run is written where it happens (specification, section 4.2).
+     - reference model's unique-decoding check
