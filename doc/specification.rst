@@ -3,7 +3,7 @@ Cepheus-RCE specification
 
 Cepheus-RCE encodes one 2,048-column stripe of an 8K cinema sensor in the raw Bayer domain. It takes one 12-bit pixel a cycle at 1.125 GHz, splits the four colour planes, runs one vertical and four horizontal levels of reversible 5/3 lifting on each plane, and codes every precinct (two plane rows of all four planes, 8,192 coefficients) with an adaptive Rice code, in which runs of zeros cost one bit a coefficient, at the finest base index that fits the frame's size budget. The coded stream leaves as 64-bit words with valid and ready. The SoC carries four copies side by side in the channel between the ISP and the display pipeline, so the block is a long east-west strip with pins only on its short edges. It is implemented flat in ASAP7 as one level, ``cepheus_rce``.
 
-The lifting and its symmetric extension follow *Analysis and Architecture Design of Lifting Based DWT and EBCOT for JPEG 2000* (Section II, Lifting Based DWT) and the integer 5/3 filter of JPEG 2000 Part 1 (Annex F). Everything else is our own design. Ports, registers, the ring packet and the bitstream are specified in the interface document (:doc:`interface`). This document defines what the block computes, the order in which it computes it, and how it is built.
+The lifting and its symmetric extension follow *Analysis and Architecture Design of Lifting Based DWT and EBCOT for JPEG 2000* (Section II, Lifting Based DWT) and the integer 5/3 filter of JPEG 2000 Part 1 (Annex F). Everything else is our own design. Ports, registers, the ring packet and the bitstream are specified in the interface document (the interface document). This document defines what the block computes, the order in which it computes it, and how it is built.
 
 The reference model in ``model/`` implements sections 1 to 5 without timing. The testbench compares the RTL with it word for word.
 
@@ -76,7 +76,7 @@ A band's first coefficient is at slot 0 (L4), 1 (H1), 2 (H2), 4 (H3) or 8 (H4), 
 
 A sensor row carries two planes, the even-column plane ``E`` (R or Gb) and the odd-column plane ``O`` (Gr or B). Its lane positions alternate ``E`` slot 0, ``O`` slot 0, ``E`` slot 1, and so on, 2,048 positions a row. A precinct's lane order is the R/Gr row (positions 0 to 2,047) followed by the Gb/B row (positions 2,048 to 4,095). Both lanes use the same positions, and position ``i`` of lane L and of lane H leave in the same cycle.
 
-The hardware emits slot ``k`` of a plane row a fixed number of that plane's advances after its sample ``k``. An advance is a sample arrival during the row and one drain step after it. After the row's last pixel the two planes drain alternately, ``E`` first, one step a cycle. Every coefficient of a row therefore leaves before any coefficient of the next row, with any line blanking from zero up, and the lane never holds two coefficients in one cycle. This settles the two overlap cases of the plan review (see :doc:`design_review`, cases S2 and S4).
+The hardware emits slot ``k`` of a plane row 34 of that plane's advances after its sample ``k``, which covers the latest slot's readiness (``L4[g]`` needs sample ``16 g + 30``) and the level pipelines. Buffers of 17, 9, 4, 2 and 2 coefficients a column parity hold H1, H2, H3, H4 and L4 until their slots. An advance is a sample arrival during the row and one drain step after it. After the row's last pixel the two planes drain alternately, ``E`` first, one step a cycle. Every coefficient of a row therefore leaves before any coefficient of the next row, with any line blanking from zero up, and the lane never holds two coefficients in one cycle. The level state is kept per column parity rather than per plane: a row's last sample completes the mirrored tail of every level at once, so the next row's head never meets it. This settles the two overlap cases of the plan review (see the design review, cases S2 and S4).
 
 3. Quantizer
 ------------
@@ -174,14 +174,16 @@ unit                 modules                       job                          
 ===================  ============================  ==========================================================================  =======
 pixel input          ``rce_pixel_in``              registers the pins, checks markers, counts rows and columns, level shift    600
 vertical lifting     ``rce_vlift``                 one engine for four planes, column state in the line store                  2,500
-horizontal lifting   ``rce_hlift``,                four levels a lane, state for four planes, slot order, drain                8,000
+horizontal lifting   ``rce_hlift``,                four levels a lane, state per column parity, slot order, drain              8,000
                      ``rce_hlift_level``
-quantizer            ``rce_quant``                 ``q`` in two stages                                                         450 each
+quantizer            ``rce_quant``,                ``q`` in two stages, one a coder lane, and shared products in the estimator  450 each
+                     ``rce_scale``
 Rice length, state   ``rce_rice_state``            codeword length and next state of one band                                  300 each
 estimator            ``rce_estimator``             ``C`` candidates x 2 lanes, band states, one length accumulator each        21,000
 controller           ``rce_rate_ctrl``             budget, slack, cap, ladder, choice, escape, filler                          1,500
 coefficient store    ``rce_coef_store``            eight macros and the write delay                                            2,500
-coder                ``rce_coder``, ``rce_packer``  two lanes of quantizer and Rice coder, headers, filler, packing, skid       7,000
+coder                ``rce_coder``,                two lanes of quantizer and Rice coder, headers, filler, packing, skid        7,000
+                     ``rce_packer``
 feedthrough          ``rce_feedthrough``           four stations for the 73-bit statistics stream                              500
 register ring        ``rce_ring_node``,            ring node, registers, handshakes, frame copies                              3,500
                      ``rce_regs``
@@ -214,7 +216,7 @@ signal                 bits   meaning
 
 The controller hands each precinct's result to the coder as one command: base index, escape flag, body words, filler words, precinct number and the two frame flags.
 
-``rce_quant`` has ports ``clk``, ``in_valid``, ``coef[15:0]``, ``step[6:0]`` and gives ``mag[14:0]`` and ``neg`` two cycles later. ``rce_rice_state`` is combinational: from ``q[14:0]`` and ``k[3:0]`` it gives the codeword length ``len[5:0]``, the escape flag, the unary count and the next ``k``. The estimator and the coder both use these two modules, which is what keeps their lengths equal.
+``rce_quant`` has ports ``clk``, ``in_valid``, ``coef[15:0]``, ``step[6:0]`` and gives ``mag[14:0]`` and ``neg`` two cycles later. ``rce_rice_state`` is combinational: from ``q[14:0]`` and ``k[3:0]`` it gives the codeword length ``len[5:0]``, the escape flag, the unary count and the next ``k``. The coder uses one ``rce_quant`` a lane. The estimator, which quantizes every coefficient at all ``C`` steps, uses ``rce_scale`` instead: each lane forms the eight products ``|c| * M[f]`` once and every candidate selects its product by ``f`` and shifts it by ``15 + e``. An exhaustive unit bench shows that ``rce_scale`` and ``rce_quant`` agree on every coefficient and step. Both use ``rce_rice_state``. This is what keeps the estimator's lengths equal to the coder's.
 
 8. Memories
 -----------
@@ -253,12 +255,12 @@ The 72-bit statistics word and its valid cross from the west pins to the east pi
 11. Clocks, resets and modes
 ----------------------------
 
-==============  =========  ==============  =========  ======================================================
-clock           port       ``func``        ``shift``  drives
-==============  =========  ==============  =========  ======================================================
-``clk``         ``clk``    888 ps          10 ns      datapath, memories, feedthrough, scan chains 0 to 14
-``ring_clk``    ``ring_clk``  5.0 ns, asynchronous  10 ns   ring node and registers, scan chain 15
-==============  =========  ==============  =========  ======================================================
+================  ==============  ======================  ==========  ======================================================
+clock             port            ``func``                ``shift``   drives
+================  ==============  ======================  ==========  ======================================================
+``clk``           ``clk``         888 ps                  10 ns       datapath, memories, feedthrough, scan chains 0 to 14
+``ring_clk``      ``ring_clk``    5.0 ns, asynchronous    10 ns       ring node and registers, scan chain 15
+================  ==============  ======================  ==========  ======================================================
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is asserted asynchronously at its synchronizer and released through it. The registers behind it reset synchronously from the synchronizer's output, because ASAP7's scan flip-flops have no asynchronous reset. In scan mode the synchronizers' outputs are held released.
 
@@ -308,4 +310,4 @@ The SRAMs have only a typical view, timed with a 10% derate (240 ps clock-to-out
 14. Long buses
 --------------
 
-The bus plan, with widths, stations, layers and latencies, is in :doc:`bus_plan`.
+The bus plan, with widths, stations, layers and latencies, is in the bus plan.

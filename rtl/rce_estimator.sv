@@ -1,11 +1,12 @@
 // Precinct size estimator
 //
-// Every candidate base index B_j = B_0 + j * D gets its own pair of quantizers
-// and Rice length units, one for each lane, and its own band states and bit
+// Each lane's coefficient is multiplied by the eight mantissas once, and every
+// candidate base index B_j = B_0 + j * D picks its own products by step. Each
+// candidate has its own pair of Rice length units, band states and bit
 // accumulator. The accumulator starts each precinct at 127 (64 header bits plus
 // 63 for the rounding), so bits 18:6 at the precinct's end are its cost in words.
-// The quantizer needs its step straight from a flip-flop, so we register each
-// step one position ahead from a count of the position in the fixed lane order.
+// The steps are registered one position ahead from a count of the position in
+// the fixed lane order.
 module rce_estimator #(
   parameter int CANDIDATES = 8
 ) (
@@ -186,46 +187,47 @@ module rce_estimator #(
   lane_order: assert property (@(posedge clk) disable iff (!rst_n)
     take |-> (lane.level == slot_level(position)) && (lane.first == (open == 1'b0)));
 
-  // candidates
-  logic [CANDIDATES-1:0][18:0] bits;
+  // steps of the next position
+  logic [CANDIDATES-1:0][6:0] step_l;
+  logic [CANDIDATES-1:0][6:0] step_h;
 
-  for (genvar j = 0; j < CANDIDATES; j++) begin : g_candidate
-    // steps of the next position
+  for (genvar j = 0; j < CANDIDATES; j++) begin : g_step
     logic [7:0] sum_l;
     logic [7:0] sum_h;
-    logic [6:0] step_l;
-    logic [6:0] step_h;
 
     assign sum_l = 8'(weight_l) + 8'(base_candidate[j]);
     assign sum_h = 8'(weight_h) + 8'(base_candidate[j]);
 
     always_ff @(posedge clk) begin
-      step_l <= sum_l[7] ? 7'd127 : sum_l[6:0];
-      step_h <= sum_h[7] ? 7'd127 : sum_h[6:0];
+      step_l[j] <= sum_l[7] ? 7'd127 : sum_l[6:0];
+      step_h[j] <= sum_h[7] ? 7'd127 : sum_h[6:0];
     end
+  end
 
-    // quantizers
-    logic [14:0] q_l;
-    logic [14:0] q_h;
+  // quantizers shared by the candidates
+  logic [CANDIDATES-1:0][14:0] q_l;
+  logic [CANDIDATES-1:0][14:0] q_h;
 
-    rce_quant u_quant_l (
-      .clk      (gclk),
-      .in_valid (take),
-      .coef     (lane.coef_l),
-      .step     (step_l),
-      .mag      (q_l),
-      .neg      ()
-    );
+  rce_scale #(.CANDIDATES(CANDIDATES)) u_scale_l (
+    .clk      (gclk),
+    .in_valid (take),
+    .coef     (lane.coef_l),
+    .step     (step_l),
+    .mag      (q_l)
+  );
 
-    rce_quant u_quant_h (
-      .clk      (gclk),
-      .in_valid (take),
-      .coef     (lane.coef_h),
-      .step     (step_h),
-      .mag      (q_h),
-      .neg      ()
-    );
+  rce_scale #(.CANDIDATES(CANDIDATES)) u_scale_h (
+    .clk      (gclk),
+    .in_valid (take),
+    .coef     (lane.coef_h),
+    .step     (step_h),
+    .mag      (q_h)
+  );
 
+  // candidates
+  logic [CANDIDATES-1:0][18:0] bits;
+
+  for (genvar j = 0; j < CANDIDATES; j++) begin : g_candidate
     // Rice parameters of the bands, one per plane parity and level
     logic [1:0][LEVELS-1:0][3:0] k_state_l;
     logic [1:0][LEVELS-1:0][3:0] k_state_h;
@@ -247,7 +249,7 @@ module rce_estimator #(
     logic [3:0] k_next_h;
 
     rce_rice_state u_rice_l (
-      .q         (q_l),
+      .q         (q_l[j]),
       .k         (k_l),
       .len       (len_l),
       .escape    (),
@@ -258,7 +260,7 @@ module rce_estimator #(
     );
 
     rce_rice_state u_rice_h (
-      .q         (q_h),
+      .q         (q_h[j]),
       .k         (k_h),
       .len       (len_h),
       .escape    (),

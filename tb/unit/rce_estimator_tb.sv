@@ -238,6 +238,7 @@ module rce_estimator_tb;
   longint cycle;
   longint last_cycle [$];
   int longest_loop;
+  int loop_expected;
 
   always @(posedge clk) begin
     cycle++;
@@ -361,6 +362,11 @@ module rce_estimator_tb;
     if (int'(loop_max) != longest_loop) begin
       errors++;
       $display("LOOP_MAX %0d, measured %0d", loop_max, longest_loop);
+    end
+    // +loop=N holds the rate loop to exactly N cycles
+    if ($value$plusargs("loop=%d", loop_expected) && longest_loop != loop_expected) begin
+      errors++;
+      $display("LOOP longest %0d cycles, expected %0d", longest_loop, loop_expected);
     end
     $finish;
   end

@@ -5,6 +5,7 @@ rtl/rce_clock_gate.sv
 rtl/rce_sram_256x64.sv
 rtl/rce_quant.sv
 rtl/rce_rice_state.sv
+rtl/rce_scale.sv
 rtl/rce_pixel_in.sv
 rtl/rce_vlift.sv
 rtl/rce_hlift_level.sv

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Unit runs of the quantizer, the Rice state, the estimator and the controller.
+# Unit runs of the quantizers, the Rice state, the estimator and the controller.
 # Usage: tb/unit/run_estimator.sh BUILD_DIR
 # Exits 1 if any run fails or cannot run.
 
@@ -14,10 +14,12 @@ fail() {
   status=1
 }
 
-# exhaustive units
-for unit in rce_quant rce_rice_state; do
+# exhaustive units, the shared quantizer against the formula and rce_quant
+for unit in rce_quant rce_rice_state rce_scale; do
+  reference=
+  [ $unit = rce_scale ] && reference="$root/rtl/rce_quant.sv"
   if ! timeout 900 verilator --binary --timing -j 4 --top-module ${unit}_tb -Mdir "$build/$unit" -o sim \
-      "$root/rtl/$unit.sv" "$root/tb/unit/${unit}_tb.sv" > "$build/$unit.build.log" 2>&1; then
+      $reference "$root/rtl/$unit.sv" "$root/tb/unit/${unit}_tb.sv" > "$build/$unit.build.log" 2>&1; then
     fail "$unit: build"
     continue
   fi
@@ -44,7 +46,7 @@ for candidates in 4 5 8 12; do
   if ! timeout 900 verilator --binary --timing --assert -j 4 -GCANDIDATES=$candidates --top-module rce_estimator_tb \
       -Mdir "$build/estimator_$candidates" -o sim \
       "$root/rtl/rce_pkg.sv" "$root/tb/models/ICGx1_ASAP7_75t_R.sv" "$root/rtl/rce_clock_gate.sv" \
-      "$root/rtl/rce_quant.sv" "$root/rtl/rce_rice_state.sv" "$root/rtl/rce_estimator.sv" \
+      "$root/rtl/rce_scale.sv" "$root/rtl/rce_rice_state.sv" "$root/rtl/rce_estimator.sv" \
       "$root/rtl/rce_rate_ctrl.sv" "$root/tb/unit/rce_estimator_tb.sv" > "$build/estimator_$candidates.build.log" 2>&1; then
     fail "estimator at $candidates candidates: build"
     continue
@@ -60,7 +62,8 @@ for candidates in 4 5 8 12; do
     frames=$(( $(wc -l < "$settings") / 16 ))
     for timing in "+idle=0 +gap=0 +frame_gap=7" "+idle=10 +gap=40 +frame_gap=40" "+idle=50 +gap=7 +frame_gap=12"; do
       log="$dump/$(echo $timing | tr -d '+ =').log"
-      timeout 600 "$build/estimator_$candidates/sim" +settings="$settings" +dump="$dump" +frames=$frames $timing > "$log" 2>&1
+      timeout 600 "$build/estimator_$candidates/sim" +settings="$settings" +dump="$dump" +frames=$frames +loop=8 $timing \
+        > "$log" 2>&1
       if [ $? -eq 0 ] && grep -q "rce_estimator_tb PASSED" "$log"; then
         echo "PASS $name, $candidates candidates, $timing"
       else
