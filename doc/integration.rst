@@ -36,4 +36,4 @@ Sixteen chains run from ``scan_in[15:0]`` on the west edge to ``scan_out[15:0]``
 Power
 -----
 
-The block has one supply and one ground, fed from the SoC's grid through the connection points given in the floorplan notes (:doc:`floorplan`). The static IR drop limit of 3% per rail covers the block's own grid. Each SRAM is counted at 2 mW.
+The block has one supply and one ground, fed from the SoC's grid through the connection points given in the floorplan notes (the floorplan notes). The static IR drop limit of 3% per rail covers the block's own grid. Each SRAM is counted at 2 mW.

@@ -169,29 +169,62 @@ Line and frame blanking may both be zero. 8K at 120 fps uses 94% of the cycles, 
 
 Cell counts are first estimates at eight candidates, before scan and repair.
 
-===================  ============================  ==========================================================================  =======
-unit                 modules                       job                                                                         cells
-===================  ============================  ==========================================================================  =======
-pixel input          ``rce_pixel_in``              registers the pins, checks markers, counts rows and columns, level shift    600
-vertical lifting     ``rce_vlift``                 one engine for four planes, column state in the line store                  2,500
-horizontal lifting   ``rce_hlift``,                four levels a lane, state per column parity, slot order, drain              8,000
-                     ``rce_hlift_level``
-quantizer            ``rce_quant``,                ``q`` in two stages, one a coder lane, and shared products in the estimator  450 each
-                     ``rce_scale``
-Rice length, state   ``rce_rice_state``            codeword length and next state of one band                                  300 each
-estimator            ``rce_estimator``             ``C`` candidates x 2 lanes, band states, one length accumulator each        21,000
-controller           ``rce_rate_ctrl``             budget, slack, cap, ladder, choice, escape, filler                          1,500
-coefficient store    ``rce_coef_store``            eight macros and the write delay                                            2,500
-coder                ``rce_coder``,                two lanes of quantizer and Rice coder, headers, filler, packing, skid        7,000
-                     ``rce_packer``
-feedthrough          ``rce_feedthrough``           four stations for the 73-bit statistics stream                              500
-register ring        ``rce_ring_node``,            ring node, registers, handshakes, frame copies                              3,500
-                     ``rce_regs``
-wrappers             ``rce_sram_256x64``,          the only places that name macros and kit cells                              500
-                     ``rce_clock_gate``,
-                     ``rce_sync``,
-                     ``rce_reset_sync``
-===================  ============================  ==========================================================================  =======
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 46 12
+
+   * - unit
+     - modules
+     - job
+     - cells
+   * - pixel input
+     - ``rce_pixel_in``
+     - registers the pins, checks markers, counts rows and columns, level shift
+     - 600
+   * - vertical lifting
+     - ``rce_vlift``
+     - one engine for four planes, column state in the line store
+     - 2,500
+   * - horizontal lifting
+     - ``rce_hlift``, ``rce_hlift_level``
+     - four levels a lane, state per column parity, slot order, drain
+     - 8,000
+   * - quantizer
+     - ``rce_quant``, ``rce_scale``
+     - ``q`` in two stages, one a coder lane, and shared products in the estimator
+     - 450 each
+   * - Rice length, state
+     - ``rce_rice_state``
+     - codeword length and next state of one band
+     - 300 each
+   * - estimator
+     - ``rce_estimator``
+     - ``C`` candidates x 2 lanes, band states, one length accumulator each
+     - 21,000
+   * - controller
+     - ``rce_rate_ctrl``
+     - budget, slack, cap, ladder, choice, escape, filler
+     - 1,500
+   * - coefficient store
+     - ``rce_coef_store``
+     - eight macros and the write delay
+     - 2,500
+   * - coder
+     - ``rce_coder``, ``rce_packer``
+     - two lanes of quantizer and Rice coder, headers, filler, packing, skid buffer
+     - 7,000
+   * - feedthrough
+     - ``rce_feedthrough``
+     - four stations for the 73-bit statistics stream
+     - 500
+   * - register ring
+     - ``rce_ring_node``, ``rce_regs``
+     - ring node, registers, handshakes, frame copies
+     - 3,500
+   * - wrappers
+     - ``rce_sram_256x64``, ``rce_clock_gate``, ``rce_sync``, ``rce_reset_sync``
+     - the only places that name macros and kit cells
+     - 500
 
 7.1 Internal buses
 ~~~~~~~~~~~~~~~~~~
