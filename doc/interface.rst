@@ -50,7 +50,7 @@ port                    dir  bits   clock         meaning
 ``scan_out``            out  16     ``clk``       scan chain outputs (bit 15 on ``ring_clk``); 3.0 ns in shift
 ======================  ===  =====  ============  ========================================================
 
-Every input goes straight to a flip-flop and every output comes straight from one, with one exception: ``out_ready`` drives the load enable of the two-entry skid buffer at the output, since a registered ready would either pass a word twice or halve the rate.
+Every input goes straight to a flip-flop and every output comes straight from one, with two exceptions. ``out_ready`` drives the load enable of the two-entry skid buffer at the output, since a registered ready would either pass a word twice or halve the rate. ``ring_in_data`` passes the node's header logic and register read before its flip-flops, inside its 2.5 ns budget, because a word must leave one ``ring_clk`` cycle after it enters.
 
 Pixel input
 -----------
@@ -111,7 +111,7 @@ bits     field
 7:0      register address
 =======  =============================================================
 
-A node passes a header of operation 0 or 3 unchanged. For a write or a read with a hop count above zero, it passes the packet with the hop count less one. With a hop count of zero the packet is the node's: it performs the access when the data word arrives, sends the header on with operation 3, and replaces the data word with the register's value after the access. A write to a read-only or unknown address changes nothing; an unknown address reads as zero. Software addresses the ``n``-th node after the ring's start with hop count ``n``.
+A node passes a header of operation 0 or 3 unchanged. For a write or a read with a hop count above zero, it passes the packet with the hop count less one. With a hop count of zero the packet is the node's: it performs the access when the data word arrives, sends the header on with operation 3, and replaces the data word with the register's value after the access. A write to a read-only or unknown address changes nothing; an unknown address reads as zero. Idle cycles may stand between a header and its data word. Software addresses the ``n``-th node after the ring's start with hop count ``n``.
 
 Registers
 ~~~~~~~~~
@@ -158,4 +158,4 @@ event                    outcome
 ``ring_rst_n`` released  The ring takes words from the first ``ring_clk`` cycle after the release completes, and the first valid word is a header. The next transfer carries the defaults to the core.
 =======================  ======================================================================================
 
-No port takes a transfer while the logic behind it is in reset.
+Each reset must be held low for at least two cycles of its clock. No port takes a transfer while the logic behind it is in reset.

@@ -297,7 +297,7 @@ clock             port            ``func``                ``shift``   drives
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is asserted asynchronously at its synchronizer and released through it. The registers behind it reset synchronously from the synchronizer's output, because ASAP7's scan flip-flops have no asynchronous reset. In scan mode the synchronizers' outputs are held released.
 
-Configuration crosses from ``ring_clk`` to ``clk`` by a request and acknowledge handshake that runs continuously: the ring side loads a holding register from its registers while both request and acknowledge are low, raises the request, and the core side copies the holding register on the request's rising edge and acknowledges. Status crosses back the same way. The holding registers have no reset and change only while the handshake is idle, so a reset of either side never tears a copy.
+Configuration crosses from ``ring_clk`` to ``clk`` by a request and acknowledge handshake that runs continuously: the ring side loads a holding register from its registers while both request and acknowledge are low, raises the request, and the core side copies the holding register on the request's rising edge and acknowledges. Status crosses back the same way. The holding registers have no reset and change only while the handshake is idle. A reset of the sending side can still cut a request short while the far side's synchronizer holds it, so the sender waits after its reset before it loads again: the status sender 32 ``clk`` cycles (about 28 ns, longer than the ring side's three-cycle copy), and the settings sender the length of the ring reset itself, which must last at least two ``ring_clk`` cycles (far longer than the core's copy of about 2.7 ns). With these, a reset of either side never tears a copy.
 
 Each stage keeps its own copy of the settings for a frame: the pixel input copies the core's settings at the frame marker, the estimator and the controller copy the pixel input's copy at the frame's first coefficient, and the coder copies theirs at the frame's first precinct. One frame is therefore coded with one set of settings from its marker to its last word, whenever the registers are written.
 

@@ -276,8 +276,26 @@ module cepheus_rce #(
   );
 
   // status
+  // frames between their first pixel and their last word
+  logic [1:0] frames_open;
+  logic       frame_opened;
+  logic       frame_closed;
+
+  assign frame_opened = px_valid && (px_row == '0) && (px_column == '0);
+  assign frame_closed = out_valid && out_ready && out_last;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      frames_open <= 2'd0;
+    end else if (frame_opened && !frame_closed) begin
+      frames_open <= frames_open + 2'd1;
+    end else if (frame_closed && !frame_opened) begin
+      frames_open <= frames_open - 2'd1;
+    end
+  end
+
   assign status.marker_errors = marker_errors;
-  assign status.busy          = pixel_busy;
+  assign status.busy          = pixel_busy || (frames_open != 2'd0);
   assign status.ready         = cfg_ready;
   assign status.frames        = frames;
   assign status.frame_words   = frame_words;
