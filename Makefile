@@ -1,0 +1,88 @@
+# Cepheus-RCE build: synthesis, layout, equivalence and sign-off
+
+TOP := cepheus_rce
+BUILD := build
+
+RTL_FILES := rtl/rce_pkg.sv $(filter-out rtl/rce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_TOP := cepheus_rce_tb
+BENCH_FILES := tb/cepheus_rce_tb.sv
+FUNC_SDC := constraints/cepheus_rce.func.sdc
+SHIFT_SDC := constraints/cepheus_rce.shift.sdc
+SIGNOFF_CONFIG := signoff/cepheus_rce.toml
+
+SYNTH_DIR := $(BUILD)/syn
+SYNTH_NETLIST := $(SYNTH_DIR)/cepheus_rce.v
+
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+# The layout stages name their results (PLACED_DEF, PLACED_NETLIST, FINAL_DEF) and the targets that CI runs.
+include flow/flow.mk
+include flow/route.mk
+include tools/tools.mk
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+	awk '$$1 ~ /_ASAP7_75t_/ { total++; if ($$1 ~ /_SL$$/) slvt++; else if ($$1 ~ /_L$$/) lvt++; else rvt++ } \
+	  END { printf "cells %d: RVT %d, LVT %d, SLVT %d (%.1f%%)\n", total, rvt, lvt, slvt, total ? 100 * slvt / total : 0 }' \
+	  $(SYNTH_NETLIST) | tee $(SYNTH_DIR)/flavours.txt
+	awk '$$1 ~ /_ASAP7_75t_|^fakeram/ && $$2 != "" { name = $$2; sub(/^\\/, "", name); \
+	  unit = split(name, parts, /[.\/]/) > 1 ? parts[1] : "(top level)"; count[unit]++ } \
+	  END { for (unit in count) printf "%-16s %6d\n", unit, count[unit] }' $(SYNTH_NETLIST) \
+	  | sort -k2 -n -r | tee $(SYNTH_DIR)/cells_by_unit.txt
+	cat $(SYNTH_DIR)/worst_slack.txt
+
+# sign-off
+# The supply points follow the floorplan's M6 straps, so the floorplan stage writes them and this copies
+# them into the configuration.
+SUPPLY_POINTS := signoff/cepheus_rce.supply.toml
+
+supply-points: $(LAYOUT_DIR)/2_floorplan.def
+	{ echo '# SoC supply points on the M6 straps, written by the floorplan stage and copied by make supply-points'; \
+	  echo '[power]'; cat $(LAYOUT_DIR)/supply_points.toml; } >$(SUPPLY_POINTS)
+
+signoff-validate:
+	signoff validate $(SIGNOFF_CONFIG)
+
+signoff-design:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design --out $(BUILD)/signoff-design
+
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+# continuous integration
+# Each step runs on its own, so one failure does not hide the others. A step whose input another step
+# failed to make is counted as failed without running.
+ci:
+	@passed=0; failed=0; \
+	run() { \
+	  echo "=== $$1"; \
+	  if $(MAKE) --no-print-directory $$1; then passed=$$((passed + 1)); echo "=== $$1: passed"; return 0; fi; \
+	  failed=$$((failed + 1)); echo "=== $$1: FAILED"; return 1; \
+	}; \
+	skip() { failed=$$((failed + 1)); echo "=== $$1: FAILED, not run because $$2 failed"; }; \
+	run signoff-bench; \
+	if run synth; then \
+	  if run $(PLACE_TARGET); then \
+	    run eq-placed; \
+	    run early; \
+	    run $(FLOORPLAN_CHECK_TARGET); \
+	  else \
+	    for step in eq-placed early $(FLOORPLAN_CHECK_TARGET); do skip $$step $(PLACE_TARGET); done; \
+	  fi; \
+	else \
+	  for step in $(PLACE_TARGET) eq-placed early $(FLOORPLAN_CHECK_TARGET); do skip $$step synth; done; \
+	fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: synth supply-points signoff-validate signoff-design signoff-bench early early-synth signoff ci

@@ -1,0 +1,159 @@
+Cepheus-RCE floorplan
+=====================
+
+The block is a flat strip about five times as long as it is high. The SRAMs stand in two rows along the long edges with their pins facing a channel in the middle, and the logic fills that channel from the pixel input on the west edge to the coded output on the east edge. Everything in this document is built by the layout flow (``flow/``) and held by its floorplan check (``scripts/check_floorplan.tcl``). Where a figure comes from a run, the run is named next to it.
+
+Outline
+-------
+
+The outline is sized from the synthesized cell area at 46% starting utilization, counting standard cells, taps and macros over the core. Synthesis knows nothing of scan, taps or the hold buffers that the SRAM inputs need at the fast corner, so these are added before the core is sized. ``make outline`` prints the derivation from the current netlist. The figures below are from its run on a netlist of 46,769 cells. A later netlist of 46,640 cells gives a core 0.27 um shorter, and the outline was kept.
+
+==============================================================  ============
+item                                                              area (um2)
+==============================================================  ============
+synthesized standard cells (46,769 cells, 11,664 flip-flops)         6,858.3
+scan swap, each flip-flop replaced by its SDFH twin                    850.3
+hold buffers at the SRAM inputs, 1,200 x BUFx2                          87.5
+taps and end caps, 338 rows                                            118.3
+16 macros, 16.72 x 42.0 um each                                     11,235.8
+total                                                               19,150.2
+core at 46%                                                         41,630.8
+==============================================================  ============
+
+A 5:1 core of that area is 91.26 um high (338 rows of 0.27 um) and 456.192 um long (8,448 sites of 0.054 um). The die adds 1.08 um on every side for the pins and the grid, which makes it 458.352 x 93.420 um, a little larger than the plan's first estimate of 445 x 89 um. The outline is frozen at RTL freeze by writing the printed core size into ``core_width`` and ``core_height`` of ``flow/settings.tcl``, and the floorplan check fails once the utilization at the floorplan leaves 46% by more than three points.
+
+The channel between the macro rows is 91.26 - 2 x 16.72 = 57.8 um high, and 55.7 um once the keep-outs in front of the macro pins are taken off.
+
+Macro rows
+----------
+
+The 16 ``fakeram_256x64`` macros are found by master name and placed by ``flow/macros.tcl``. A macro is 16.72 um wide and 42.0 um tall as drawn, with all its pins on the left edge in M4. Turned by 90 degrees it is 42.0 um long east-west and 16.72 um deep. The north row is turned R90, which brings the pin edge to the south, and the south row R270, which brings it to the north, so that every pin edge faces the channel.
+
+=========  ======  ==============  ==========================
+row        orient  x of the west   macros, west to east
+                   edge (um)
+=========  ======  ==============  ==========================
+north      R90     1.08 to 127.08  ``u_line_0`` to ``u_line_3``
+north      R90     169.08 to       ``u_coef_0`` to ``u_coef_3``
+                   295.08
+south      R270    1.10 to 127.10  ``u_line_4`` to ``u_line_7``
+south      R270    169.10 to       ``u_coef_4`` to ``u_coef_7``
+                   295.10
+=========  ======  ==============  ==========================
+
+The line store takes the west 168 um of both rows and the coefficient store the next 168 um, which leaves the east 120 um of the strip free of macros for the coder, the packer and the output FIFO. The macros in a row abut, and each row stands flush with its long core edge, so no row segment narrower than a tap distance is left beside a macro. Each macro is then shifted by less than 48 nm into the core so that its pins sit on M4 and M5 tracks. The shift is the same for every macro of a row, because the pin pitch of 0.288 um and the macro length of 42.0 um are both multiples of the 0.048 um track pitch.
+
+A placement blockage of 1.08 um (four rows) stands in front of every pin edge, so that no cell sits on top of the pin access and the tap rows start clear of the macro. The other three edges need no keep-out. The tap insertion uses the same 1.08 um halo when it cuts the rows.
+
+Pins
+----
+
+All pins stand on the two short edges, spread evenly over the height of the channel (19.8 um to 73.6 um), in the order of the interface document from north to south. Bus bits run from the highest bit in the north to bit 0 in the south. ``flow/pins.tcl`` finds each group of ports by query, and the flow stops if a port is left without a place in the order.
+
+======  =====  =============================================================================
+edge    pins   order from north to south
+======  =====  =============================================================================
+west    129    ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``pix_*``, ``ring_in_*``,
+               ``ft_in_*``, ``scan_in``, ``scan_en``, ``scan_mode``
+east    173    ``out_valid``, ``out_last``, ``out_data``, ``out_ready``, ``ring_out_*``,
+               ``ft_out_*``, ``scan_out``
+======  =====  =============================================================================
+
+Pins are on M4, except the feedthrough pins, which are on M6 because the feedthrough crosses the strip on M6. Both layers are horizontal.
+
+Power grid
+----------
+
+The grid is defined in ``flow/pdn.tcl``.
+
+=======  ========  ===========  =========  ======================================
+layer    width     pitch        offset     use
+=======  ========  ===========  =========  ======================================
+M1, M2   0.018 um  0.54 um      0          rails on the cell rows
+M5       0.120 um  5.4 um       0.300 um   straps north-south, cut over the macros
+M6       0.288 um  5.4 um       0.513 um   straps east-west, over the whole core
+=======  ========  ===========  =========  ======================================
+
+The M2 rails join the M5 straps and the M5 straps join the M6 straps. A turned macro has its M4 supply stripes running north-south, parallel to M5, so M5 straps would meet them only by chance. The macro grid therefore joins the M6 straps, which cross every macro east-west, down to the macro's M4 stripes by stacked vias through M5. A macro of 16.72 um depth is crossed by three VDD and three VSS straps. ``check_power_grid`` passes on VDD and VSS at the floorplan (``make floorplan``), and the flow stops if it does not. The grid ends on M6, so no ``-cut_pitch`` is needed for the M6 to M7 vias.
+
+Supply points
+~~~~~~~~~~~~~
+
+The SoC feeds the block from above. Its grid crosses the strip with M7 straps, and every crossing of one of its VDD or VSS straps with one of our M6 straps of the same net is a via stack, so a supply point. We take the SoC's M7 straps of each net to stand every 20.7 um, which puts 22 columns along the strip. Each column crosses all 17 M6 straps of a net, over the macros as well as over the channel, so each net has 374 supply points. The floorplan stage finds the straps by query and writes the points to ``supply_points.toml`` in its build folder, in the form of sign-off's ``[power]`` table, and to one CSV file a net for the router's own grid analysis.
+
+The spacing follows from the drop. ``make ir-estimate`` solves the placed grid at the slow corner (0.63 V) with every input toggling once in ten cycles and each SRAM at 2 mW, 54.5 mW in all. These figures are estimates, because the activity is not the workload's and the placement has no clock tree yet.
+
+=======================================================  ========  ========
+supply points of a net                                   VDD drop  VSS drop
+=======================================================  ========  ========
+10 columns, 3 straps each (30 points)                    6.39%     6.46%
+22 columns, every M6 strap (374 points)                  0.89%     1.07%
+=======================================================  ========  ========
+
+With only a few points the current has to run along the M6 straps for tens of microns, and the thin M5 straps spread it poorly between them. Feeding every strap from above every 20.7 um keeps the estimate well under the 3% limit of the specification, which leaves room for the SoC's own share of the drop. Sign-off's own IR check, with the workload's activity, has not been run on this grid yet.
+
+Taps
+----
+
+``TAPCELL_ASAP7_75t_R`` is used both as tap and as end cap, at a tap distance of 25 um, which keeps every cell within 25 um of a tap in its own row and so within the kit's 30 um. The floorplan run inserted 2,133 taps and 676 end caps.
+
+Scan
+----
+
+Right after the floorplan is set, ``flow/scan_swap.tcl`` replaces every ``DFFHQN`` flip-flop by the ``SDFH`` cell of the same drive and threshold and ties its SE pin to ``scan_en``. The instance keeps the name that synthesis gave it. Both cells have only a QN output, so the polarity does not change. A flip-flop with a Q output would get an inverter behind its QN, but synthesis maps none. The four ``DFFASRHQN`` flip-flops of the two reset synchronizers have no scan twin and stay as they are. The flow stops if any other register has no twin.
+
+After a first global placement, ``flow/scan_stitch.tcl`` builds 16 chains by location. The ``clk`` flip-flops are sorted by height and cut into 15 bands of equal count, and each band becomes one chain from its ``scan_in`` pin on the west edge to its ``scan_out`` pin on the east edge, ordered west to east. Chain 15 takes the ``ring_clk`` flip-flops, also west to east. Each flip-flop's QN drives the next SI, so every chain inverts at every flip-flop. No chain ends on the first stage of a synchronizer. ``scan_en`` then reaches the SE pins and the clock gates' test enables through a buffer tree of ``BUFx4`` cells with a fanout of 16, built from the same placement in three levels.
+
+======  ========  ========================
+chain   clock     flip-flops (placement)
+======  ========  ========================
+0-14    ``clk``   755 or 756 each, 11,337
+15      ring_clk  329
+======  ========  ========================
+
+Stations
+--------
+
+The bus plan (:doc:`bus_plan`) fixes where the registers on the long buses stand. ``flow/stations.tcl`` holds each station in a column 8.64 um wide across the channel, as a placement region that only its own registers must stay in. The feedthrough stations are found by connectivity: the registers behind the ``ft_in`` pins are the first station, the registers behind those the second, and so on, together with the clock gate of each station. The other stations are found by register name.
+
+==================  =====================================  =========  ==========  =========
+station             registers                              count      x (share)   x (um)
+==================  =====================================  =========  ==========  =========
+feedthrough 0       first registers behind ``ft_in_*``     73 + gate  0.02        10.2
+feedthrough 1       next stage                             73 + gate  0.333       153.0
+feedthrough 2       next stage                             73 + gate  0.667       305.4
+feedthrough 3       stage that drives ``ft_out_*``         73 + gate  0.98        448.1
+lane 0              ``u_hlift.lane_*``                     42         0.31        142.5
+lane 1              ``u_coef_store.lane_*``                35         0.45        206.4
+ladder              ``u_estimator.base_ladder``            56         0.55        252.0
+lengths             ``u_estimator.g_candidate*.length_*``  96         0.62        283.9
+==================  =====================================  =========  ==========  =========
+
+The first and last feedthrough stations stand 2% in from the ends, next to the pins rather than on them, so that the pin column stays free for the input and output registers of the other ports.
+
+Clock trunk
+-----------
+
+``clk`` enters at the top of the west pin column. The plan is a trunk along the middle of the channel, on M6 for the east-west run, with a tap about every 60 um that feeds a local tree. The taps sit at equal distance from the trunk's root along its own wire, and the trunk is buffered evenly, so that registers at both ends see the same mean arrival. The SRAM clock pins are on the channel edges of the macros and are fed from the local trees beside them. The trunk belongs to the clock tree stage, which is not part of this floorplan run.
+
+Placement
+---------
+
+``flow/place.tcl`` runs a first global placement, stitches the chains, and places again, timing-driven and incrementally, at a target density of 0.62. It then repairs slew, capacitance and fanout (with a fanout limit of 24), legalizes, checks the placement and reports timing at the slow corner in both modes. Every stage runs on 8 threads. A database and a DEF are saved after each stage. The flow stops on any warning while reading the constraints, on an unconstrained endpoint or unclocked register in ``func`` other than the first SI pin of a chain, on a macro outside the core or on another macro, on an illegal placement and on an unconnected supply pin or an open grid.
+
+The figures below are from one ``make place`` run on the netlist of 46,640 cells, with placement parasitics, ideal clocks, the SRAM derate of the constraints, and no clock tree.
+
+===================================  ==============
+figure                               value
+===================================  ==============
+utilization at the floorplan         45.7%
+utilization after placement          46.4%
+standard cells after placement       53,416
+SLVT share                           5.8%
+``func`` worst setup slack           -104.5 ps
+``func`` total negative slack        -3,159 ps
+``shift`` worst setup slack          5,696 ps
+run time, floorplan / placement      3 s / 40 s
+===================================  ==============
+
+The worst ``func`` paths end in the estimator's scaling register (``u_scale_l.scaled``). Two runs of the same netlist gave the same DEF. In ``shift`` the registers behind the clock gates have no clock in the router's timer, because a gate whose test enable is held at 1 passes no edge there, so the shift figures cover only the ungated registers.

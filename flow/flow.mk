@@ -1,0 +1,86 @@
+# Layout stages through placement, included by the top Makefile
+
+LAYOUT_DIR ?= $(BUILD)/layout
+LAYOUT_THREADS ?= 8
+LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+ROUTER_FLAGS ?= -no_init
+PICTURE_TOOL ?= openroad
+LAYOUT_TCL := $(addprefix flow/,settings.tcl setup.tcl trace.tcl floorplan.tcl scan_swap.tcl macros.tcl pins.tcl \
+  stations.tcl pdn.tcl floorplan_checks.tcl place.tcl scan_stitch.tcl report.tcl report_shift.tcl)
+
+PLACED_DEF := $(LAYOUT_DIR)/3_place.def
+PLACED_NETLIST := $(LAYOUT_DIR)/3_place.v
+PLACE_TARGET := place
+FLOORPLAN_CHECK_TARGET := floorplan-check
+
+LAYOUT_ENV = PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+  NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
+
+# $(1): stage script, $(2): log, $(3): time limit in seconds
+define layout_stage
+	mkdir -p $(LAYOUT_DIR)
+	start=$$(date +%s); \
+	$(LAYOUT_ENV) timeout $(3) $(ROUTER) $(ROUTER_FLAGS) -exit $(1) >$(2) 2>&1 \
+	  || { grep -E 'FLOW-FAIL|ERROR|Error' $(2) | tail -20; echo "failed, see $(2)"; exit 1; }; \
+	echo "run time $$(( $$(date +%s) - start )) s" | tee -a $(2)
+endef
+
+$(LAYOUT_DIR)/2_floorplan.def: $(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_TCL)
+	$(call layout_stage,flow/floorplan.tcl,$(LAYOUT_DIR)/2_floorplan.log,1200)
+	grep -E '^(floorplan|scan swap|station|pins|supply points)' $(LAYOUT_DIR)/2_floorplan.log
+
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(LAYOUT_DIR)/2_floorplan.def $(SHIFT_SDC)
+	$(call layout_stage,flow/place.tcl,$(LAYOUT_DIR)/3_place.log,2400)
+	$(call layout_stage,flow/report_shift.tcl,$(LAYOUT_DIR)/3_place.shift.log,600)
+	head -12 $(LAYOUT_DIR)/3_place.func.rpt $(LAYOUT_DIR)/3_place.shift.rpt
+
+$(LAYOUT_DIR)/3_place.png: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ \
+	  timeout 300 $(PICTURE_TOOL) -no_init -exit flow/picture.tcl >$(LAYOUT_DIR)/picture.log 2>&1 \
+	  || { tail -5 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+floorplan: $(LAYOUT_DIR)/2_floorplan.def
+
+place: $(PLACED_DEF) $(LAYOUT_DIR)/3_place.png
+
+# $(1): DEF, $(2): stage
+define floorplan_check
+	$(LAYOUT_ENV) CHECK_DEF=$(1) CHECK_STAGE=$(2) timeout 600 $(ROUTER) $(ROUTER_FLAGS) -exit scripts/check_floorplan.tcl \
+	  >$(LAYOUT_DIR)/check_floorplan.$(2).log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|check_floorplan)|Error' $(LAYOUT_DIR)/check_floorplan.$(2).log; exit $$status
+endef
+
+# Both stages are checked, even when the first fails.
+floorplan-check: $(LAYOUT_DIR)/2_floorplan.def $(PLACED_DEF)
+	status=0; \
+	( $(call floorplan_check,$(LAYOUT_DIR)/2_floorplan.def,floorplan) ) || status=1; \
+	( $(call floorplan_check,$(PLACED_DEF),place) ) || status=1; \
+	exit $$status
+
+bus-plan-check: $(PLACED_DEF)
+	mkdir -p $(LAYOUT_DIR)
+	$(LAYOUT_ENV) CHECK_DEF=$(PLACED_DEF) CHECK_STAGE=place timeout 600 $(ROUTER) $(ROUTER_FLAGS) -exit scripts/check_bus_plan.tcl \
+	  >$(LAYOUT_DIR)/check_bus_plan.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|SKIP|check_bus_plan)|Error' $(LAYOUT_DIR)/check_bus_plan.log; exit $$status
+
+# The floorplan check must fail on a macro turned away from the channel.
+floorplan-check-test:
+	mkdir -p $(LAYOUT_DIR)
+	$(LAYOUT_ENV) CHECK_DEF=tests/cases/floorplan_macro_turned.def CHECK_STAGE=floorplan \
+	  timeout 300 $(ROUTER) $(ROUTER_FLAGS) -exit scripts/check_floorplan.tcl >$(LAYOUT_DIR)/check_floorplan.test.log 2>&1; \
+	  test $$? -eq 1 && grep -E '^FAIL macro_orientation: .*u_line_5' $(LAYOUT_DIR)/check_floorplan.test.log
+
+outline: $(SYNTH_NETLIST)
+	mkdir -p $(LAYOUT_DIR)
+	$(LAYOUT_ENV) timeout 300 $(ROUTER) $(ROUTER_FLAGS) -exit scripts/outline.tcl >$(LAYOUT_DIR)/outline.log 2>&1 \
+	  || { tail -5 $(LAYOUT_DIR)/outline.log; exit 1; }
+	grep -E '^outline' $(LAYOUT_DIR)/outline.log
+
+.PHONY: floorplan place floorplan-check bus-plan-check floorplan-check-test outline
+
+ir-estimate: $(PLACED_DEF)
+	$(LAYOUT_ENV) timeout 900 $(ROUTER) $(ROUTER_FLAGS) -exit scripts/ir_estimate.tcl >$(LAYOUT_DIR)/ir_estimate.log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(LAYOUT_DIR)/ir_estimate.log | tail -5; exit 1; }
+	grep -E 'Total|Worstcase|Average|Percentage' $(LAYOUT_DIR)/ir_estimate.rpt
+
+.PHONY: ir-estimate

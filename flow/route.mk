@@ -1,0 +1,84 @@
+# Layout stages from the clock tree to the GDS, included after flow/flow.mk
+
+ROUTE_TIME_LIMIT ?= 1200
+GDS_TOOL ?= klayout
+PYTHON ?= python3
+export ROUTE_TIME_LIMIT
+
+FINAL_DEF := $(LAYOUT_DIR)/6_final.def
+FINAL_GDS := $(LAYOUT_DIR)/6_final.gds
+FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
+
+$(LAYOUT_DIR)/4_cts.def: $(PLACED_DEF)
+	$(call layout_stage,flow/cts.tcl,$(LAYOUT_DIR)/4_cts.log,2400)
+	head -7 $(LAYOUT_DIR)/4_cts.rpt
+
+$(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/4_cts.def flow/sram_access.py
+	$(call layout_stage,flow/route.tcl,$(LAYOUT_DIR)/5_route.log,$$(( $(ROUTE_TIME_LIMIT) + 1800 )))
+	head -7 $(LAYOUT_DIR)/5_2_global_route.rpt
+	grep -E 'Number of violations' $(LAYOUT_DIR)/5_route.log | tail -1
+	$(PYTHON) flow/sram_access.py $(LAYOUT_DIR)/5_route.sram_access.txt $(LAYOUT_DIR)/5_route_ports.def $@
+
+$(LAYOUT_DIR)/5_eco.def: $(LAYOUT_DIR)/5_route.def
+	$(call layout_stage,flow/eco.tcl,$(LAYOUT_DIR)/5_eco.log,$$(( $(ROUTE_TIME_LIMIT) + 1800 )))
+	head -7 $(LAYOUT_DIR)/5_eco.rpt
+
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(LAYOUT_DIR)/5_eco.def
+	$(call layout_stage,flow/finish.tcl,$(LAYOUT_DIR)/6_final.log,1800)
+	head -7 $(LAYOUT_DIR)/6_final.rpt
+
+# The cells' layouts come from the platform's GDS of each flavor. The SRAM has none, so it stays an
+# empty cell, which the checks take as a black box.
+GDS_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(LAYOUT_PLATFORM)/lef/fakeram_256x64.lef
+GDS_CELLS := $(foreach flavor,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	PLATFORM_DIR=$(LAYOUT_PLATFORM) GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" GDS_EMPTY_ALLOWED=fakeram_256x64 \
+	  timeout 900 $(GDS_TOOL) -zz -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -r flow/gds.py >$(LAYOUT_DIR)/6_final.gds.log 2>&1 \
+	  || { tail -5 $(LAYOUT_DIR)/6_final.gds.log; rm -f $@; exit 1; }
+	tail -1 $(LAYOUT_DIR)/6_final.gds.log
+
+$(LAYOUT_DIR)/6_final.png: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_FILE=$@ \
+	  timeout 300 $(PICTURE_TOOL) -no_init -exit flow/picture.tcl >$(LAYOUT_DIR)/6_final.picture.log 2>&1 \
+	  || { tail -5 $(LAYOUT_DIR)/6_final.picture.log; exit 1; }
+
+cts: $(LAYOUT_DIR)/4_cts.def
+
+route: $(LAYOUT_DIR)/5_route.def
+
+final: $(FINAL_DEF) $(FINAL_GDS) $(LAYOUT_DIR)/6_final.png
+
+# The top Makefile's recipe runs the sign-off; this only makes sure the layout it reads is current.
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+
+.PHONY: cts route final
+
+# own checks of the final netlist
+# Each runs once more on a netlist broken on purpose and must fail there: the scan flush with the
+# SI pin of the 5,000th scan flip-flop tied low, the reset check with the core reset synchronizer's
+# clears tied off.
+CHECK_DIR := $(LAYOUT_DIR)/checks
+CHECK_ENV = SIMULATOR=$(SIMULATOR) PLATFORM_DIR=$(LAYOUT_PLATFORM)
+
+scan-flush: $(FINAL_NETLIST)
+	$(CHECK_ENV) scripts/scan_flush.sh $(FINAL_NETLIST) $(CHECK_DIR)/scan_flush
+
+reset-check: $(FINAL_NETLIST)
+	$(CHECK_ENV) scripts/reset_check.sh $(FINAL_NETLIST) $(CHECK_DIR)/reset_check
+
+scan-flush-test: $(FINAL_NETLIST)
+	mkdir -p $(CHECK_DIR)/scan_flush_broken
+	perl -pe 'if (/^\s*SDFH/) { $$count++ } if ($$count == 5000 && !$$done && s/\.SI\([^()]*\)/.SI(1'"'"'b0)/) { $$done = 1 }' \
+	  $(FINAL_NETLIST) >$(CHECK_DIR)/scan_flush_broken/netlist.v
+	! $(CHECK_ENV) scripts/scan_flush.sh $(CHECK_DIR)/scan_flush_broken/netlist.v $(CHECK_DIR)/scan_flush_broken
+
+reset-check-test: $(FINAL_NETLIST)
+	mkdir -p $(CHECK_DIR)/reset_check_broken
+	perl -pe 'if (/\\u_core_reset\.stage\[/) { $$inside = 1 } if ($$inside && s/\.RESETN\([^()]*\)/.RESETN(1'"'"'b1)/) { $$inside = 0 }' \
+	  $(FINAL_NETLIST) >$(CHECK_DIR)/reset_check_broken/netlist.v
+	! $(CHECK_ENV) scripts/reset_check.sh $(CHECK_DIR)/reset_check_broken/netlist.v $(CHECK_DIR)/reset_check_broken
+
+.PHONY: scan-flush reset-check scan-flush-test reset-check-test

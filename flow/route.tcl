@@ -1,0 +1,67 @@
+# Global and detailed routing stage
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/corners.tcl
+set flow_dir [file dirname [info script]]
+
+read_db $layout_dir/4_cts.odb
+read_constraints $::env(FUNC_SDC)
+define_scenes
+
+# The fast Liberty's XOR and XNOR cells have arcs that the slow ones lack, which warns once at the
+# first timing update. That update comes first, so the constraints against the tree read cleanly.
+report_worst_slack -max -digits 1
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+add_shift_mode
+set_dont_use $dont_use_cells
+set min_clock_layer M4
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_signoff_parts -noise_cures 0
+
+# global route
+# M2 and M3 carry the pin access of every cell in the channel, so they keep more room back than
+# the layers above. Judged on the congestion report of each run.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+global_route -congestion_report_file $layout_dir/5_1_congestion.rpt -congestion_iterations 100 -verbose
+write_stage 5_1_global_route
+
+# repair on global routes
+set setup_margin 5
+set hold_margin 8
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $layout_dir/5_2_congestion.rpt
+global_connect
+check_supplies
+
+estimate_parasitics -global_routing
+check_constraints
+set stage 5_2_global_route
+source $flow_dir/stage_report.tcl
+write_stage 5_2_global_route
+
+# detailed route
+# The SRAM pins are swapped for ports on their access pads first (see flow/sram_access.tcl).
+source $flow_dir/sram_access.tcl
+global_route -start_incremental
+swap_sram_pins_for_ports $layout_dir/5_route.sram_access.txt
+global_route -end_incremental
+
+# The SoC's grid owns M8 and up, so signals stay on M7 and below.
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $layout_dir/5_route.drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+remove_sram_access_blockages
+check_antennas -report_file $layout_dir/5_route.antenna.rpt
+write_stage 5_route_ports

@@ -1,0 +1,107 @@
+# Layout settings of cepheus_rce, by stage
+
+set design_name cepheus_rce
+set platform_dir $::env(PLATFORM_DIR)
+set layout_dir $::env(LAYOUT_DIR)
+set thread_count $::env(LAYOUT_THREADS)
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavors {R L SL}
+set macro_master fakeram_256x64
+set slow_lib_groups {
+  AO_%s_SS_nldm_211120.lib.gz
+  INVBUF_%s_SS_nldm_220122.lib.gz
+  OA_%s_SS_nldm_211120.lib.gz
+  SEQ_%s_SS_nldm_220123.lib
+  SIMPLE_%s_SS_nldm_211120.lib.gz
+}
+set slow_lib_vts {RVT LVT SLVT}
+
+# floorplan outline
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set target_utilization 0.46
+set core_width 456.192
+set core_height 91.260
+set core_margin 1.080
+
+# macro rows
+set macro_length 42.000
+set macro_depth 16.720
+set line_store_x 0.000
+set coef_store_x 168.000
+set macro_channel_halo 1.080
+set macro_north_orient R90
+set macro_south_orient R270
+
+# pins, in the order of the interface from north to south
+set pin_layer M4
+set feedthrough_pin_layer M6
+set west_pins {
+  clk rst_n ring_clk ring_rst_n
+  pix_valid pix_data pix_sol pix_eol pix_sof pix_eof
+  ring_in_valid ring_in_data
+  ft_in_valid ft_in_data
+  scan_in scan_en scan_mode
+}
+set east_pins {
+  out_valid out_last out_data out_ready
+  ring_out_valid ring_out_data
+  ft_out_valid ft_out_data
+  scan_out
+}
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_macro_halo 1.080
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.540
+set m5_strap_width 0.120
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.400
+set m5_strap_offset 0.300
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.400
+set m6_strap_offset 0.513
+set macro_grid_halo 1.080
+
+# The SoC grid crosses the strip with M7 straps every 1/22 of its length, and each
+# crossing with one of our M6 straps of the same net is a supply point.
+set supply_point_columns 22
+set supply_point_size 1.0
+set supply_voltage 0.63
+
+# scan
+set scan_chain_count 16
+set scan_ring_chain 15
+set scan_enable_port scan_en
+set scan_fanout 16
+set scan_buffer_master BUFx4_ASAP7_75t_R
+set scan_no_chain_end {*meta*}
+set reset_sync_flop_limit 4
+
+# feedthrough stations, as shares of the core width, found by tracing from the pins
+set feedthrough_ports {ft_in_data ft_in_valid}
+set feedthrough_station_x {0.02 0.333 0.667 0.98}
+set station_width 8.640
+
+# stations of the lane bus, candidate ladder and candidate lengths, by register name
+set named_stations {
+  lane_station_0 {u_hlift.lane_*} 0.31
+  lane_station_1 {u_coef_store.lane_*} 0.45
+  ladder_station {u_estimator.base_ladder*} 0.55
+  length_station {u_estimator.g_candidate*length_*} 0.62
+}
+
+# placement
+set place_density 0.62
+set max_fanout 24
+set min_routing_layer M2
+set max_routing_layer M7
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*DC*}
