@@ -21,6 +21,8 @@ check_constraints
 # repair and legal rows
 set_max_fanout $max_fanout [current_design]
 repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -95,12 +95,15 @@ set station_width 8.640
 set named_stations {
   lane_station_0 {u_hlift.lane_*} 0.31
   lane_station_1 {u_coef_store.lane_*} 0.45
+  lane_station_2 {lane_station*} 0.42
   ladder_station {u_estimator.base_ladder*} 0.55
   length_station {u_estimator.g_candidate*length_*} 0.62
 }
 
 # placement
 set place_density 0.62
+# setup repair once placed; the clock tree stage repairs again with the tree built
+set place_setup_margin 0
 set max_fanout 24
 set min_routing_layer M2
 set max_routing_layer M7

@@ -126,7 +126,7 @@ module cepheus_rce #(
   );
 
   // horizontal lifting
-  lane_t lane;
+  lane_t lane_horizontal;
 
   rce_hlift u_hlift (
     .clk            (clk),
@@ -140,8 +140,37 @@ module cepheus_rce #(
     .in_group       (vertical_group),
     .in_frame_first (vertical_frame_first),
     .in_frame_last  (vertical_frame_last),
-    .lane           (lane)
+    .lane           (lane_horizontal)
   );
+
+  // lane station beside the estimator
+  // The lane crosses a third of the strip and fans out to the estimator's sixteen product trees, so it
+  // is registered again where it arrives. The rate loop counts from this register, its users' input.
+  lane_t lane;
+  lane_t lane_station;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      lane_station.valid <= 1'b0;
+    end else begin
+      lane_station.valid <= lane_horizontal.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_station.coef_l      <= lane_horizontal.coef_l;
+    lane_station.coef_h      <= lane_horizontal.coef_h;
+    lane_station.odd         <= lane_horizontal.odd;
+    lane_station.level       <= lane_horizontal.level;
+    lane_station.band_first  <= lane_horizontal.band_first;
+    lane_station.band_last   <= lane_horizontal.band_last;
+    lane_station.first       <= lane_horizontal.first;
+    lane_station.last        <= lane_horizontal.last;
+    lane_station.frame_first <= lane_horizontal.frame_first;
+    lane_station.frame_last  <= lane_horizontal.frame_last;
+  end
+
+  assign lane = lane_station;
 
   // size estimator
   logic                        cost_valid;
