@@ -41,7 +41,7 @@ The plan was reviewed twice before the RTL was written, by reading it against th
      - The ladder followed the previous choice without bounds, drove the base index negative on a lens-cap frame, and climbed back too slowly after an escape.
      - moderate
      - ``B_0`` is clamped, and after an escape the next ladder starts above the old coarsest candidate (section 5.1).
-     - ``noise`` at 8 candidates; model at 4 and 12
+     - ``noise`` at 11 candidates; model at 4, 8 and 12
    * - R7
      - The escape did not keep the slack non-negative when the target was below one header word a precinct, and bit lengths were compared against word output.
      - moderate

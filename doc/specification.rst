@@ -127,7 +127,7 @@ A precinct's body is the codewords of lane positions 0 to 4,095, lane L before l
 5.1 Candidates
 ~~~~~~~~~~~~~~
 
-The estimator measures each precinct at ``C`` base indices (parameter ``CANDIDATES``, 4 to 12, built with 8), ``B_j = B_0 + j * D`` for ``j = 0 .. C-1``, finest first, where ``D`` is register ``LADDER.delta`` (1 to 15, with ``(C-1) * D <= 127``).
+The estimator measures each precinct at ``C`` base indices (parameter ``CANDIDATES``, 4 to 12, built with 11, the count whose synthesized netlist comes nearest the planned 50,000 cells), ``B_j = B_0 + j * D`` for ``j = 0 .. C-1``, finest first, where ``D`` is register ``LADDER.delta`` (1 to 15, with ``(C-1) * D <= 127``).
 
 The ladder's start depends only on precincts that finished two places earlier, so no blanking can change it::
 
@@ -167,7 +167,7 @@ Line and frame blanking may both be zero. 8K at 120 fps uses 94% of the cycles, 
 7. Units
 --------
 
-Cell counts are first estimates at eight candidates, before scan and repair.
+Cell counts are the plan's first estimates at eight candidates, before scan and repair. The synthesized counts at every candidate count tried are in the run records.
 
 .. list-table::
    :header-rows: 1

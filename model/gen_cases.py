@@ -131,7 +131,7 @@ def write_case(root, name, frames, candidates):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
-    parser.add_argument("--candidates", type=int, default=8)
+    parser.add_argument("--candidates", type=int, default=11)
     parser.add_argument("cases", nargs="*", help="case names, all by default")
     args = parser.parse_args(argv)
 

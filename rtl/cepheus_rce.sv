@@ -1,6 +1,6 @@
 // Cepheus-RCE raw Bayer wavelet encoder, one 2,048-column stripe
 module cepheus_rce #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 11
 ) (
   // clocks and resets
   input  logic        clk,

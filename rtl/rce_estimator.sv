@@ -8,7 +8,7 @@
 // The steps are registered one position ahead from a count of the position in
 // the fixed lane order.
 module rce_estimator #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 11
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

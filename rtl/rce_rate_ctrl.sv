@@ -8,7 +8,7 @@
 // before the next precinct. Budget and slack come from a serial divider that
 // runs once at the frame's first coefficient.
 module rce_rate_ctrl #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 11
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

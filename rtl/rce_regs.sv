@@ -8,7 +8,7 @@
 module rce_regs
   import rce_pkg::*;
 #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 11
 ) (
   // ring side
   input  logic        ring_clk,

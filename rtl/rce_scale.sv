@@ -6,7 +6,7 @@
 // by the step's octave e, so that mag[j] = (|coef| * M[f]) >> (15 + e) exactly as
 // rce_quant gives it, with the same two cycles of latency.
 module rce_scale #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 11
 ) (
   input  logic                         clk,
   input  logic                         in_valid,

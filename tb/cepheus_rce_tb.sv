@@ -3,7 +3,7 @@
 // Self-checking top-level testbench of cepheus_rce, one run per +test=NAME
 module cepheus_rce_tb;
 
-  localparam int CANDIDATES = 8;
+  localparam int CANDIDATES = 11;
   localparam int COLUMNS = 2048;
   localparam int MAX_FRAMES = 8;
   localparam int MAX_PIXELS = 1 << 18;
