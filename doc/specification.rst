@@ -240,7 +240,6 @@ signal                 bits   meaning
 ``lane_odd``           1      odd-column plane (Gr or B)
 ``lane_level``         3      0 H1, 1 H2, 2 H3, 3 H4, 4 L4
 ``lane_band_first``    1      first coefficient of its band in this plane row
-``lane_band_last``     1      last coefficient of its band in this plane row
 ``lane_first``         1      position 0 of a precinct
 ``lane_last``          1      position 4,095 of a precinct
 ``lane_frame_first``   1      the precinct is the frame's first

@@ -163,7 +163,6 @@ module cepheus_rce #(
     lane_station.odd         <= lane_horizontal.odd;
     lane_station.level       <= lane_horizontal.level;
     lane_station.band_first  <= lane_horizontal.band_first;
-    lane_station.band_last   <= lane_horizontal.band_last;
     lane_station.first       <= lane_horizontal.first;
     lane_station.last        <= lane_horizontal.last;
     lane_station.frame_first <= lane_horizontal.frame_first;

@@ -233,14 +233,11 @@ module rce_hlift (
   // band of the slot
   logic [3:0] slot_low;
   logic       slot_top;
-  logic       slot_bottom;
   logic [2:0] band;
   logic       band_first;
-  logic       band_last;
 
-  assign slot_low    = emit_slot[3:0];
-  assign slot_top    = (emit_slot[9:4] == 6'd0);
-  assign slot_bottom = (emit_slot[9:4] == 6'd63);
+  assign slot_low = emit_slot[3:0];
+  assign slot_top = (emit_slot[9:4] == 6'd0);
 
   always_comb begin
     if (slot_low == 4'd0) begin
@@ -257,7 +254,6 @@ module rce_hlift (
   end
 
   assign band_first = slot_top && (slot_low == 4'd0 || slot_low == 4'd1 || slot_low == 4'd2 || slot_low == 4'd4 || slot_low == 4'd8);
-  assign band_last  = slot_bottom && (slot_low == 4'd0 || slot_low == 4'd15 || slot_low == 4'd14 || slot_low == 4'd12 || slot_low == 4'd8);
 
   assign pop_odd = emit_odd;
 
@@ -271,7 +267,6 @@ module rce_hlift (
   logic        lane_odd;
   logic [2:0]  lane_level;
   logic        lane_band_first;
-  logic        lane_band_last;
   logic        lane_first;
   logic        lane_last;
   logic        lane_frame_first;
@@ -283,7 +278,6 @@ module rce_hlift (
       lane_odd         <= 1'b0;
       lane_level       <= '0;
       lane_band_first  <= 1'b0;
-      lane_band_last   <= 1'b0;
       lane_first       <= 1'b0;
       lane_last        <= 1'b0;
       lane_frame_first <= 1'b0;
@@ -293,7 +287,6 @@ module rce_hlift (
       lane_odd         <= emit_odd;
       lane_level       <= band;
       lane_band_first  <= band_first;
-      lane_band_last   <= band_last;
       lane_first       <= !emit_group && !emit_odd && (emit_slot == 10'd0);
       lane_last        <= emit_group && emit_odd && (emit_slot == 10'd1023);
       lane_frame_first <= emit_frame_first;
@@ -312,7 +305,6 @@ module rce_hlift (
   assign lane.odd         = lane_odd;
   assign lane.level       = lane_level;
   assign lane.band_first  = lane_band_first;
-  assign lane.band_last   = lane_band_last;
   assign lane.first       = lane_first;
   assign lane.last        = lane_last;
   assign lane.frame_first = lane_frame_first;

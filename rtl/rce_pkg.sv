@@ -23,7 +23,6 @@ package rce_pkg;
     logic        odd;
     logic [2:0]  level;
     logic        band_first;
-    logic        band_last;
     logic        first;
     logic        last;
     logic        frame_first;

@@ -106,8 +106,9 @@ result feedthrough_latency [expr {$direct == 73}] "$direct of 73 output bits com
 # named stations: lane bus, candidate ladder and candidate lengths
 set candidates 8
 set planned_widths [dict create \
-  lane_station_0 43 \
+  lane_station_0 42 \
   lane_station_1 35 \
+  lane_station_2 42 \
   ladder_station [expr {$candidates * 7}] \
   length_station [expr {$candidates * 2 * 6}]]
 foreach {name pattern share} $named_stations {

@@ -94,8 +94,7 @@ def main(argv=None):
         meta_file.writelines(f"{value:08x}\n" for value in counts)
         meta_file.write(f"{packed:016x}\n")
     with open(os.path.join(args.out, "tags.hex"), "w") as tag_file:
-        tags = (model.POSITION_BAND_LAST.astype(np.int64) << 5) | (model.POSITION_BAND_FIRST << 4) \
-            | (model.POSITION_LEVEL << 1) | (position & 1)
+        tags = (model.POSITION_BAND_FIRST.astype(np.int64) << 4) | (model.POSITION_LEVEL << 1) | (position & 1)
         tag_file.writelines(f"{int(tag):02x}\n" for tag in tags)
     with open(os.path.join(args.out, "frames.hex"), "w") as frame_file:
         frame_file.writelines(f"{precinct:08x}{word:08x}\n" for precinct, word in starts)

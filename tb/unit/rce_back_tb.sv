@@ -25,7 +25,7 @@ module rce_back_tb;
   logic [64:0] words [MAX_WORDS];
   logic [63:0] meta [4];
   logic [63:0] frame_starts [16];
-  logic [5:0]  tags [4096];
+  logic [4:0]  tags [4096];
   string       folder;
   int          precinct_count;
   int          word_count;
@@ -170,7 +170,6 @@ module rce_back_tb;
         lane.odd         <= tags[lane_position][0];
         lane.level       <= tags[lane_position][3:1];
         lane.band_first  <= tags[lane_position][4];
-        lane.band_last   <= tags[lane_position][5];
         lane.first       <= entry[32];
         lane.last        <= entry[33];
         lane.frame_first <= entry[34];
@@ -296,9 +295,9 @@ module rce_back_tb;
   // the coder's own lane tags against the model's
   always @(posedge clk) begin
     if (rst_n && u_coder.go) begin
-      if ({u_coder.band_first, u_coder.level, u_coder.position[0]} !== tags[u_coder.position][4:0]) begin
+      if ({u_coder.band_first, u_coder.level, u_coder.position[0]} !== tags[u_coder.position]) begin
         $error("position %0d: coder tags %b, model %b", u_coder.position,
-               {u_coder.band_first, u_coder.level, u_coder.position[0]}, tags[u_coder.position][4:0]);
+               {u_coder.band_first, u_coder.level, u_coder.position[0]}, tags[u_coder.position]);
         errors++;
       end
     end

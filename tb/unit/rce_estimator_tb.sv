@@ -67,7 +67,7 @@ module rce_estimator_tb;
   rce_pkg::cfg_t frame_cfg [MAX_FRAMES];
   logic [15:0]   lane_coef_l [MAX_FRAMES][PRECINCTS][POSITIONS];
   logic [15:0]   lane_coef_h [MAX_FRAMES][PRECINCTS][POSITIONS];
-  logic [9:0]    lane_tags   [MAX_FRAMES][PRECINCTS][POSITIONS];
+  logic [8:0]    lane_tags   [MAX_FRAMES][PRECINCTS][POSITIONS];
   int            model_first_base [MAX_FRAMES][PRECINCTS];
   int            model_cost       [MAX_FRAMES][PRECINCTS][CANDIDATES];
   int            model_base       [MAX_FRAMES][PRECINCTS];
@@ -123,7 +123,7 @@ module rce_estimator_tb;
       if (n != i / POSITIONS || p != i % POSITIONS) $fatal(1, "lane dump out of order at frame %0d line %0d", f, i);
       lane_coef_l[f][n][p] = 16'(values[0]);
       lane_coef_h[f][n][p] = 16'(values[1]);
-      lane_tags[f][n][p]   = {values[2][0], 3'(values[3]), values[4][0], values[5][0],
+      lane_tags[f][n][p]   = {values[2][0], 3'(values[3]), values[4][0],
                               values[6][0], values[7][0], values[8][0], values[9][0]};
     end
     $fclose(fd);
@@ -176,7 +176,7 @@ module rce_estimator_tb;
         lane.valid       = 1'b1;
         lane.coef_l      = lane_coef_l[f][n][p];
         lane.coef_h      = lane_coef_h[f][n][p];
-        {lane.odd, lane.level, lane.band_first, lane.band_last,
+        {lane.odd, lane.level, lane.band_first,
          lane.first, lane.last, lane.frame_first, lane.frame_last} = lane_tags[f][n][p];
       end
     end

@@ -17,7 +17,6 @@ package rce_front_ref;
     int odd;
     int level;
     int band_first;
-    int band_last;
     int first;
     int last;
     int frame_first;
@@ -76,10 +75,6 @@ package rce_front_ref;
 
   function automatic int is_band_first(int k);
     return int'(k == 0 || k == 1 || k == 2 || k == 4 || k == 8);
-  endfunction
-
-  function automatic int is_band_last(int k);
-    return int'(k == 1008 || k == 1023 || k == 1022 || k == 1020 || k == 1016);
   endfunction
 
   // Expected streams of one frame of pixels (row-major, 2,048 a row, raw 12-bit values).
@@ -187,7 +182,6 @@ package rce_front_ref;
               p.odd = odd;
               p.level = level;
               p.band_first = is_band_first(k);
-              p.band_last = is_band_last(k);
               p.first = int'(group == 0 && k == 0 && odd == 0);
               p.last = int'(group == 1 && k == 1023 && odd == 1);
               p.frame_first = int'(n == 0);

@@ -139,13 +139,13 @@ module rce_hlift_tb;
       end else begin
         e = expect_lane.pop_front();
         if (int'($signed(lane.coef_l)) != e.coef_l || int'($signed(lane.coef_h)) != e.coef_h || lane.odd != e.odd[0]
-            || lane.level != e.level[2:0] || lane.band_first != e.band_first[0] || lane.band_last != e.band_last[0]
+            || lane.level != e.level[2:0] || lane.band_first != e.band_first[0]
             || lane.first != e.first[0] || lane.last != e.last[0] || lane.frame_first != e.frame_first[0]
             || lane.frame_last != e.frame_last[0]) begin
-          fail($sformatf("lane %0d: got L %0d H %0d odd %0d lvl %0d bf %0d bl %0d f %0d l %0d ff %0d fl %0d, want L %0d H %0d odd %0d lvl %0d bf %0d bl %0d f %0d l %0d ff %0d fl %0d",
+          fail($sformatf("lane %0d: got L %0d H %0d odd %0d lvl %0d bf %0d f %0d l %0d ff %0d fl %0d, want L %0d H %0d odd %0d lvl %0d bf %0d f %0d l %0d ff %0d fl %0d",
                          lane_seen - 1, $signed(lane.coef_l), $signed(lane.coef_h), lane.odd, lane.level, lane.band_first,
-                         lane.band_last, lane.first, lane.last, lane.frame_first, lane.frame_last,
-                         e.coef_l, e.coef_h, e.odd, e.level, e.band_first, e.band_last, e.first, e.last, e.frame_first, e.frame_last));
+                         lane.first, lane.last, lane.frame_first, lane.frame_last,
+                         e.coef_l, e.coef_h, e.odd, e.level, e.band_first, e.first, e.last, e.frame_first, e.frame_last));
         end
       end
     end
@@ -341,6 +341,7 @@ module rce_hlift_tb;
       int column;
       int low;
       int high;
+      int band_last;
       position_t p;
       vertical_t v;
       rows = heights[f];
@@ -379,11 +380,12 @@ module rce_hlift_tb;
           end
         end
       end
+      // The model's table keeps a band_last column, which the lane no longer carries, so it is read and dropped.
       file = $fopen($sformatf("%s/frame%0d_lanes.txt", dump_dir, f), "r");
       void'($fgets(line, file));
       words = 0;
       while ($fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d %d", n, value, p.coef_l, p.coef_h, p.odd, p.level,
-                     p.band_first, p.band_last, p.first, p.last, p.frame_first, p.frame_last) == 12) begin
+                     p.band_first, band_last, p.first, p.last, p.frame_first, p.frame_last) == 12) begin
         expect_lane.push_back(p);
         words++;
       end
@@ -401,7 +403,7 @@ module rce_hlift_tb;
   // control outputs known two cycles into reset
   task automatic check_known(string when);
     if ($isunknown({px_valid, busy, marker_errors, frame_cfg, v_valid, v_odd, v_group, v_frame_first, v_frame_last,
-                    lane.valid, lane.odd, lane.level, lane.band_first, lane.band_last, lane.first, lane.last,
+                    lane.valid, lane.odd, lane.level, lane.band_first, lane.first, lane.last,
                     lane.frame_first, lane.frame_last})) begin
       fail({"control output unknown two cycles into reset ", when});
     end
