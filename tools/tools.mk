@@ -23,7 +23,9 @@ LAYOUT_LIBS = $(call slow_libs,RVT LVT SLVT) $(SRAM_LIB)
 SYNTH_EFFORT ?= medium
 SYNTH_FLOORPLAN ?=
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl))
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/run.json $@
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_FLAVOURS="$(SYNTH_FLAVOURS)" \
