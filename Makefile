@@ -16,6 +16,22 @@ SYNTH_NETLIST := $(SYNTH_DIR)/cepheus_rce.v
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := synth
 
+# content stamps
+# A stage is redone when the content of its inputs changes, not their dates. Each stage depends on a
+# stamp that lists its inputs' checksums and is rewritten only when one of them differs.
+STAMP_DIR := $(BUILD)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+# $(1): stamp name, $(2): input files
+define content_stamp
+$(STAMP_DIR)/$(1).sha: $(2) FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(2) >$$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
 # The layout stages name their results (PLACED_DEF, PLACED_NETLIST, FINAL_DEF) and the targets that CI runs.
 include flow/flow.mk
 include flow/route.mk

@@ -25,11 +25,15 @@ define layout_stage
 	echo "run time $$(( $$(date +%s) - start )) s" | tee -a $(2)
 endef
 
-$(LAYOUT_DIR)/2_floorplan.def: $(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_TCL)
+$(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_TCL)))
+
+$(LAYOUT_DIR)/2_floorplan.def: $(STAMP_DIR)/floorplan.sha
 	$(call layout_stage,flow/floorplan.tcl,$(LAYOUT_DIR)/2_floorplan.log,1200)
 	grep -E '^(floorplan|scan swap|station|pins|supply points)' $(LAYOUT_DIR)/2_floorplan.log
 
-$(PLACED_DEF) $(PLACED_NETLIST) &: $(LAYOUT_DIR)/2_floorplan.def $(SHIFT_SDC)
+$(eval $(call content_stamp,place,$(LAYOUT_DIR)/2_floorplan.def $(SHIFT_SDC) $(LAYOUT_TCL)))
+
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMP_DIR)/place.sha
 	$(call layout_stage,flow/place.tcl,$(LAYOUT_DIR)/3_place.log,2400)
 	$(call layout_stage,flow/report_shift.tcl,$(LAYOUT_DIR)/3_place.shift.log,600)
 	head -12 $(LAYOUT_DIR)/3_place.func.rpt $(LAYOUT_DIR)/3_place.shift.rpt
