@@ -25,13 +25,13 @@ This table lists every bus that spans more than a third of the strip, about 150 
      - M4, M6
      - 1 cycle a station, the rate loop counted from ``lane_station``
    * - candidate lengths
-     - ``CANDIDATES`` x 2 x 6 (96)
+     - ``CANDIDATES`` x 2 x 6 (132)
      - estimator candidates to their accumulators beside the controller
      - 1, ``length_l`` and ``length_h`` at 0.62
      - M6
      - 1 cycle, inside the 10-cycle rate loop
    * - candidate ladder
-     - 11 in (base and delta), 56 out (``CANDIDATES`` x 7)
+     - 11 in (base and delta), 77 out (``CANDIDATES`` x 7)
      - controller to every estimator quantizer
      - 1, ``base_ladder`` at 0.55
      - M6

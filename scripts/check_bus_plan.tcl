@@ -104,7 +104,8 @@ foreach bterm [$block getBTerms] {
 result feedthrough_latency [expr {$direct == 73}] "$direct of 73 output bits come from the fourth station through buffers only"
 
 # named stations: lane bus, candidate ladder and candidate lengths
-set candidates 8
+# the count the block is built with (CANDIDATES of the top)
+set candidates 11
 set planned_widths [dict create \
   lane_station_0 42 \
   lane_station_1 35 \
