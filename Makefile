@@ -66,6 +66,10 @@ signoff-design:
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
+# The bench with its coverage and mutants: what CI runs on every landing.
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
@@ -86,7 +90,7 @@ ci:
 	  failed=$$((failed + 1)); echo "=== $$1: FAILED"; return 1; \
 	}; \
 	skip() { failed=$$((failed + 1)); echo "=== $$1: FAILED, not run because $$2 failed"; }; \
-	run signoff-bench; \
+	run signoff-function; \
 	if run synth; then \
 	  if run $(PLACE_TARGET); then \
 	    run eq-placed; \
@@ -101,4 +105,4 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: synth supply-points signoff-validate signoff-design signoff-bench early early-synth signoff ci
+.PHONY: synth supply-points signoff-validate signoff-design signoff-bench signoff-function early early-synth signoff ci
