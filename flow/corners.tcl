@@ -26,13 +26,14 @@ proc define_scenes {} {
 }
 
 # Scan shift as a second mode, so that repairs see the chain heads' hold from the scan_in pins.
-# The fast Liberty's XOR and XNOR cells have arcs that the slow ones lack, which warns (STA-1122)
-# at a first timing update; only that warning is let through.
+# Three warnings are let through: the mode has no scene until the lines below (STA-3373), the
+# func mode has two scenes (STA-1556), and the fast Liberty's XOR and XNOR cells have arcs that
+# the slow ones lack (STA-1122).
 proc add_shift_mode {} {
   global slow_lib_files fast_lib_files
   tee -variable sdc_output [list read_sdc -mode shift $::env(SHIFT_SDC)]
   foreach line [split $sdc_output "\n"] {
-    if {[regexp -nocase {warning|error} $line] && ![string match *STA-1122* $line]} {
+    if {[regexp -nocase {warning|error} $line] && ![regexp {STA-1122|STA-1556|STA-3373} $line]} {
       stop_flow "constraints $::env(SHIFT_SDC): $line"
     }
   }

@@ -59,10 +59,8 @@ foreach inst [$block getInsts] {
 # below the taps. It is built only with CLOCK_TRUNK set: the tree builder does not balance
 # the local trees against each other nor the gated branches against the taps, and the first
 # try left 186 ps between registers where the builder's own tree left 68 ps.
-set clock_trunk_levels [expr {[info exists ::env(CLOCK_TRUNK)] ? 3 : 0}]
-if {$clock_trunk_levels > 0} {
 proc trunk_buffer {name x y input_net} {
-  global block dbu clock_trunk_buffer
+  global block dbu clock_trunk_buffer trunk_nets
   set master [[ord::get_db] findMaster $clock_trunk_buffer]
   set inst [odb::dbInst_create $block $master $name]
   set output_net [odb::dbNet_create $block ${name}_net]
@@ -71,57 +69,57 @@ proc trunk_buffer {name x y input_net} {
   [$inst findITerm Y] connect $output_net
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
-  lappend ::trunk_nets $output_net
+  lappend trunk_nets $output_net
   return $output_net
 }
 
+set clock_trunk_levels [expr {[info exists ::env(CLOCK_TRUNK)] ? 3 : 0}]
 set clock_trunk_buffer BUFx12f_ASAP7_75t_L
 set clock_trunk_layers M5-M6
 set trunk_nets {}
-set port_y [lindex [pin_location [lindex [[$block findBTerm clk] getBPins] 0]] 1]
-set root_net [trunk_buffer clock_trunk_root [expr {$core_llx + 2.0}] $channel_y $clock_net]
-set feed_net [trunk_buffer clock_trunk_feed [expr {$core_llx + $core_width / 4}] $channel_y $root_net]
-set level_nets [list [trunk_buffer clock_trunk_centre [expr {$core_llx + $core_width / 2}] $channel_y $feed_net]]
-for {set level 1} {$level <= $clock_trunk_levels} {incr level} {
-  set branch_count [expr {1 << $level}]
-  set next_nets {}
-  for {set branch 0} {$branch < $branch_count} {incr branch} {
-    set x [expr {$core_llx + (2 * $branch + 1) * $core_width / (2 * $branch_count)}]
-    lappend next_nets [trunk_buffer clock_trunk_${level}_$branch $x $channel_y [lindex $level_nets [expr {$branch / 2}]]]
+set tree_options {}
+if {$clock_trunk_levels > 0} {
+  set root_net [trunk_buffer clock_trunk_root [expr {$core_llx + 2.0}] $channel_y $clock_net]
+  set feed_net [trunk_buffer clock_trunk_feed [expr {$core_llx + $core_width / 4}] $channel_y $root_net]
+  set level_nets [list [trunk_buffer clock_trunk_centre [expr {$core_llx + $core_width / 2}] $channel_y $feed_net]]
+  for {set level 1} {$level <= $clock_trunk_levels} {incr level} {
+    set branch_count [expr {1 << $level}]
+    set next_nets {}
+    for {set branch 0} {$branch < $branch_count} {incr branch} {
+      set x [expr {$core_llx + (2 * $branch + 1) * $core_width / (2 * $branch_count)}]
+      lappend next_nets [trunk_buffer clock_trunk_${level}_$branch $x $channel_y [lindex $level_nets [expr {$branch / 2}]]]
+    }
+    set level_nets $next_nets
   }
-  set level_nets $next_nets
-}
-set tap_nets $level_nets
-set tap_count [llength $tap_nets]
+  set tap_nets $level_nets
+  set tap_count [llength $tap_nets]
 
-# Every other sink of clk goes to the tap above its column.
-set tap_width [expr {$core_width / $tap_count}]
-foreach iterm [$clock_net getITerms] {
-  if {![$iterm isInputSignal] || [string match clock_trunk_* [[$iterm getInst] getName]]} {
-    continue
+  # Every other sink of clk goes to the tap above its column.
+  set tap_width [expr {$core_width / $tap_count}]
+  foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal] || [string match clock_trunk_* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set x [lindex [pin_location $iterm] 0]
+    set tap [expr {min($tap_count - 1, max(0, int(($x - $core_llx) / $tap_width)))}]
+    $iterm disconnect
+    $iterm connect [lindex $tap_nets $tap]
   }
-  set x [lindex [pin_location $iterm] 0]
-  set tap [expr {min($tap_count - 1, max(0, int(($x - $core_llx) / $tap_width)))}]
-  $iterm disconnect
-  $iterm connect [lindex $tap_nets $tap]
-}
-foreach net $trunk_nets {
-  set_net_routing -layers $clock_trunk_layers [get_nets [$net getName]]
-}
+  foreach net $trunk_nets {
+    set_net_routing -layers $clock_trunk_layers [get_nets [$net getName]]
+  }
 
-# Gated branches get trees of their own below the gates.
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  # Gated branches get trees of their own below the gates.
+  set gated_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gated_nets [[$inst findITerm GCLK] getNet]
+    }
   }
-}
-set ring_net [[$block findBTerm ring_clk] getNet]
-set tree_nets [lmap net [concat $tap_nets $gated_nets [list $ring_net]] {$net getName}]
-  puts "clock trunk: $tap_count taps, [llength $trunk_nets] buffers, [llength $gated_nets] gated branches"
+  set ring_net [[$block findBTerm ring_clk] getNet]
+  set tree_nets [lmap net [concat $tap_nets $gated_nets [list $ring_net]] {$net getName}]
   set tree_options [list -clk_nets $tree_nets -root_buf $clock_trunk_buffer]
-} else {
-  set tree_options {}
+  puts "clock trunk: $tap_count taps, [llength $trunk_nets] buffers, [llength $gated_nets] gated branches"
 }
 
 set clock_max_skew 30
@@ -135,14 +133,12 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
-report_clock_skew -digits 1
 repair_clock_tree -max_skew $clock_max_skew -judge_by skew
-report_clock_skew -digits 1
-if {[info exists ::env(CTS_ONLY)]} { exit }
 
 # SRAMs onto the register tree
-# Each SRAM clock pin joins the leaf net of the nearest ungated register, so that it sees the
-# same arrival as the flip-flops that launch into it.
+# Each SRAM clock pin gets a buffer of its own beside the leaf buffer of the nearest ungated
+# register, fed from the same net, so that it sees the arrival of the flip-flops that launch
+# into it. Hung on the leaf net itself, the SRAM's pin load slowed the edges of its registers.
 proc behind_gate {clock_pin} {
   set net [$clock_pin getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -188,9 +184,20 @@ foreach sram_pin $sram_pins {
   if {$best eq ""} {
     stop_flow "no register leaf net for [[$sram_pin getInst] getName]"
   }
-  $sram_pin connect [$best getNet]
-  puts [format "sram clock: %s on %s (%.1f um away)" [[$sram_pin getInst] getName] [[$best getNet] getName] $best_distance]
+  set leaf_buffer [[[$best getNet] getFirstOutput] getInst]
+  set feed_net [[$leaf_buffer findITerm A] getNet]
+  set name [[$sram_pin getInst] getName]_clock
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] [string map {. _} $name]]
+  set sram_net [odb::dbNet_create $block [string map {. _} $name]_net]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $sram_net
+  $sram_pin connect $sram_net
+  $buffer setLocation [expr {round($sram_x * $dbu)}] [expr {round($sram_y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "sram clock: %s beside %s (%.1f um away)" $name [$leaf_buffer getName] $best_distance]
 }
+detailed_placement
 
 # Port budgets follow the tree from here on, so the constraints are read again.
 set ::clock_tree_built 1
@@ -198,7 +205,6 @@ read_constraints $::env(FUNC_SDC)
 add_shift_mode
 estimate_parasitics -placement
 write_stage 4_1_cts
-report_clock_skew -digits 1
 tee -file $layout_dir/4_1_cts.skew.rpt {report_clock_skew -digits 1}
 
 # setup and hold at both corners

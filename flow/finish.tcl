@@ -18,7 +18,7 @@ source $platform_dir/setRC.tcl
 
 # filler
 # Decap cells come first because they are up to eleven sites wide, where plain filler would take
-# over 700,000 instances. Their M1 is checked against the wires below.
+# over 700,000 instances. The router's check below covers their M1 against the routed wires.
 set filler_cells {}
 foreach flavor $vt_flavors {
   foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -27,6 +27,8 @@ foreach flavor $vt_flavors {
 }
 filler_placement $filler_cells
 check_placement -verbose
+
+# The database came from the routed DEF, which carries no supply rules.
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect

@@ -53,7 +53,7 @@ source $flow_dir/stage_report.tcl
 write_stage 5_2_global_route
 
 # detailed route
-# The SRAM pins are swapped for ports on their access pads first (see flow/sram_access.tcl).
+# The SRAM pins are swapped for ports on their access pads first.
 source $flow_dir/sram_access.tcl
 global_route -start_incremental
 swap_sram_pins_for_ports $layout_dir/5_route.sram_access.txt
