@@ -39,7 +39,7 @@ foreach inst $macros {
   } else {
     stop_flow "macro $name belongs to neither the line store nor the coefficient store"
   }
-  set x [expr {$core_llx + $group_x + ($index % 4) * $macro_length}]
+  set x [expr {$core_llx + $group_x + ($index % 4) * ($macro_length + $macro_gap)}]
   if {$index < 4} {
     set y [expr {$core_ury - $macro_depth}]
     set orient $macro_north_orient

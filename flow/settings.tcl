@@ -30,8 +30,11 @@ set core_margin 1.080
 # macro rows
 set macro_length 42.000
 set macro_depth 16.720
+# Neighbouring macros stand 0.288 um apart (six M4 tracks): abutted, the end pin of one lies 24 nm from the
+# next one's obstruction, where M4 needs 72 nm.
+set macro_gap 0.288
 set line_store_x 0.000
-set coef_store_x 168.000
+set coef_store_x [expr {4 * ($macro_length + $macro_gap)}]
 set macro_channel_halo 1.080
 set macro_north_orient R90
 set macro_south_orient R270
