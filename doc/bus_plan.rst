@@ -1,7 +1,7 @@
 Cepheus-RCE bus plan
 ====================
 
-This table lists every bus that spans more than a third of the strip, about 150 um of its 456 um. A station is a rank of flip-flops on the bus. Its place is set by the floorplan (:doc:`floorplan`), not left to the placer. East-west runs use M4 in the channel, where the macros do not block it, and M6 anywhere. M5 and M7 carry only short north-south drops.
+This table lists every bus that spans more than a third of the strip, about 150 um of its 456 um. A station is a rank of flip-flops on the bus. Its place is set by the floorplan (the floorplan notes), not left to the placer. East-west runs use M4 in the channel, where the macros do not block it, and M6 anywhere. M5 and M7 carry only short north-south drops.
 
 .. list-table::
    :header-rows: 1

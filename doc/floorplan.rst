@@ -31,17 +31,17 @@ The 16 ``fakeram_256x64`` macros are found by master name and placed by ``flow/m
 
 =========  ======  ==============  ==========================
 row        orient  x of the west   macros, west to east
-                   edge (um)
+                   edges (um)
 =========  ======  ==============  ==========================
-north      R90     1.08 to 127.08  ``u_line_0`` to ``u_line_3``
-north      R90     169.08 to       ``u_coef_0`` to ``u_coef_3``
-                   295.08
-south      R270    1.10 to 127.10  ``u_line_4`` to ``u_line_7``
-south      R270    169.10 to       ``u_coef_4`` to ``u_coef_7``
-                   295.10
+north      R90     1.08 to 127.94  ``u_line_0`` to ``u_line_3``
+north      R90     170.23 to       ``u_coef_0`` to ``u_coef_3``
+                   297.10
+south      R270    1.10 to 127.96  ``u_line_4`` to ``u_line_7``
+south      R270    170.25 to       ``u_coef_4`` to ``u_coef_7``
+                   297.12
 =========  ======  ==============  ==========================
 
-The line store takes the west 168 um of both rows and the coefficient store the next 168 um, which leaves the east 120 um of the strip free of macros for the coder, the packer and the output FIFO. The macros in a row abut, and each row stands flush with its long core edge, so no row segment narrower than a tap distance is left beside a macro. Each macro is then shifted by less than 48 nm into the core so that its pins sit on M4 and M5 tracks. The shift is the same for every macro of a row, because the pin pitch of 0.288 um and the macro length of 42.0 um are both multiples of the 0.048 um track pitch.
+The line store takes the west 169 um of both rows and the coefficient store the next 169 um, which leaves the east 117 um of the strip free of macros for the coder, the packer and the output FIFO. The macros of a row stand 0.288 um apart (six M4 tracks). Abutted, the end pin of one macro lay 24 nm from the next one's obstruction, where M4 needs 72 nm, which gave 14 routing markers in the first full pass. Each row stands flush with its long core edge, so no row segment narrower than a tap distance is left beside a macro. Each macro is then shifted by less than 48 nm into the core so that its pins sit on M4 and M5 tracks. The shift is the same for every macro of a row, because the pin pitch of 0.288 um and the macro length of 42.0 um are both multiples of the 0.048 um track pitch.
 
 A placement blockage of 1.08 um (four rows) stands in front of every pin edge, so that no cell sits on top of the pin access and the tap rows start clear of the macro. The other three edges need no keep-out. The tap insertion uses the same 1.08 um halo when it cuts the rows.
 
@@ -114,7 +114,7 @@ chain   clock     flip-flops (placement)
 Stations
 --------
 
-The bus plan (:doc:`bus_plan`) fixes where the registers on the long buses stand. ``flow/stations.tcl`` holds each station in a column 8.64 um wide across the channel, as a placement region that only its own registers must stay in. The feedthrough stations are found by connectivity: the registers behind the ``ft_in`` pins are the first station, the registers behind those the second, and so on, together with the clock gate of each station. The other stations are found by register name.
+The bus plan (the bus plan) fixes where the registers on the long buses stand. ``flow/stations.tcl`` holds each station in a column 8.64 um wide across the channel, as a placement region that only its own registers must stay in. The feedthrough stations are found by connectivity: the registers behind the ``ft_in`` pins are the first station, the registers behind those the second, and so on, together with the clock gate of each station. The other stations are found by register name.
 
 ==================  =====================================  =========  ==========  =========
 station             registers                              count      x (share)   x (um)
@@ -131,10 +131,10 @@ lengths             ``u_estimator.g_candidate*.length_*``  96         0.62      
 
 The first and last feedthrough stations stand 2% in from the ends, next to the pins rather than on them, so that the pin column stays free for the input and output registers of the other ports.
 
-Clock trunk
------------
+Clock tree
+----------
 
-``clk`` enters at the top of the west pin column. The plan is a trunk along the middle of the channel, on M6 for the east-west run, with a tap about every 60 um that feeds a local tree. The taps sit at equal distance from the trunk's root along its own wire, and the trunk is buffered evenly, so that registers at both ends see the same mean arrival. The SRAM clock pins are on the channel edges of the macros and are fed from the local trees beside them. The trunk belongs to the clock tree stage, which is not part of this floorplan run.
+``clk`` enters at the top of the west pin column. The plan was a trunk along the middle of the channel, on M6 for the east-west run, with a tap about every 60 um feeding a local tree, so that registers at both ends see the same mean arrival. The trunk is written in the clock tree stage (``CLOCK_TRUNK=1``), but it left 186 ps between the earliest and the latest register, against 68 ps for the tree builder's own balanced tree, so the flow uses the builder's tree. With it the registers at the west and east ends of the strip see 314.4 and 310.3 ps of mean arrival at SS (first full pass, third run). Each SRAM's clock pin is fed from its own buffer beside the leaf buffer of its nearest registers, since hanging it on a leaf net gave 100 ps of clock slew at TT against the limit of 60 ps.
 
 Placement
 ---------
