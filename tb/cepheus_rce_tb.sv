@@ -393,6 +393,7 @@ module cepheus_rce_tb;
   real frame_percent [MAX_FRAMES];
 
   // structure of the received stream, parsed without the model
+  bit tall_open = 1'b0;
   int parse_frame = 0;
   int parse_words = 0;
   int parse_precinct = -1;
@@ -485,7 +486,7 @@ module cepheus_rce_tb;
     parse_body_left = 0;
     parse_filler = 0;
     parse_filler_due = 0;
-    if (frame < frame_count) begin
+    if (frame < frame_count || tall_open) begin
       precincts = frame_height[frame] / 4;
       parse_budget = frame_target[frame] / precincts;
       parse_slack = frame_target[frame] - precincts * parse_budget;
@@ -568,7 +569,7 @@ module cepheus_rce_tb;
 
   task automatic parse_word(input logic last, input logic [63:0] word);
     int precincts;
-    if (parse_frame >= frame_count) begin
+    if (parse_frame >= frame_count && !tall_open) begin
       return;
     end
     precincts = frame_height[parse_frame] / 4;
@@ -619,6 +620,10 @@ module cepheus_rce_tb;
 
   task automatic take_word(input logic last, input logic [63:0] word);
     words_taken++;
+    if (tall_open) begin
+      parse_word(last, word);
+      return;
+    end
     if (expect_index >= expect_end) begin
       fail($sformatf("extra output word %0h_%016h after the expected stream", last, word));
       return;
@@ -1700,13 +1705,65 @@ module cepheus_rce_tb;
     endcase
   endtask
 
+  // The divider's remainder reaches 256 only with more than 256 precincts, which no whole frame of a case
+  // can have. We start a frame of 1,028 rows at a target of 512 words (budget 1, first slack 255), send ten
+  // flat rows, check precinct 0 with the parser alone, and end the frame with a core reset.
+  localparam int TALL_HEIGHT = 1028;
+  localparam int TALL_TARGET = 512;
+  localparam int TALL_SLOT = MAX_FRAMES - 1;
+
+  task automatic run_tall_start();
+    int waited = 0;
+    push_write(REG_TARGET_LO, 16'(TALL_TARGET), "target of the tall frame");
+    push_write(REG_TARGET_HI, 16'h0000, "target of the tall frame");
+    push_write(REG_HEIGHT, 16'(TALL_HEIGHT), "height of the tall frame");
+    push_step(STEP_SETTLE, 8'h00, 16'h0000, 16'h0000, 0, "");
+    ring_sync();
+
+    frame_height[TALL_SLOT] = TALL_HEIGHT;
+    frame_target[TALL_SLOT] = TALL_TARGET;
+    for (int address = 0; address < 16; address++) begin
+      setting_memory[TALL_SLOT * 16 + address] = shadow[address];
+    end
+    tall_open = 1'b1;
+    parse_start(TALL_SLOT);
+    for (int row = 0; row < 10; row++) begin
+      for (int column = 0; column < COLUMNS; column++) begin
+        drive_pixel(12'h800, {row == 0 && column == 0, column == 0, column == COLUMNS - 1, 1'b0});
+      end
+    end
+    idle_pixel();
+
+    // precinct 1's header closes precinct 0, whose filler the parser then checks
+    while (parse_precinct < 1 && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (parse_precinct < 1) begin
+      fail($sformatf("tall frame: precinct 1 did not start, %0d words after %0d cycles", parse_words, waited));
+    end
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    tall_open = 1'b0;
+    skip_to_frame(0);
+    repeat (22) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge ring_clk);
+    push_step(STEP_READY, REG_STATUS, 16'h0000, 16'h0000, 0, "after the tall frame");
+    ring_sync();
+  endtask
+
   // Core reset in mid-frame, then a ring reset in the middle of the next frame.
   task automatic run_resets();
     int taken_before;
+    run_tall_start();
+    taken_before = words_taken;
     stop_frame = 0;
     stop_row = 10;
     run_frames(0, 0);
-    taken_before = words_taken;
+    taken_before = words_taken - taken_before;
     @(negedge clk);
     rst_n = 1'b0;
     repeat (2) @(negedge clk);
