@@ -16,6 +16,9 @@ ROWS = 32
 
 # Scenes
 
+# the count the block is built with (CANDIDATES of the top)
+BUILT_CANDIDATES = 11
+
 def natural(seed, height=ROWS):
     """Gradient, edges, texture and mild noise, with Bayer channel gains."""
     rng = np.random.default_rng(seed)
@@ -135,7 +138,7 @@ def write_case(root, name, frames, candidates):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
-    parser.add_argument("--candidates", type=int, default=11)
+    parser.add_argument("--candidates", type=int, default=BUILT_CANDIDATES)
     parser.add_argument("cases", nargs="*", help="case names, all by default")
     args = parser.parse_args(argv)
 

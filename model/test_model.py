@@ -533,7 +533,7 @@ def check_case(settings, pixels, lines, meta):
         size = frame_settings.height * model.COLUMNS
         image = pixels[pixel_at:pixel_at + size].reshape(frame_settings.height, model.COLUMNS)
         count = int(meta[3 + frame])
-        result = model.encode_frame(image, frame_settings, 8)
+        result = model.encode_frame(image, frame_settings, gen_cases.BUILT_CANDIDATES)
         if not np.array_equal(result.words, words[word_at:word_at + count]):
             raise AssertionError(f"frame {frame}: words differ from the model")
         decode_frame(words[word_at:word_at + count], last[word_at:word_at + count],
@@ -570,7 +570,7 @@ def test_cases():
             size = frame_settings.height * model.COLUMNS
             image = pixels[at:at + size].reshape(frame_settings.height, model.COLUMNS)
             at += size
-            frame_k, frame_escapes = code_coverage(image, frame_settings, model.encode_frame(image, frame_settings, 8))
+            frame_k, frame_escapes = code_coverage(image, frame_settings, model.encode_frame(image, frame_settings, gen_cases.BUILT_CANDIDATES))
             largest = max(largest, frame_k)
             escapes += frame_escapes
     return f"largest k {largest}, {escapes} escape codewords"
