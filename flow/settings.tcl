@@ -84,7 +84,9 @@ set supply_voltage 0.63
 set scan_chain_count 16
 set scan_ring_chain 15
 set scan_enable_port scan_en
-set scan_fanout 16
+# Eight loads a buffer: with sixteen, the upper levels of the tree spanned half the strip and their
+# nets reached 395 ps of slew at SS after extraction, against the limit of 320 ps.
+set scan_fanout 8
 set scan_buffer_master BUFx4_ASAP7_75t_R
 set scan_no_chain_end {*meta*}
 set reset_sync_flop_limit 4
