@@ -8,6 +8,9 @@ EQUIVALENCE := eqcheck
 # The flow's OpenROAD scripts run on the router.
 export OPENROAD_EXE := $(shell command -v $(ROUTER))
 
+# The router's own commands, which the flow's stages call through these procedures
+LAYOUT_ENV += LAYOUT_HOOKS=tools/layout_hooks.tcl
+
 TOOL_THREADS ?= 4
 
 # slow-corner libraries
