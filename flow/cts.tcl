@@ -12,7 +12,7 @@ set_dont_use $dont_use_cells
 set min_clock_layer M4
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 source $platform_dir/setRC.tcl
-set_signoff_parts -noise_cures 0
+layout_crosstalk_repair_off
 
 # The platform prices clock wires at 51 ohm/um, but the tree runs on M5 and above.
 set_wire_rc -clock -layer M5
@@ -106,7 +106,7 @@ if {$clock_trunk_levels > 0} {
     $iterm connect [lindex $tap_nets $tap]
   }
   foreach net $trunk_nets {
-    set_net_routing -layers $clock_trunk_layers [get_nets [$net getName]]
+    layout_route_on_layers $clock_trunk_layers [get_nets [$net getName]]
   }
 
   # Gated branches get trees of their own below the gates.
@@ -126,14 +126,14 @@ set clock_max_skew 30
 set clock_max_slew 60
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
-clock_tree_synthesis {*}$tree_options -max_skew $clock_max_skew \
-  -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size -max_slew $clock_max_slew
+layout_clock_tree_synthesis [concat $tree_options -buf_list [list $clock_buffers] -sink_clustering_size $clock_cluster_size] \
+  $clock_max_skew $clock_max_slew
 foreach inst [$block getInsts] {
   if {[string match clock_trunk_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
-repair_clock_tree -max_skew $clock_max_skew -judge_by skew
+layout_repair_clock_tree $clock_max_skew
 
 # SRAMs onto the register tree
 # Each SRAM clock pin gets a buffer of its own beside the leaf buffer of the nearest ungated
@@ -212,7 +212,8 @@ tee -file $layout_dir/4_1_cts.skew.rpt {report_clock_skew -digits 1}
 set setup_margin 10
 set hold_margin 8
 set hold_buffer_percent 10
-repair_design
+set design_slew_margin 25
+repair_design -slew_margin $design_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

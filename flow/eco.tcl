@@ -23,7 +23,7 @@ set_dont_use $dont_use_cells
 set min_clock_layer M4
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 source $platform_dir/setRC.tcl
-set_signoff_parts -noise_cures 0
+layout_crosstalk_repair_off
 tee -file $layout_dir/5_route.wiring.rpt {check_wiring}
 
 # The SRAM pins keep the access that the route stage drew, since the router would reach them
@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
 # The detailed route can stop with a few nets open. They are timed as they stand here and
 # routed again by the repair rounds below, whose own extraction refuses any open.
 set extract_options [list -ext_model_file $platform_dir/rcx_patterns.rules]
-extract_parasitics {*}$extract_options -allow_connection_faults
+layout_extract_tolerant $extract_options
 write_spef $layout_dir/5_route.spef
 read_spef $layout_dir/5_route.spef
 report_worst_slack -max -digits 1
@@ -51,9 +51,8 @@ report_worst_slack -min -digits 1
 # timing worse is taken back.
 set eco_rounds 3
 set hold_margin 5
-repair_routed_timing -rounds $eco_rounds -hold_margin $hold_margin -extract_args $extract_options \
-  -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
+layout_repair_routed $eco_rounds $hold_margin $extract_options \
+  [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
 check_placement -verbose
 global_connect
 check_supplies
@@ -65,4 +64,4 @@ check_constraints
 set stage 5_eco
 source $flow_dir/stage_report.tcl
 write_stage 5_eco
-detailed_route -check_only -output_drc $layout_dir/5_eco.drc.rpt
+layout_check_routes $layout_dir/5_eco.drc.rpt

@@ -33,7 +33,7 @@ add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 check_supplies
-detailed_route -check_only -output_drc $layout_dir/6_final.drc.rpt
+layout_check_routes $layout_dir/6_final.drc.rpt
 
 # The database and DEF go out before extraction, which drops the router's patches.
 write_stage 6_final

@@ -19,7 +19,7 @@ set min_clock_layer M4
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-set_signoff_parts -noise_cures 0
+layout_crosstalk_repair_off
 
 # global route
 # M2 and M3 carry the pin access of every cell in the channel, so they keep more room back than
@@ -37,7 +37,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_design
+# Slews estimated on global routes came out up to 20% lower than after extraction, where a few
+# nets then broke the 320 ps limit, so the repair aims 25% under it.
+set design_slew_margin 25
+repair_design -slew_margin $design_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -60,8 +63,8 @@ swap_sram_pins_for_ports $layout_dir/5_route.sram_access.txt
 global_route -end_incremental
 
 # The SoC's grid owns M8 and up, so signals stay on M7 and below.
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $layout_dir/5_route.drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+layout_detailed_route [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $layout_dir/5_route.drc.rpt -verbose 1]
 remove_sram_access_blockages
 check_antennas -report_file $layout_dir/5_route.antenna.rpt
 write_stage 5_route_ports

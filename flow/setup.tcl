@@ -1,6 +1,9 @@
 # Libraries, design and checks shared by the layout stages
 
 source [file dirname [info script]]/settings.tcl
+
+# the router's own steps, named by the tool layer
+source $::env(LAYOUT_HOOKS)
 set_thread_count $thread_count
 
 # technology and cells
