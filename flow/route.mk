@@ -9,21 +9,31 @@ FINAL_DEF := $(LAYOUT_DIR)/6_final.def
 FINAL_GDS := $(LAYOUT_DIR)/6_final.gds
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
 
-$(LAYOUT_DIR)/4_cts.def: $(PLACED_DEF)
+# scripts that every stage from the clock tree on reads
+ROUTE_STAGE_TCL := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/trace.tcl flow/stage_report.tcl \
+  tools/layout_hooks.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+$(eval $(call content_stamp,cts,$(PLACED_DEF) flow/cts.tcl $(ROUTE_STAGE_TCL)))
+$(eval $(call content_stamp,route,$(LAYOUT_DIR)/4_cts.def flow/route.tcl flow/sram_access.tcl flow/sram_access.py $(ROUTE_STAGE_TCL)))
+$(eval $(call content_stamp,eco,$(LAYOUT_DIR)/5_route.def flow/eco.tcl $(ROUTE_STAGE_TCL)))
+$(eval $(call content_stamp,final,$(LAYOUT_DIR)/5_eco.def flow/finish.tcl $(ROUTE_STAGE_TCL)))
+$(eval $(call content_stamp,gds,$(FINAL_DEF) flow/gds.py))
+
+$(LAYOUT_DIR)/4_cts.def: $(STAMP_DIR)/cts.sha
 	$(call layout_stage,flow/cts.tcl,$(LAYOUT_DIR)/4_cts.log,2400)
 	head -7 $(LAYOUT_DIR)/4_cts.rpt
 
-$(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/4_cts.def flow/sram_access.py
+$(LAYOUT_DIR)/5_route.def: $(STAMP_DIR)/route.sha
 	$(call layout_stage,flow/route.tcl,$(LAYOUT_DIR)/5_route.log,$$(( $(ROUTE_TIME_LIMIT) + 1800 )))
 	head -7 $(LAYOUT_DIR)/5_2_global_route.rpt
 	grep -E 'Number of violations' $(LAYOUT_DIR)/5_route.log | tail -1
 	$(PYTHON) flow/sram_access.py $(LAYOUT_DIR)/5_route.sram_access.txt $(LAYOUT_DIR)/5_route_ports.def $@
 
-$(LAYOUT_DIR)/5_eco.def: $(LAYOUT_DIR)/5_route.def
+$(LAYOUT_DIR)/5_eco.def: $(STAMP_DIR)/eco.sha
 	$(call layout_stage,flow/eco.tcl,$(LAYOUT_DIR)/5_eco.log,$$(( $(ROUTE_TIME_LIMIT) + 1800 )))
 	head -7 $(LAYOUT_DIR)/5_eco.rpt
 
-$(FINAL_DEF) $(FINAL_NETLIST) &: $(LAYOUT_DIR)/5_eco.def
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMP_DIR)/final.sha
 	$(call layout_stage,flow/finish.tcl,$(LAYOUT_DIR)/6_final.log,1800)
 	head -7 $(LAYOUT_DIR)/6_final.rpt
 
@@ -34,7 +44,7 @@ GDS_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(LAYOUT_PLATFORM)/lef/fakeram_256x64.lef
 GDS_CELLS := $(foreach flavor,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+$(FINAL_GDS): $(STAMP_DIR)/gds.sha
 	PLATFORM_DIR=$(LAYOUT_PLATFORM) GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" GDS_EMPTY_ALLOWED=fakeram_256x64 \
 	  timeout 900 $(GDS_TOOL) -zz -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -r flow/gds.py >$(LAYOUT_DIR)/6_final.gds.log 2>&1 \
 	  || { tail -5 $(LAYOUT_DIR)/6_final.gds.log; rm -f $@; exit 1; }
