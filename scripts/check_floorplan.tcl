@@ -232,7 +232,7 @@ proc buffered_nets {net} {
   for {set i 0} {$i < [llength $nets] && $i < 4096} {incr i} {
     foreach iterm [[lindex $nets $i] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && ![is_register $inst] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && ![is_register $inst] && [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
         lappend nets {*}[output_nets $inst]
       }
     }
