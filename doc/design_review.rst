@@ -56,7 +56,7 @@ The plan was reviewed twice before the RTL was written, by reading it against th
      - The bus table missed the candidate lengths and the ladder, which are long buses inside the rate loop, and named vertical layers for east-west runs.
      - moderate
      - Bus plan corrected (the bus plan).
-     - bus-plan check on the placed and routed design
+     - bus-plan check on the placed design (stations, widths, places); the check of the routed layers is not written yet, so this row is open
    * - R10
      - The SRAM's typical-only view, derated by 10%, understates its SS delay (about 320 ps against 240 ps).
      - minor

@@ -4,7 +4,41 @@ Cepheus-RCE is the raw Bayer wavelet encoder of a cinema camera SoC, one copy fo
 
 ![layout](runs/layout.png)
 
-@TARGETS@
+The routed layout of the fifth full pass (commit e9b6019), without M1, M2, M5 and M6: line store (west) and coefficient store (middle) in two turned rows along the long edges, the logic in the channel between them, the coder at the east end.
+
+## Status
+
+The design is **not signed off**. The last whole sign-off run (`signoff run signoff/cepheus_rce.toml --record`, on the layout that `make final` builds from commit e9b6019) ends SIGNOFF FAIL, because the pending list then still held rows written before the first routed layout, which name checks that now pass; with those rows removed, the two layout items below are what fails. Function, timing in both modes at every corner, power, IR drop, equivalence, crossings, LVS, placement, grid and clocks pass. What stays open is listed in `signoff/pending`, with its figure:
+
+- **DRC, rule M4.W.5 (135 markers in the sampled windows).** The SRAMs are turned so that their pin edge faces the channel, which makes every M4 pin face north or south. The router can only reach them with wrong-way M4 stubs as narrow as the 24 nm pins, below the 44 nm that the rule asks. A macro view with room at the pins, or another arrangement of the macros, is needed.
+- **Routing, three end-of-line markers on M5** beside the pins of ``u_line_0``, at the same SRAM access.
+- The routed-layer part of the bus-plan check is not written yet; the placed part passes every station.
+
+Closed: the specification and interface, the reference model, the RTL of every unit at full size with eleven candidates, the testbench (twelve runs, all passing, coverage 99.5% of lines and 98.9% of branches, mutants caught 100% and 90%), the constraints of both modes, the flow from synthesis to GDS, the scan chains with their flush check, the reset check, and CI.
+
+## Targets
+
+Figures are from the sign-off run above unless the last column says otherwise.
+
+| target | specification | measured | from |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 888 ps, setup slack at least 0 | +43.8 ps worst setup slack, both modes, all corners | sign-off `slack` |
+| hold | at least 0, 10 ps uncertainty | +7.7 ps worst hold slack | sign-off `slack` |
+| throughput | 1 pixel a cycle, sustained | 1.000 pixel a cycle | bench `workload` |
+| frame size | 98% to 100% of target | 98.80% | bench `workload` |
+| rate loop | at most 10 cycles | 8 cycles | bench `workload` (`LOOP_MAX`) |
+| feedthrough | at most 4 cycles | 4 cycles | bench `workload` |
+| cells | about 50,000 planned, 100,000 ceiling | 49,970 synthesized, 49,889 logic cells and 59,705 placed cells after layout | sign-off `size`, `placement` |
+| SLVT share | at most 35% of cells | 5.1% (3,059 of 59,705) | own count on the final netlist, fill and taps apart |
+| starting utilization | 46% | 47.0% at the floorplan, 49.0% final | floorplan check, sign-off `placement` |
+| outline | 5:1 strip, pins on the short edges | core 456.192 x 91.260 um, die 458.352 x 93.420 um | sign-off `placement`, floorplan check |
+| static IR drop | at most 3% a rail | 0.48% | sign-off `ir` |
+| power on the workload | (none) | 105 mW, SRAMs at 2 mW each, estimate | sign-off `power` |
+| routing layers | signals on M1 to M7 | M1 to M7 | sign-off `routing` |
+| port skew, clock slew | 5% of the period or 30 ps; 60 ps | 8.5 ps; 30.5 ps | sign-off `clocks` |
+| bus plan | routed design held to the plan | placed design: 10 of 10 stations; routed layers not checked yet | `make bus-plan-check` |
+
+Figures that rest on the SRAM's typical-only view (paths through it, its power) are estimates.
 
 ## Documents
 
