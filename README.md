@@ -18,7 +18,7 @@ Closed: the specification and interface, the reference model, the RTL of every u
 
 ## Targets
 
-Figures are from the sign-off run above unless the last column says otherwise.
+Figures are from the sign-off run above (layout of commit e9b6019, whose RTL is unchanged at the head of the repository) unless the last column says otherwise.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -29,14 +29,14 @@ Figures are from the sign-off run above unless the last column says otherwise.
 | rate loop | at most 10 cycles | 8 cycles | bench `workload` (`LOOP_MAX`) |
 | feedthrough | at most 4 cycles | 4 cycles | bench `workload` |
 | cells | about 50,000 planned, 100,000 ceiling | 49,970 synthesized, 49,889 logic cells and 59,705 placed cells after layout | sign-off `size`, `placement` |
-| SLVT share | at most 35% of cells | 5.1% (3,059 of 59,705) | own count on the final netlist, fill and taps apart |
-| starting utilization | 46% | 47.0% at the floorplan, 49.0% final | floorplan check, sign-off `placement` |
+| SLVT share | at most 35% of cells | 5.1% (3,059 of 59,705) | own count on the same layout's final netlist, fill and taps apart |
+| starting utilization | 46% | 47.0% at the floorplan, 49.0% final | floorplan check of the same layout, sign-off `placement` |
 | outline | 5:1 strip, pins on the short edges | core 456.192 x 91.260 um, die 458.352 x 93.420 um | sign-off `placement`, floorplan check |
 | static IR drop | at most 3% a rail | 0.48% | sign-off `ir` |
 | power on the workload | (none) | 105 mW, SRAMs at 2 mW each, estimate | sign-off `power` |
 | routing layers | signals on M1 to M7 | M1 to M7 | sign-off `routing` |
 | port skew, clock slew | 5% of the period or 30 ps; 60 ps | 8.5 ps; 30.5 ps | sign-off `clocks` |
-| bus plan | routed design held to the plan | placed design: 10 of 10 stations; routed layers not checked yet | `make bus-plan-check` |
+| bus plan | routed design held to the plan | placed design: 10 of 10 stations; routed layers not checked yet | `make bus-plan-check` on the placement of commit af8bf06 (eleven candidates) |
 
 Figures that rest on the SRAM's typical-only view (paths through it, its power) are estimates.
 
