@@ -26,18 +26,6 @@ source $platform_dir/setRC.tcl
 layout_crosstalk_repair_off
 tee -file $layout_dir/5_route.wiring.rpt {check_wiring}
 
-# The SRAM pins keep the access that the route stage drew, since the router would reach them
-# through the macro's obstruction again.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $macro_master} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-        [$iterm getNet] setDoNotTouch 1
-      }
-    }
-  }
-}
-
 # The detailed route can stop with a few nets open. They are timed as they stand here and
 # routed again by the repair rounds below, whose own extraction refuses any open.
 set extract_options [list -ext_model_file $platform_dir/rcx_patterns.rules]

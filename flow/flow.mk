@@ -25,7 +25,14 @@ define layout_stage
 	echo "run time $$(( $$(date +%s) - start )) s" | tee -a $(2)
 endef
 
-$(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_TCL)))
+# The SRAM view with room at the pins is made from the kit's at every build, and is never committed.
+MACRO_VIEW := $(LAYOUT_DIR)/fakeram_256x64.lef
+
+$(MACRO_VIEW): flow/macro_view.py $(LAYOUT_PLATFORM)/lef/fakeram_256x64.lef
+	mkdir -p $(LAYOUT_DIR)
+	$(PYTHON) flow/macro_view.py $(LAYOUT_PLATFORM)/lef/fakeram_256x64.lef $@
+
+$(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_TCL) $(MACRO_VIEW)))
 
 $(LAYOUT_DIR)/2_floorplan.def: $(STAMP_DIR)/floorplan.sha
 	$(call layout_stage,flow/floorplan.tcl,$(LAYOUT_DIR)/2_floorplan.log,1200)
@@ -68,7 +75,7 @@ bus-plan-check: $(PLACED_DEF)
 	  grep -E '^(PASS|FAIL|SKIP|check_bus_plan)|Error' $(LAYOUT_DIR)/check_bus_plan.log; exit $$status
 
 # The floorplan check must fail on a macro turned away from the channel.
-floorplan-check-test:
+floorplan-check-test: $(MACRO_VIEW)
 	mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_ENV) CHECK_DEF=tests/cases/floorplan_macro_turned.def CHECK_STAGE=floorplan \
 	  timeout 300 $(ROUTER) $(ROUTER_FLAGS) -exit scripts/check_floorplan.tcl >$(LAYOUT_DIR)/check_floorplan.test.log 2>&1; \

@@ -14,7 +14,7 @@ ROUTE_STAGE_TCL := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/trace.
   tools/layout_hooks.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 $(eval $(call content_stamp,cts,$(PLACED_DEF) flow/cts.tcl $(ROUTE_STAGE_TCL)))
-$(eval $(call content_stamp,route,$(LAYOUT_DIR)/4_cts.def flow/route.tcl flow/sram_access.tcl flow/sram_access.py $(ROUTE_STAGE_TCL)))
+$(eval $(call content_stamp,route,$(LAYOUT_DIR)/4_cts.def flow/route.tcl $(ROUTE_STAGE_TCL)))
 $(eval $(call content_stamp,eco,$(LAYOUT_DIR)/5_route.def flow/eco.tcl $(ROUTE_STAGE_TCL)))
 $(eval $(call content_stamp,final,$(LAYOUT_DIR)/5_eco.def flow/finish.tcl $(ROUTE_STAGE_TCL)))
 $(eval $(call content_stamp,gds,$(FINAL_DEF) flow/gds.py))
@@ -27,7 +27,6 @@ $(LAYOUT_DIR)/5_route.def: $(STAMP_DIR)/route.sha
 	$(call layout_stage,flow/route.tcl,$(LAYOUT_DIR)/5_route.log,$$(( $(ROUTE_TIME_LIMIT) + 1800 )))
 	head -7 $(LAYOUT_DIR)/5_2_global_route.rpt
 	grep -E 'Number of violations' $(LAYOUT_DIR)/5_route.log | tail -1
-	$(PYTHON) flow/sram_access.py $(LAYOUT_DIR)/5_route.sram_access.txt $(LAYOUT_DIR)/5_route_ports.def $@
 
 $(LAYOUT_DIR)/5_eco.def: $(STAMP_DIR)/eco.sha
 	$(call layout_stage,flow/eco.tcl,$(LAYOUT_DIR)/5_eco.log,$$(( $(ROUTE_TIME_LIMIT) + 1800 )))
@@ -41,7 +40,7 @@ $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMP_DIR)/final.sha
 # empty cell, which the checks take as a black box.
 GDS_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,R L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
-  $(LAYOUT_PLATFORM)/lef/fakeram_256x64.lef
+  $(MACRO_VIEW)
 GDS_CELLS := $(foreach flavor,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
 $(FINAL_GDS): $(STAMP_DIR)/gds.sha

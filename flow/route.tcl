@@ -56,15 +56,8 @@ source $flow_dir/stage_report.tcl
 write_stage 5_2_global_route
 
 # detailed route
-# The SRAM pins are swapped for ports on their access pads first.
-source $flow_dir/sram_access.tcl
-global_route -start_incremental
-swap_sram_pins_for_ports $layout_dir/5_route.sram_access.txt
-global_route -end_incremental
-
 # The SoC's grid owns M8 and up, so signals stay on M7 and below.
 layout_detailed_route [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -output_drc $layout_dir/5_route.drc.rpt -verbose 1]
-remove_sram_access_blockages
 check_antennas -report_file $layout_dir/5_route.antenna.rpt
-write_stage 5_route_ports
+write_stage 5_route

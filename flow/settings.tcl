@@ -9,6 +9,8 @@ set thread_count $::env(LAYOUT_THREADS)
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set vt_flavors {R L SL}
 set macro_master fakeram_256x64
+# the SRAM view with room at the pins, made from the kit's by flow/macro_view.py
+set macro_lef $layout_dir/$macro_master.lef
 set slow_lib_groups {
   AO_%s_SS_nldm_211120.lib.gz
   INVBUF_%s_SS_nldm_220122.lib.gz
@@ -23,8 +25,8 @@ set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
 set target_utilization 0.46
-set core_width 456.192
-set core_height 91.260
+set core_width 462.294
+set core_height 92.610
 set core_margin 1.080
 
 # macro rows

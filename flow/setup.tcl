@@ -11,7 +11,7 @@ read_lef $tech_lef
 foreach flavor $vt_flavors {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/$macro_master.lef
+read_lef $macro_lef
 
 # slow corner
 foreach vt $slow_lib_vts {

@@ -15,8 +15,11 @@ sdc = ["constraints/cepheus_rce.func.sdc"]
 name = "shift"
 sdc = ["constraints/cepheus_rce.shift.sdc"]
 
+# The layout is made with a view of the kit's SRAM that leaves room at each pin, written by
+# flow/macro_view.py into the build folder (floorplan notes, "Macro rows").
 [[macro]]
 name = "fakeram_256x64"
+lef = "build/layout/fakeram_256x64.lef"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
