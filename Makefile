@@ -53,9 +53,19 @@ synth: $(SYNTH_NETLIST)
 # them into the configuration.
 SUPPLY_POINTS := signoff/cepheus_rce.supply.toml
 
-supply-points: $(LAYOUT_DIR)/2_floorplan.def
+define supply_points_text
 	{ echo '# SoC supply points on the M6 straps, written by the floorplan stage and copied by make supply-points'; \
-	  echo '[power]'; cat $(LAYOUT_DIR)/supply_points.toml; } >$(SUPPLY_POINTS)
+	  echo '[power]'; cat $(LAYOUT_DIR)/supply_points.toml; }
+endef
+
+supply-points: $(LAYOUT_DIR)/2_floorplan.def
+	$(supply_points_text) >$(SUPPLY_POINTS)
+
+# The committed points must be the ones of the floorplan that is being signed off.
+supply-points-check: $(LAYOUT_DIR)/2_floorplan.def
+	$(supply_points_text) | cmp -s - $(SUPPLY_POINTS) \
+	  || { echo "FAIL $(SUPPLY_POINTS) is not the floorplan's: run make supply-points"; exit 1; }
+	@echo "PASS $(SUPPLY_POINTS) is the floorplan's"
 
 signoff-validate:
 	signoff validate $(SIGNOFF_CONFIG)
@@ -76,19 +86,37 @@ early: $(PLACED_DEF)
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
 
+# The whole sign-off, then the project's own checks of what it does not measure. Every check runs,
+# and the target fails if any of them does.
+OWN_CHECKS := supply-points-check floorplan-check floorplan-check-final floorplan-check-test \
+  bus-plan-check-routed bus-plan-check-test clock-ends-check clock-ends-check-test \
+  scan-flush scan-flush-test reset-check reset-check-test
+
+floorplan-check-final: $(FINAL_DEF)
+	$(call floorplan_check,$(FINAL_DEF),final)
+
+own-checks:
+	@$(run_steps); for step in $(OWN_CHECKS); do run $$step || true; done; \
+	echo "own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
 signoff:
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # continuous integration
 # Each step runs on its own, so one failure does not hide the others. A step whose input another step
 # failed to make is counted as failed without running.
-ci:
-	@passed=0; failed=0; \
+define run_steps
+passed=0; failed=0; \
 	run() { \
 	  echo "=== $$1"; \
 	  if $(MAKE) --no-print-directory $$1; then passed=$$((passed + 1)); echo "=== $$1: passed"; return 0; fi; \
 	  failed=$$((failed + 1)); echo "=== $$1: FAILED"; return 1; \
-	}; \
+	}
+endef
+
+ci:
+	@$(run_steps); \
 	skip() { failed=$$((failed + 1)); echo "=== $$1: FAILED, not run because $$2 failed"; }; \
 	run signoff-function; \
 	if run synth; then \
@@ -105,4 +133,4 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: synth supply-points signoff-validate signoff-design signoff-bench signoff-function early early-synth signoff ci
+.PHONY: synth supply-points supply-points-check floorplan-check-final own-checks signoff-validate signoff-design signoff-bench signoff-function early early-synth signoff ci

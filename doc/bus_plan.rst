@@ -72,4 +72,129 @@ The ladder station holds one base index for each candidate, computed from the co
 Checking
 --------
 
-``scripts/check_bus_plan.tcl`` (``make bus-plan-check``) holds a placed or routed DEF to this table. On a placed design it finds every station, checks its register count against the widths above, checks that its mean position lies within 3% of the length of the planned share and that it is no wider than its column, and checks that every feedthrough output comes from the fourth station through buffers only. Synthesis removes a station register whose bit no unit reads, so a tag that falls out of use shows up as a short station and must be taken out of the lane and this table. The layer columns need the routed design. Until that part is written, the check reports them as skipped on a placed design and fails them on a routed one.
+``scripts/check_bus_plan.tcl`` holds a placed or routed DEF to this table. ``make bus-plan-check`` runs it on the placed design and ``make bus-plan-check-routed`` on the final routed one (``ROUTED_DEF`` names another).
+
+On a placed design it finds every station, checks its register count against the widths above, checks that its mean position lies within 3% of the length of the planned share and that it is no wider than its column, and checks that every feedthrough output comes from the fourth station through buffers only. Synthesis removes a station register whose bit no unit reads, so a tag that falls out of use shows up as a short station and must be taken out of the lane and this table. The layer items need the routed design and are reported as skipped on a placed one.
+
+On a routed design the check also reads the wire of every bus net and reports four items for each bus: routed, layers, drops and span. A bus net is a net that the check reaches from a station or a pin through buffers and inverters only. Where the router's repair split a long net with buffers, each piece is a bus net of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - nets followed
+   * - feedthrough
+     - from the ``ft_in`` pins and from each station to the next station or to the ``ft_out`` pins
+   * - lane L, lane H
+     - from the lane register of ``u_hlift`` to ``lane_station``, then from ``lane_station`` into its users. Lane L is the low coefficient with the shared tag and valid bits, lane H the high coefficient with the same shared bits.
+   * - candidate lengths
+     - into the ``length`` registers (back from their D pins) and out of them
+   * - candidate ladder
+     - out of ``ladder_base`` and ``ladder_delta`` in the controller, and out of ``base_ladder``
+   * - store read
+     - from the read data pins of the coefficient macros, from the store's ``rd_data_l`` and ``rd_data_h`` to the coder's read register (``current_l`` and ``current_h``), and from that register into the coder
+   * - ring
+     - from the ``ring_in`` pins into the ring node, and from the node's ``ring_out`` registers to the ``ring_out`` pins
+   * - configuration
+     - out of the frame-start copies (``config_copy`` of the registers, ``frame_cfg`` of the pixel input and ``cfg`` of the controller)
+   * - scan chains
+     - for every SI pin and ``scan_out`` pin, the part of the routed tree from the driver of its net to the pin, followed back through buffers to the flip-flop or ``scan_in`` pin before it
+
+The SI pin of a scan flip-flop hangs on the functional net of the flip-flop before it, so for the scan chains we measure only the way from the driver to the SI pin. The functional branches of that net belong to the functional buses or to no bus.
+
+A run is a straight piece of wire on one layer. Runs of 8.64 um or less, the width of a station column, are pin access and jogs, and no layer rule applies to them. The rules below hold every bus net, and the bus passes an item only if every one of its nets does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - routed
+     - The net has a routed wire that the check can read, and for a scan hop that wire joins the two pins. A net that is missing, has no wire or holds a wire step that the check does not read fails this item, and it fails the other three items of its bus too, since it could not be measured.
+   * - layers
+     - At least 90% of the net's east-west wire in runs longer than 8.64 um lies on the layers of the table. M4 counts only where it crosses no macro. For the scan chains the east-west layers are M2 and M4.
+   * - drops
+     - No north-south run on M5 or M7 is longer than the channel between the macro rows as drawn (57.8 um on the fifth full pass). The store read may drop only on M5, and the scan chains on neither layer. A north-south run on a layer that the bus may not drop on is held to 8.64 um.
+   * - span
+     - The x extent of the net's wire is at most the distance from where its bit starts (a station register or a pin) to the farthest register of the next station that the bit reaches, or to the pin where it leaves, plus 10 um. Every register that the bit reaches through buffers and inverters must belong to the next station, and the next station must be reached with at most two other gates on the way.
+
+The 10 um margin covers the 8.64 um of the two station columns, since a register may stand anywhere in its column, and a cell's width at each end. For a ring input the next station is the ring node. The lane's nets from ``lane_station`` on, and every net of the lengths, the ladder and the store read, may span a third of the strip (152.1 um). The table places these stations beside units rather than between two stations, and a net longer than a third of the strip would be a long bus of its own that needs a row in this table. The configuration has no station, so its widest net is reported and not held. In a scan chain every flip-flop is a station, so each piece of a hop may span the x distance between the hop's two ends plus 10 um.
+
+The 90% share leaves room for a detour around a blockage without letting the bulk of a net leave the plan. A net that falls under it is listed with its layers, so that the flow can be given layer limits for it.
+
+The check writes the figures of every bus net to ``check_bus_plan.nets.txt`` in the layout folder (scan hops only where they break a rule). Its own test, ``make bus-plan-check-test``, breaks four feedthrough nets in a copy of the routed DEF, one for each item (a long M6 run moved to M2, a run drawn 200 um long, an 80 um run on M5, and a net without wire), and passes only when the check fails with each of the four nets named.
+
+Fifth full pass
+~~~~~~~~~~~~~~~
+
+``make bus-plan-check-routed`` on the final DEF of the fifth full pass gives the figures below. Every net was found and routed, and no station of the table is bypassed. All nine buses fail the layers item, and the scan chains also fail the drops and span items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - east-west runs over 8.64 um
+     - on the planned layers
+     - nets under 90%
+     - longest drop
+     - widest net (allowed)
+   * - feedthrough
+     - 24,615 um (M2 5,340, M4 10,145, M6 9,130)
+     - 37.1%
+     - 602 of 1,451
+     - 17.7 um
+     - 101.8 um (159.1)
+   * - lane L
+     - 3,839 um (M2 490, M4 1,411, M6 1,939)
+     - 87.2%
+     - 30 of 248
+     - 19.0 um
+     - 92.4 um (152.1)
+   * - lane H
+     - 3,669 um (M2 567, M4 1,184, M6 1,918)
+     - 84.6%
+     - 33 of 227
+     - 8.1 um
+     - 92.4 um (152.1)
+   * - candidate lengths
+     - 2,649 um (M2 54, M4 732, M6 1,864)
+     - 70.3%
+     - 45 of 402
+     - 27.6 um
+     - 43.8 um (152.1)
+   * - candidate ladder
+     - 670 um (M2 31, M4 279, M6 360)
+     - 53.7%
+     - 22 of 121
+     - 10.3 um
+     - 93.0 um (152.1)
+   * - store read
+     - 7,060 um (M2 1,104, M4 2,175, M6 3,782)
+     - 30.8%
+     - 215 of 1,153
+     - 6.3 um on M5, 4.4 um on M7
+     - 43.6 um (152.1)
+   * - ring
+     - 6,416 um (M2 419, M4 2,459, M6 3,539)
+     - 55.2%
+     - 89 of 212
+     - 17.7 um
+     - 115.7 um (389.3)
+   * - configuration
+     - 244 um (M2 9, M4 126, M6 109)
+     - 96.3%
+     - 1 of 517
+     - 12.6 um
+     - 77.0 um (not held)
+   * - scan chains
+     - 5,904 um (M2 1,356, M4 2,594, M6 1,955)
+     - 66.9%
+     - 71 of 13,913
+     - 42.9 um on M5 (limit 8.64 um)
+     - 106.7 um (116.6), 52 pieces over their span
+
+The route stage sets no layer limits for signal nets, so the router chose these layers itself. The feedthrough has 63% of its long runs on M2 and M4, the ring 45%, and the store read 54% on M6. The lengths and the ladder put 28% and 42% of theirs on M4.
+
+Most scan failures come from the repair of the functional nets, which hung some SI pins on buffers of the functional fan-out far from the flip-flop before them. The hop then runs out along a bus and back. Of the scan pieces that fail the layers item, 47 of 71 start at a buffer or inverter rather than at a flip-flop, and so do 42 of the 52 that fail the span item. For example ``lane_station[9]`` and ``lane_station[10]`` stand 0.7 um apart, but the hop between them passes two inverters and a buffer up to 62 um to the east and comes back on M6. On 39 pieces a north-south run on M5 is longer than 8.64 um. The longest of them (25 to 43 um) lie between the scan pins and their port buffers.
+
+These figures come from the fifth pass's DEF as it stands. No rerun with layer limits has been made yet.

@@ -6,23 +6,23 @@ The block is a flat strip about five times as long as it is high. The SRAMs stan
 Outline
 -------
 
-The outline is sized from the synthesized cell area at 46% starting utilization, counting standard cells, taps and macros over the core. Synthesis knows nothing of scan, taps or the hold buffers that the SRAM inputs need at the fast corner, so these are added before the core is sized. ``make outline`` prints the derivation from the current netlist. The figures below are from its run on a netlist of 46,769 cells. A later netlist of 46,640 cells gives a core 0.27 um shorter, and the outline was kept.
+The outline is sized from the synthesized cell area at 46% starting utilization, counting standard cells, taps and macros over the core. Synthesis knows nothing of scan, taps or the hold buffers that the SRAM inputs need at the fast corner, so these are added before the core is sized. ``make outline`` prints the derivation from the current netlist. The figures below are from its run on the netlist of the frozen RTL (49,970 cells).
 
 ==============================================================  ============
 item                                                              area (um2)
 ==============================================================  ============
-synthesized standard cells (46,769 cells, 11,664 flip-flops)         6,858.3
-scan swap, each flip-flop replaced by its SDFH twin                    850.3
+synthesized standard cells (49,970 cells, 12,323 flip-flops)         7,350.1
+scan swap, each flip-flop replaced by its SDFH twin                    898.3
 hold buffers at the SRAM inputs, 1,200 x BUFx2                          87.5
-taps and end caps, 338 rows                                            118.3
+taps and end caps, 343 rows                                            120.0
 16 macros, 16.72 x 42.0 um each                                     11,235.8
-total                                                               19,150.2
-core at 46%                                                         41,630.8
+total                                                               19,691.8
+core at 46%                                                         42,808.3
 ==============================================================  ============
 
-A 5:1 core of that area is 91.26 um high (338 rows of 0.27 um) and 456.192 um long (8,448 sites of 0.054 um). The die adds 1.08 um on every side for the pins and the grid, which makes it 458.352 x 93.420 um, a little larger than the plan's first estimate of 445 x 89 um. The outline is frozen at RTL freeze by writing the printed core size into ``core_width`` and ``core_height`` of ``flow/settings.tcl``, and the floorplan check fails once the utilization at the floorplan leaves 46% by more than three points.
+A 5:1 core of that area is 92.61 um high (343 rows of 0.27 um) and 462.294 um long (8,561 sites of 0.054 um). The die adds 1.08 um on every side for the pins and the grid, which makes it 464.454 x 94.770 um. This outline is fixed in ``core_width`` and ``core_height`` of ``flow/settings.tcl``, and the floorplan check fails once the utilization at the floorplan leaves 46% by more than three points.
 
-The channel between the macro rows is 91.26 - 2 x 16.72 = 57.8 um high, and 55.7 um once the keep-outs in front of the macro pins are taken off.
+The channel between the macro rows is 92.61 - 2 x 16.72 = 59.17 um high, and 57.0 um once the keep-outs in front of the macro pins are taken off.
 
 Macro rows
 ----------
@@ -41,9 +41,16 @@ south      R270    170.25 to       ``u_coef_4`` to ``u_coef_7``
                    297.12
 =========  ======  ==============  ==========================
 
-The line store takes the west 169 um of both rows and the coefficient store the next 169 um, which leaves the east 117 um of the strip free of macros for the coder, the packer and the output FIFO. The macros of a row stand 0.288 um apart (six M4 tracks). Abutted, the end pin of one macro lay 24 nm from the next one's obstruction, where M4 needs 72 nm, which gave 14 routing markers in the first full pass. Each row stands flush with its long core edge, so no row segment narrower than a tap distance is left beside a macro. Each macro is then shifted by less than 48 nm into the core so that its pins sit on M4 and M5 tracks. The shift is the same for every macro of a row, because the pin pitch of 0.288 um and the macro length of 42.0 um are both multiples of the 0.048 um track pitch.
+The line store takes the west 169 um of both rows and the coefficient store the next 169 um, which leaves the east 124 um of the strip free of macros for the coder, the packer and the output FIFO. The macros of a row stand 0.288 um apart (six M4 tracks). Abutted, the end pin of one macro lay 24 nm from the next one's obstruction, where M4 needs 72 nm, which gave 14 routing markers in the first full pass. Each row stands flush with its long core edge, so no row segment narrower than a tap distance is left beside a macro. Each macro is then shifted by less than 48 nm into the core so that its pins sit on M4 and M5 tracks. The shift is the same for every macro of a row, because the pin pitch of 0.288 um and the macro length of 42.0 um are both multiples of the 0.048 um track pitch.
 
 A placement blockage of 1.08 um (four rows) stands in front of every pin edge, so that no cell sits on top of the pin access and the tap rows start clear of the macro. The other three edges need no keep-out. The tap insertion uses the same 1.08 um halo when it cuts the rows.
+
+Pin access
+~~~~~~~~~~
+
+The kit's view of the SRAM covers the whole macro with one M4 obstruction, and its M4 supply stripes start 24 nm behind the 24 nm square signal pins. That view expects each pin to be reached by an M4 wire from the side, along M4's preferred direction. Once the macro is turned, that side faces north or south, where M4 may only run as a wrong-way stub at least 44 nm wide (deck rule M4.W.5), and a stub that wide comes closer to the obstruction and the stripes than the 72 nm that M4 keeps from wide metal. In the fifth full pass the flow drew stubs as narrow as the pins, which left one M4.W.5 marker at every SRAM connection.
+
+The layout and the sign-off therefore read a view of the SRAM with room at the pins. ``flow/macro_view.py`` writes it into the build folder from the kit's view at every build. It is the kit's view with two changes: the M4 obstruction leaves a notch 0.144 um deep and 0.24 um long around each signal pin, and the supply stripes start 0.144 um in from the pin edge instead of 0.048 um. Pins, size and the other layers are unchanged. The router then reaches every pin from M5 with the kit's own V4 via, whose 46 nm M4 enclosure lies inside the notch, at least 85 nm from the obstruction and 120 nm from the stripes. A real SRAM for this block must leave the same room at its pins, which the integration notes state.
 
 Pins
 ----
@@ -135,6 +142,17 @@ Clock tree
 ----------
 
 ``clk`` enters at the top of the west pin column. The plan was a trunk along the middle of the channel, on M6 for the east-west run, with a tap about every 60 um feeding a local tree, so that registers at both ends see the same mean arrival. The trunk is written in the clock tree stage (``CLOCK_TRUNK=1``), but it left 186 ps between the earliest and the latest register, against 68 ps for the tree builder's own balanced tree, so the flow uses the builder's tree. With it the registers at the west and east ends of the strip see 314.4 and 310.3 ps of mean arrival at SS (first full pass, third run). Each SRAM's clock pin is fed from its own buffer beside the leaf buffer of its nearest registers, since hanging it on a leaf net gave 100 ps of clock slew at TT against the limit of 60 ps.
+
+``make clock-ends-check`` (``scripts/check_clock_ends.tcl``) holds the routed tree to that aim, on the final database and its extracted parasitics with one corner loaded in each session. It takes the port registers of each clock, that is the first register behind each input and the last in front of each output, through buffers and inverters (and, for the three valid inputs, the AND gate of their synchronous reset), and sorts them by the edge of their port. Arrivals are taken midway between early and late, as for the port budgets. At each corner the west and east means must lie within 30 ps of each other, and the registers of one edge within 30 ps of one another. That is the smaller of the port skew allowance's two figures (5% of 888 ps is 44.4 ps). A registered port of the interface without its register fails the check, as does a port that the interface lacks. The insertion delay itself has no limit in the specification and is only printed. Note that the west side of ``ring_clk`` has just two registers, and one of them (behind ``ring_in_valid``) also drives ``ring_out_valid`` and counts at both ends, so a late east end of the ring shows only in part. ``make clock-ends-check-test`` puts three ``BUFx4`` cells, in memory only, ahead of the east port registers' clock pins, and the check must then fail on the means (+96.9 ps at SS, +53.1 ps at FF). On the layout of the fifth full pass it gave:
+
+============  ======  ====================  ==============  ==============  ====================  ===================
+clock         corner  registers west, east  west mean (ps)  east mean (ps)  east minus west (ps)  largest spread (ps)
+============  ======  ====================  ==============  ==============  ====================  ===================
+``clk``       SS      95, 141               370.3           369.1           -1.2                  14.0
+``clk``       FF      95, 141               219.5           222.1           +2.6                  5.9
+``ring_clk``  SS      2, 17                 260.2           263.1           +2.9                  5.8
+``ring_clk``  FF      2, 17                 159.3           160.7           +1.4                  3.7
+============  ======  ====================  ==============  ==============  ====================  ===================
 
 Placement
 ---------

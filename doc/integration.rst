@@ -37,3 +37,8 @@ Power
 -----
 
 The block has one supply and one ground, fed from the SoC's grid through the connection points given in the floorplan notes (the floorplan notes). The static IR drop limit of 3% per rail covers the block's own grid. Each SRAM is counted at 2 mW.
+
+SRAM macros
+-----------
+
+The layout uses the kit's 256 x 64 SRAM turned by 90 degrees, and reaches each signal pin from M5 with a V4 via. The view that the layout is made with leaves every signal pin 0.144 um of room on M4, free of obstruction and supply metal, and 0.108 um along the edge on either side (floorplan notes, "Pin access"). The macro that is finally placed must leave at least that room at its pins, or the pin access has to be drawn again.

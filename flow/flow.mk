@@ -68,11 +68,41 @@ floorplan-check: $(LAYOUT_DIR)/2_floorplan.def $(PLACED_DEF)
 	( $(call floorplan_check,$(PLACED_DEF),place) ) || status=1; \
 	exit $$status
 
-bus-plan-check: $(PLACED_DEF)
+# $(1): DEF, $(2): stage, $(3): log
+define bus_plan_check
 	mkdir -p $(LAYOUT_DIR)
-	$(LAYOUT_ENV) CHECK_DEF=$(PLACED_DEF) CHECK_STAGE=place timeout 600 $(ROUTER) $(ROUTER_FLAGS) -exit scripts/check_bus_plan.tcl \
-	  >$(LAYOUT_DIR)/check_bus_plan.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|SKIP|check_bus_plan)|Error' $(LAYOUT_DIR)/check_bus_plan.log; exit $$status
+	$(LAYOUT_ENV) CHECK_DEF=$(1) CHECK_STAGE=$(2) timeout 600 $(ROUTER) $(ROUTER_FLAGS) -exit scripts/check_bus_plan.tcl \
+	  >$(3) 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|SKIP|check_bus_plan)|Error' $(3); exit $$status
+endef
+
+bus-plan-check: $(PLACED_DEF) $(MACRO_VIEW)
+	$(call bus_plan_check,$(PLACED_DEF),place,$(LAYOUT_DIR)/check_bus_plan.log)
+
+# The final DEF of the route stages by default. It is named here, since flow/route.mk comes later.
+ROUTED_DEF ?= $(LAYOUT_DIR)/6_final.def
+
+bus-plan-check-routed: $(ROUTED_DEF) $(MACRO_VIEW)
+	$(call bus_plan_check,$(ROUTED_DEF),route,$(LAYOUT_DIR)/check_bus_plan.route.log)
+
+# The routed check must fail on a copy of the routed DEF with four feedthrough nets broken, one for each of its
+# items, and name each net. The copy and its figures go to a folder of their own.
+BUS_PLAN_TEST_DIR = $(LAYOUT_DIR)/bus_plan_test
+
+bus-plan-check-test: $(ROUTED_DEF) $(MACRO_VIEW)
+	mkdir -p $(BUS_PLAN_TEST_DIR)
+	rm -f $(BUS_PLAN_TEST_DIR)/broken_nets.txt
+	cp $(MACRO_VIEW) $(BUS_PLAN_TEST_DIR)/
+	awk -v net_file=$(BUS_PLAN_TEST_DIR)/broken_nets.txt -f tests/cases/bus_plan_broken_feedthrough.awk \
+	  $(ROUTED_DEF) $(ROUTED_DEF) >$(BUS_PLAN_TEST_DIR)/broken.def
+	test $$(wc -l <$(BUS_PLAN_TEST_DIR)/broken_nets.txt) -eq 4
+	$(LAYOUT_ENV) LAYOUT_DIR=$(BUS_PLAN_TEST_DIR) CHECK_DEF=$(BUS_PLAN_TEST_DIR)/broken.def CHECK_STAGE=route \
+	  timeout 600 $(ROUTER) $(ROUTER_FLAGS) -exit scripts/check_bus_plan.tcl >$(BUS_PLAN_TEST_DIR)/check.log 2>&1; \
+	  test $$? -eq 1 || { echo "the check did not fail on $(BUS_PLAN_TEST_DIR)/broken.def"; exit 1; }; \
+	  while read item net; do \
+	    grep -E "^FAIL feedthrough_$$item: " $(BUS_PLAN_TEST_DIR)/check.log | grep -wF "$$net" \
+	      || { echo "no FAIL feedthrough_$$item line names $$net"; exit 1; }; \
+	  done <$(BUS_PLAN_TEST_DIR)/broken_nets.txt
 
 # The floorplan check must fail on a macro turned away from the channel.
 floorplan-check-test: $(MACRO_VIEW)
@@ -87,7 +117,8 @@ outline: $(SYNTH_NETLIST)
 	  || { tail -5 $(LAYOUT_DIR)/outline.log; exit 1; }
 	grep -E '^outline' $(LAYOUT_DIR)/outline.log
 
-.PHONY: floorplan place floorplan-check bus-plan-check floorplan-check-test outline
+.PHONY: floorplan place floorplan-check bus-plan-check bus-plan-check-routed bus-plan-check-test floorplan-check-test \
+  outline
 
 ir-estimate: $(PLACED_DEF)
 	$(LAYOUT_ENV) timeout 900 $(ROUTER) $(ROUTER_FLAGS) -exit scripts/ir_estimate.tcl >$(LAYOUT_DIR)/ir_estimate.log 2>&1 \

@@ -8,6 +8,8 @@ export ROUTE_TIME_LIMIT
 FINAL_DEF := $(LAYOUT_DIR)/6_final.def
 FINAL_GDS := $(LAYOUT_DIR)/6_final.gds
 FINAL_NETLIST := $(LAYOUT_DIR)/6_final.v
+FINAL_ODB := $(LAYOUT_DIR)/6_final.odb
+FINAL_SPEF := $(LAYOUT_DIR)/6_final.spef
 
 # scripts that every stage from the clock tree on reads
 ROUTE_STAGE_TCL := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/trace.tcl flow/stage_report.tcl \
@@ -32,7 +34,7 @@ $(LAYOUT_DIR)/5_eco.def: $(STAMP_DIR)/eco.sha
 	$(call layout_stage,flow/eco.tcl,$(LAYOUT_DIR)/5_eco.log,$$(( $(ROUTE_TIME_LIMIT) + 1800 )))
 	head -7 $(LAYOUT_DIR)/5_eco.rpt
 
-$(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMP_DIR)/final.sha
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_ODB) $(FINAL_SPEF) &: $(STAMP_DIR)/final.sha
 	$(call layout_stage,flow/finish.tcl,$(LAYOUT_DIR)/6_final.log,1800)
 	head -7 $(LAYOUT_DIR)/6_final.rpt
 
@@ -91,3 +93,30 @@ reset-check-test: $(FINAL_NETLIST)
 	! $(CHECK_ENV) scripts/reset_check.sh $(CHECK_DIR)/reset_check_broken/netlist.v $(CHECK_DIR)/reset_check_broken
 
 .PHONY: scan-flush reset-check scan-flush-test reset-check-test
+
+# clock arrival at the port registers of both short edges, one corner a session
+# $(1): corner, $(2): log, $(3): further environment
+define clock_ends_check
+	$(LAYOUT_ENV) CLOCK_ENDS_CORNER=$(1) $(3) timeout 600 $(ROUTER) $(ROUTER_FLAGS) -exit scripts/check_clock_ends.tcl >$(2) 2>&1
+endef
+
+# Both corners are checked, even when the first fails.
+clock-ends-check: $(FINAL_ODB) $(FINAL_SPEF)
+	status=0; \
+	for corner in slow fast; do \
+	  $(call clock_ends_check,$$corner,$(LAYOUT_DIR)/check_clock_ends.$$corner.log,) || status=1; \
+	  grep -E '^(PASS|FAIL|check_clock_ends)|Error' $(LAYOUT_DIR)/check_clock_ends.$$corner.log; \
+	done; \
+	exit $$status
+
+# The check must fail at both corners on a tree that clocks the east port registers three buffers late.
+clock-ends-check-test: $(FINAL_ODB) $(FINAL_SPEF)
+	status=0; \
+	for corner in slow fast; do \
+	  log=$(LAYOUT_DIR)/check_clock_ends.$$corner.test.log; \
+	  $(call clock_ends_check,$$corner,$$log,CLOCK_ENDS_DELAY_EAST=3); \
+	  test $$? -eq 1 && grep -E "^FAIL clk_ends: $$corner, .*east minus west \+" $$log || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: clock-ends-check clock-ends-check-test
