@@ -215,6 +215,8 @@ set hold_buffer_percent 10
 set design_slew_margin 25
 repair_design -slew_margin $design_slew_margin
 repair_timing -setup -setup_margin $setup_margin
+source $flow_dir/scan_hops.tcl
+scan_hops_direct
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring

@@ -23,6 +23,8 @@ set_max_fanout $max_fanout [current_design]
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin
+source $flow_dir/scan_hops.tcl
+scan_hops_direct
 detailed_placement
 optimize_mirroring
 check_placement -verbose

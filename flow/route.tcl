@@ -21,6 +21,9 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 layout_crosstalk_repair_off
 
+source $flow_dir/trace.tcl
+source $flow_dir/bus_layers.tcl
+
 # global route
 # M2 and M3 carry the pin access of every cell in the channel, so they keep more room back than
 # the layers above. Judged on the congestion report of each run.
@@ -42,6 +45,8 @@ global_route -start_incremental
 set design_slew_margin 25
 repair_design -slew_margin $design_slew_margin
 repair_timing -setup -setup_margin $setup_margin
+source $flow_dir/scan_hops.tcl
+scan_hops_direct
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,48 @@
+# Scan hops kept short after repair
+
+# An SI pin is one more load on the functional net of the flip-flop before it, so repair can hang it
+# on a buffer of the functional fan-out far away, and the hop then runs out along a bus and back.
+# Such an SI pin goes back onto the first net of its buffer tree with the same polarity. A buffer
+# that drives only the SI pin was put there for hold and stays.
+proc scan_hops_direct {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si eq "NULL" || [$si getNet] eq "NULL"} {
+      continue
+    }
+    set net [$si getNet]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 2} {
+      continue
+    }
+    set root $net
+    set inverted 0
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [[[$driver getInst] getMaster] getName]
+      if {[string match BUF* $cell]} {
+      } elseif {[string match INV* $cell]} {
+        set inverted [expr {!$inverted}]
+      } else {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+      if {!$inverted} {
+        set root $net
+      }
+    }
+    if {$root ne [$si getNet]} {
+      $si disconnect
+      $si connect $root
+      incr moved
+    }
+  }
+  puts "scan hops: $moved SI pins taken off functional buffers"
+}
