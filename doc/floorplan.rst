@@ -66,7 +66,7 @@ east    173    ``out_valid``, ``out_last``, ``out_data``, ``out_ready``, ``ring_
                ``ft_out_*``, ``scan_out``
 ======  =====  =============================================================================
 
-Pins are on M4, except the feedthrough pins, which are on M6 because the feedthrough crosses the strip on M6. Both layers are horizontal.
+Pins are on M4, except the feedthrough and ring data pins (``ft_in_*``, ``ft_out_*``, ``ring_in_*``, ``ring_out_*``), which are on M6 because both buses cross the strip on M6. Both layers are horizontal.
 
 Power grid
 ----------

@@ -5,8 +5,26 @@
 # bus plan: the lowest layer of its east-west runs up to M7, so that M5 and M7 carry its drops.
 # Nets that repair later splits keep the range, since new buffers take it over.
 
+# Repair uses clock inverters as signal repeaters too, so a repeater is any cell with one signal
+# input and one signal output that holds no state.
 proc is_repeater_cell {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT {incr inputs}
+      OUTPUT {incr outputs}
+      default {return 0}
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
 }
 
 # nets from the given ones on through buffers and inverters

@@ -43,11 +43,16 @@ proc group_ports {block group} {
 }
 
 proc place_edge {block groups edge x} {
-  global channel_bottom channel_top pin_layer feedthrough_pin_layer
+  global channel_bottom channel_top pin_layer upper_pin_layer upper_pin_groups
   set names {}
   set layers {}
   foreach group $groups {
-    set layer [expr {[string match ft_* $group] ? $feedthrough_pin_layer : $pin_layer}]
+    set layer $pin_layer
+    foreach pattern $upper_pin_groups {
+      if {[string match $pattern $group]} {
+        set layer $upper_pin_layer
+      }
+    }
     foreach name [group_ports $block $group] {
       lappend names $name
       lappend layers $layer

@@ -24,8 +24,8 @@ proc scan_hops_direct {} {
         break
       }
       set cell [[[$driver getInst] getMaster] getName]
-      if {[string match BUF* $cell]} {
-      } elseif {[string match INV* $cell]} {
+      if {[regexp {^(BUF|CKBUF|HB)} $cell]} {
+      } elseif {[regexp {^(INV|CKINV)} $cell]} {
         set inverted [expr {!$inverted}]
       } else {
         break

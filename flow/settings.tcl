@@ -43,7 +43,9 @@ set macro_south_orient R270
 
 # pins, in the order of the interface from north to south
 set pin_layer M4
-set feedthrough_pin_layer M6
+# The feedthrough and the ring cross the strip on M6, so their pins are on M6 too.
+set upper_pin_layer M6
+set upper_pin_groups {ft_in_* ft_out_* ring_in_* ring_out_*}
 set west_pins {
   clk rst_n ring_clk ring_rst_n
   pix_valid pix_data pix_sol pix_eol pix_sof pix_eof

@@ -224,7 +224,7 @@ foreach {edge groups} $interface_order {
 # routing layers of the flow
 set layer_numbers [dict create M1 1 M2 2 M3 3 M4 4 M5 5 M6 6 M7 7]
 result routing_layers [expr {[dict exists $layer_numbers $min_routing_layer] && [dict exists $layer_numbers $max_routing_layer]}] \
-  "signals from $min_routing_layer to $max_routing_layer, pins on $pin_layer and $feedthrough_pin_layer"
+  "signals from $min_routing_layer to $max_routing_layer, pins on $pin_layer and $upper_pin_layer"
 
 # scan chains, once they are stitched; repair may have put buffers or inverters into them
 proc buffered_nets {net} {
