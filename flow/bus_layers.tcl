@@ -179,48 +179,6 @@ dict for {key nets} $bus_nets {
   }
   puts [format "bus layers: %-18s %-6s %5d nets" $bus $layers [llength $names]]
 }
-
-# scan hops off the bus nets
-# An SI pin on a bus net would take the bus's upper layers for its hop. Each bus net that carries SI
-# pins gets a buffer of its own for them beside its driver, and the new net takes the scan layers.
-set scan_layers M2-M4
-set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set dbu [$block getDbUnitsPerMicron]
-set hop_count 0
-dict for {name layers} $assigned {
-  if {$layers eq $scan_layers} {
-    continue
-  }
-  set net [$block findNet $name]
-  set scan_pins {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend scan_pins $iterm
-    }
-  }
-  set driver [$net getFirstOutput]
-  if {[llength $scan_pins] == 0 || $driver eq "NULL"} {
-    continue
-  }
-  set buffer [odb::dbInst_create $block $scan_buffer scan_hop_buffer_$hop_count]
-  set hop_net [odb::dbNet_create $block scan_hop_$hop_count]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $hop_net
-  foreach iterm $scan_pins {
-    $iterm disconnect
-    $iterm connect $hop_net
-  }
-  set location [[$driver getInst] getLocation]
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
-  dict set assigned [$hop_net getName] $scan_layers
-  incr hop_count
-}
-puts "bus layers: $hop_count scan hops moved off bus nets"
-if {$hop_count > 0} {
-  detailed_placement
-  global_connect
-}
 set by_range [dict create]
 dict for {name layers} $assigned {
   dict lappend by_range $layers $name
