@@ -13,6 +13,7 @@ source $platform_dir/setRC.tcl
 global_placement -density $place_density
 source $flow_dir/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
+restitch_chains [ord::get_db_block]
 write_stage 3_1_global_place
 
 estimate_parasitics -placement

@@ -60,3 +60,22 @@ foreach {name pattern fraction} $named_stations {
   }
   station_region $name $fraction $members
 }
+
+# The lifting's clock gate reads the lane's valid bit, so the gate and its enable logic stand in
+# the first lane station's column, where that bit starts, rather than amid the lifting. Placed
+# amid the lifting, the bit's net ran 40 um west of its station and 95 um in all.
+set lane_group [$block findGroup lane_station_0]
+if {$lane_group eq "NULL"} {
+  stop_flow "no lane_station_0 group for the lifting's clock gate"
+}
+set gate_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_hlift.u_gate.* [$inst getName]]} {
+    $lane_group addInst $inst
+    incr gate_cells
+  }
+}
+if {$gate_cells == 0} {
+  stop_flow "no cells of u_hlift.u_gate"
+}
+puts "station lane_station_0: $gate_cells cells of the lifting's clock gate added"
