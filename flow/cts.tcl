@@ -54,11 +54,9 @@ foreach inst [$block getInsts] {
 }
 
 # clk trunk
-# A buffered binary trunk along the middle of the channel, from one centre buffer out to
-# eight taps, so that every tap lies the same wire length from the root, with the local trees
-# below the taps. It is built only with CLOCK_TRUNK set: the tree builder does not balance
-# the local trees against each other nor the gated branches against the taps, and the first
-# try left 186 ps between registers where the builder's own tree left 68 ps.
+# A buffered binary trunk runs along the middle of the channel, from the root at the west end
+# through one centre buffer out to eight taps, so that every tap lies the same wire length
+# from the root. Every register and clock gate is hung on the tap above its column.
 proc trunk_buffer {name x y input_net} {
   global block dbu clock_trunk_buffer trunk_nets
   set master [[ord::get_db] findMaster $clock_trunk_buffer]
@@ -73,61 +71,69 @@ proc trunk_buffer {name x y input_net} {
   return $output_net
 }
 
-set clock_trunk_levels [expr {[info exists ::env(CLOCK_TRUNK)] ? 3 : 0}]
+set clock_trunk_levels 3
 set clock_trunk_buffer BUFx12f_ASAP7_75t_L
 set clock_trunk_layers M5-M6
 set trunk_nets {}
-set tree_options {}
-if {$clock_trunk_levels > 0} {
-  set root_net [trunk_buffer clock_trunk_root [expr {$core_llx + 2.0}] $channel_y $clock_net]
-  set feed_net [trunk_buffer clock_trunk_feed [expr {$core_llx + $core_width / 4}] $channel_y $root_net]
-  set level_nets [list [trunk_buffer clock_trunk_centre [expr {$core_llx + $core_width / 2}] $channel_y $feed_net]]
-  for {set level 1} {$level <= $clock_trunk_levels} {incr level} {
-    set branch_count [expr {1 << $level}]
-    set next_nets {}
-    for {set branch 0} {$branch < $branch_count} {incr branch} {
-      set x [expr {$core_llx + (2 * $branch + 1) * $core_width / (2 * $branch_count)}]
-      lappend next_nets [trunk_buffer clock_trunk_${level}_$branch $x $channel_y [lindex $level_nets [expr {$branch / 2}]]]
-    }
-    set level_nets $next_nets
+set root_net [trunk_buffer clock_trunk_root [expr {$core_llx + 2.0}] $channel_y $clock_net]
+set feed_net [trunk_buffer clock_trunk_feed [expr {$core_llx + $core_width / 4}] $channel_y $root_net]
+set level_nets [list [trunk_buffer clock_trunk_centre [expr {$core_llx + $core_width / 2}] $channel_y $feed_net]]
+for {set level 1} {$level <= $clock_trunk_levels} {incr level} {
+  set branch_count [expr {1 << $level}]
+  set next_nets {}
+  for {set branch 0} {$branch < $branch_count} {incr branch} {
+    set x [expr {$core_llx + (2 * $branch + 1) * $core_width / (2 * $branch_count)}]
+    lappend next_nets [trunk_buffer clock_trunk_${level}_$branch $x $channel_y [lindex $level_nets [expr {$branch / 2}]]]
   }
-  set tap_nets $level_nets
-  set tap_count [llength $tap_nets]
+  set level_nets $next_nets
+}
+set tap_nets $level_nets
+set tap_count [llength $tap_nets]
+set tap_buffers [lmap net $tap_nets {[$net getFirstOutput] getInst}]
 
-  # Every other sink of clk goes to the tap above its column.
-  set tap_width [expr {$core_width / $tap_count}]
-  foreach iterm [$clock_net getITerms] {
-    if {![$iterm isInputSignal] || [string match clock_trunk_* [[$iterm getInst] getName]]} {
-      continue
-    }
-    set x [lindex [pin_location $iterm] 0]
-    set tap [expr {min($tap_count - 1, max(0, int(($x - $core_llx) / $tap_width)))}]
-    $iterm disconnect
-    $iterm connect [lindex $tap_nets $tap]
+set tap_width [expr {$core_width / $tap_count}]
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal] || [string match clock_trunk_* [[$iterm getInst] getName]]} {
+    continue
   }
-  foreach net $trunk_nets {
-    layout_route_on_layers $clock_trunk_layers [get_nets [$net getName]]
-  }
-
-  # Gated branches get trees of their own below the gates.
-  set gated_nets {}
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend gated_nets [[$inst findITerm GCLK] getNet]
-    }
-  }
-  set ring_net [[$block findBTerm ring_clk] getNet]
-  set tree_nets [lmap net [concat $tap_nets $gated_nets [list $ring_net]] {$net getName}]
-  set tree_options [list -clk_nets $tree_nets -root_buf $clock_trunk_buffer]
-  puts "clock trunk: $tap_count taps, [llength $trunk_nets] buffers, [llength $gated_nets] gated branches"
+  set x [lindex [pin_location $iterm] 0]
+  set tap [expr {min($tap_count - 1, max(0, int(($x - $core_llx) / $tap_width)))}]
+  $iterm disconnect
+  $iterm connect [lindex $tap_nets $tap]
 }
 
+# The trunk's own rule doubles width and spacing, which halves the resistance of its long runs
+# and keeps neighbours off them.
+create_ndr -name clock_trunk -width {M1:M4 *1 M5:M6 *2 M7:Pad *1} -spacing {M1:M4 *1 M5:M6 *2 M7:Pad *1}
+foreach net $trunk_nets {
+  layout_route_on_layers $clock_trunk_layers [get_nets [$net getName]]
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+set ring_net [[$block findBTerm ring_clk] getNet]
+puts "clock trunk: $tap_count taps, [llength $trunk_nets] buffers, [llength $gated_nets] gated branches"
+
+# trees below the gates and taps
+# The builder balances only inside each net that it is given. The trees behind the clock gates
+# (and ring_clk) are built first, so that the taps' trees, built after them, see the delay behind
+# each gate and drive the gate that much earlier than the registers beside it. Built in one call,
+# the gated registers came about 180 ps after the ungated ones.
 set clock_max_skew 30
 set clock_max_slew 60
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
-layout_clock_tree_synthesis [concat $tree_options -buf_list [list $clock_buffers] -sink_clustering_size $clock_cluster_size] \
+set gated_names [lmap net [concat $gated_nets [list $ring_net]] {$net getName}]
+layout_clock_tree_synthesis [list -clk_nets $gated_names -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size] \
   $clock_max_skew $clock_max_slew
+set tap_names [lmap net $tap_nets {$net getName}]
+layout_clock_tree_synthesis [list -clk_nets $tap_names -root_buf $clock_trunk_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size] $clock_max_skew $clock_max_slew
 foreach inst [$block getInsts] {
   if {[string match clock_trunk_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
@@ -135,10 +141,201 @@ foreach inst [$block getInsts] {
 }
 layout_repair_clock_tree $clock_max_skew
 
+# tap delays
+# A tap whose tree holds a large gated branch comes up to 80 ps later than one with only
+# ungated registers. Each earlier tap gets a chain of buffers right behind the tap buffer, so
+# that the mean arrival at its registers meets the latest tap's at both corners (late arrivals
+# at the slow corner, early ones at the fast). The first buffer of a chain takes over the tap's
+# load and is one of the strong kinds. The delay that each kind adds, first or inside a chain,
+# is measured once on the earliest tap, and each chain is then made up from them.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc registers_below {net} {
+  set pins {}
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        } elseif {[is_register $inst]} {
+          lappend pins [get_pins [escaped [$inst getName]]/[[$iterm getMTerm] getName]]
+        } elseif {![[$inst getMaster] isBlock]} {
+          lappend next {*}[output_nets $inst]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $pins
+}
+
+# mean late and early arrival
+proc mean_arrival {pins} {
+  set late 0.0
+  set early 0.0
+  foreach pin $pins {
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+  }
+  return [list [expr {$late / [llength $pins]}] [expr {$early / [llength $pins]}]]
+}
+
+proc tap_means {} {
+  global tap_pins
+  estimate_parasitics -placement
+  return [lmap pins $tap_pins {mean_arrival $pins}]
+}
+
+proc format_means {means} {
+  return [join [lmap mean $means {format %.1f/%.1f {*}$mean}]]
+}
+
+proc pad_tap {tap master_name} {
+  global block pad_count
+  set tap_net [[$tap findITerm Y] getNet]
+  set name clock_trunk_pad_$pad_count
+  incr pad_count
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set pad_net [odb::dbNet_create $block ${name}_net]
+  $pad_net setSigType CLOCK
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $pad_net
+    }
+  }
+  [$pad findITerm A] connect $tap_net
+  [$pad findITerm Y] connect $pad_net
+  $pad setLocation {*}[$tap getLocation]
+  $pad setPlacementStatus PLACED
+}
+
+proc unpad_tap {tap} {
+  set tap_net [[$tap findITerm Y] getNet]
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pad [$iterm getInst]
+    }
+  }
+  set pad_net [[$pad findITerm Y] getNet]
+  foreach iterm [$pad_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+}
+
+# Delay that each kind adds behind a tap, late and early
+proc probe_delays {tap index masters} {
+  set before [lindex [tap_means] $index]
+  set delays [dict create]
+  foreach master $masters {
+    pad_tap $tap $master
+    set after [lindex [tap_means] $index]
+    dict set delays $master [list [expr {[lindex $after 0] - [lindex $before 0]}] [expr {[lindex $after 1] - [lindex $before 1]}]]
+    unpad_tap $tap
+  }
+  return $delays
+}
+
+# Chain whose late and early delays together come nearest to those wanted: a first cell of
+# first_kinds, whole cells of the slowest kind, and up to two cells of any kind. The chain is
+# empty where none comes nearer than no chain at all.
+proc pad_chain {late early first_kinds} {
+  global inner_delays
+  set slowest [lindex [lsort -real -decreasing -stride 2 -index {1 0} $inner_delays] 0]
+  set slowest_late [lindex [dict get $inner_delays $slowest] 0]
+  set kinds [dict keys $inner_delays]
+  set tails [list {}]
+  foreach first $kinds {
+    lappend tails [list $first]
+    foreach second $kinds {
+      lappend tails [list $first $second]
+    }
+  }
+  set best {}
+  set best_error [expr {abs($late) + abs($early)}]
+  dict for {first first_delays} $first_kinds {
+    lassign $first_delays first_late first_early
+    set whole [expr {max(0, int(($late - $first_late) / $slowest_late))}]
+    for {set count [expr {max(0, $whole - 1)}]} {$count <= $whole} {incr count} {
+      foreach tail $tails {
+        set chain [concat [list $first] [lrepeat $count $slowest] $tail]
+        set sum_late $first_late
+        set sum_early $first_early
+        foreach master [lrange $chain 1 end] {
+          lassign [dict get $inner_delays $master] master_late master_early
+          set sum_late [expr {$sum_late + $master_late}]
+          set sum_early [expr {$sum_early + $master_early}]
+        }
+        set error [expr {abs($late - $sum_late) + abs($early - $sum_early)}]
+        if {$error < $best_error - 0.5 || ($error < $best_error + 0.5 && [llength $chain] < [llength $best])} {
+          set best $chain
+          set best_error $error
+        }
+      }
+    }
+  }
+  return $best
+}
+
+set tap_pins [lmap net $tap_nets {registers_below $net}]
+foreach net $tap_nets pins $tap_pins {
+  if {[llength $pins] == 0} {
+    stop_flow "no registers below [$net getName]"
+  }
+}
+set first_masters {
+  BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL
+  BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_SL
+}
+set inner_masters {
+  BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+  BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL
+}
+set pad_count 0
+set means [tap_means]
+puts "tap arrivals before, late/early: [format_means $means]"
+set lates [lmap mean $means {lindex $mean 0}]
+set reference [lsearch -real $lates [tcl::mathfunc::max {*}$lates]]
+lassign [lindex $means $reference] target_late target_early
+
+set probe [lsearch -real $lates [tcl::mathfunc::min {*}$lates]]
+set probe_tap [lindex $tap_buffers $probe]
+set first_delays [probe_delays $probe_tap $probe $first_masters]
+pad_tap $probe_tap $clock_trunk_buffer
+set inner_delays [probe_delays $probe_tap $probe $inner_masters]
+unpad_tap $probe_tap
+puts "delay of a first buffer: [dict map {master delays} $first_delays {format %.1f/%.1f {*}$delays}]"
+puts "delay inside a chain: [dict map {master delays} $inner_delays {format %.1f/%.1f {*}$delays}]"
+
+foreach tap $tap_buffers mean $means {
+  lassign $mean late early
+  foreach master [pad_chain [expr {$target_late - $late}] [expr {$target_early - $early}] $first_delays] {
+    pad_tap $tap $master
+  }
+}
+set means [tap_means]
+puts "tap arrivals after, late/early: [format_means $means], $pad_count buffers"
+
 # SRAMs onto the register tree
 # Each SRAM clock pin gets a buffer of its own beside the leaf buffer of the nearest ungated
 # register, fed from the same net, so that it sees the arrival of the flip-flops that launch
 # into it. Hung on the leaf net itself, the SRAM's pin load slowed the edges of its registers.
+# The pin takes 25 fF, so the buffer is as strong as the trunk's to keep its edge under the slew
+# limit.
 proc behind_gate {clock_pin} {
   set net [$clock_pin getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -159,16 +356,46 @@ proc behind_gate {clock_pin} {
   return 0
 }
 
+proc pad_in_front {load master_name} {
+  global block pad_count
+  set input [$load findITerm A]
+  set feed_net [$input getNet]
+  set name clock_trunk_pad_$pad_count
+  incr pad_count
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set pad_net [odb::dbNet_create $block ${name}_net]
+  $pad_net setSigType CLOCK
+  $input disconnect
+  $input connect $pad_net
+  [$pad findITerm A] connect $feed_net
+  [$pad findITerm Y] connect $pad_net
+  $pad setLocation {*}[$load getLocation]
+  $pad setPlacementStatus PLACED
+}
+
 set ungated_flops {}
+set clock_flops {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[clock_source $clock_pin] eq "clk" && ![behind_gate $clock_pin]} {
+  if {[clock_source $clock_pin] ne "clk"} {
+    continue
+  }
+  lappend clock_flops [list [get_pins [escaped [$inst getName]]/CLK] {*}[pin_location $clock_pin]]
+  if {![behind_gate $clock_pin]} {
     lappend ungated_flops [list $clock_pin {*}[pin_location $clock_pin]]
   }
 }
+
+# The buffer hangs one level above the leaf buffer (never on the trunk itself), which leaves it
+# early enough for a chain to bring it to the mean arrival of the registers within 20 um of the
+# pin. Where there are fewer than ten of those, the registers of the leaf net stand in for them.
+set sram_clock_buffer $clock_trunk_buffer
+set sram_reach 20.0
+set sram_least_neighbours 10
+set sram_buffers {}
 foreach sram_pin $sram_pins {
   lassign [pin_location $sram_pin] sram_x sram_y
   set best ""
@@ -186,16 +413,51 @@ foreach sram_pin $sram_pins {
   }
   set leaf_buffer [[[$best getNet] getFirstOutput] getInst]
   set feed_net [[$leaf_buffer findITerm A] getNet]
-  set name [[$sram_pin getInst] getName]_clock
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] [string map {. _} $name]]
-  set sram_net [odb::dbNet_create $block [string map {. _} $name]_net]
+  set feed_driver [[$feed_net getFirstOutput] getInst]
+  if {![string match clock_trunk_* [$feed_driver getName]] && [$feed_driver findITerm A] ne "NULL"} {
+    set feed_net [[$feed_driver findITerm A] getNet]
+  }
+  set name [string map {. _} [[$sram_pin getInst] getName]_clock]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $name]
+  set sram_net [odb::dbNet_create $block ${name}_net]
   $sram_net setSigType CLOCK
   [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $sram_net
   $sram_pin connect $sram_net
   $buffer setLocation [expr {round($sram_x * $dbu)}] [expr {round($sram_y * $dbu)}]
   $buffer setPlacementStatus PLACED
-  puts [format "sram clock: %s beside %s (%.1f um away)" $name [$leaf_buffer getName] $best_distance]
+  set neighbours {}
+  foreach entry $clock_flops {
+    lassign $entry pin x y
+    if {abs($x - $sram_x) + abs($y - $sram_y) < $sram_reach} {
+      lappend neighbours $pin
+    }
+  }
+  if {[llength $neighbours] < $sram_least_neighbours} {
+    set neighbours [registers_below [$best getNet]]
+  }
+  lappend sram_buffers [list $buffer $sram_pin $neighbours]
+  puts [format "sram clock: %s fed from %s (%.1f um from the nearest ungated register)" $name [$feed_net getName] $best_distance]
+}
+
+estimate_parasitics -placement
+foreach entry $sram_buffers {
+  lassign $entry buffer sram_pin neighbours
+  set sram_clock [get_pins [escaped [[$sram_pin getInst] getName]]/[[$sram_pin getMTerm] getName]]
+  lassign [mean_arrival $neighbours] neighbour_late neighbour_early
+  set late [expr {$neighbour_late - [get_property $sram_clock arrival_max_rise]}]
+  set early [expr {$neighbour_early - [get_property $sram_clock arrival_min_rise]}]
+  set chain [pad_chain $late $early $inner_delays]
+  foreach master $chain {
+    pad_in_front $buffer $master
+  }
+  puts [format "sram clock: %s %.1f/%.1f ps before %d registers, %d buffers in front" [$buffer getName] $late $early \
+    [llength $neighbours] [llength $chain]]
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_pad* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
 }
 detailed_placement
 

@@ -45,4 +45,30 @@ proc scan_hops_direct {} {
     }
   }
   puts "scan hops: $moved SI pins taken off functional buffers"
+  remove_unloaded_repeaters
+}
+
+# A buffer or inverter that drove only SI pins that moved is left without loads, and goes.
+proc remove_unloaded_repeaters {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|CKBUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+      if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+  puts "scan hops: $removed repeaters without loads removed"
 }
