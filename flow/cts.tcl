@@ -35,6 +35,28 @@ proc pin_location {iterm} {
 # straight to logic (out_ready, the scan inputs).
 buffer_ports -inputs -outputs
 
+# The feedthrough's output buffers stand beside the last station rather than at the pins, so that
+# the run to the east edge lies on the port's net, which keeps to M6, and not on the way into a
+# buffer's pin, which may leave its layers.
+set moved_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match ft_out_* [$bterm getName]]} {
+    continue
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    stop_flow "[$bterm getName] has no output buffer"
+  }
+  set buffer [$driver getInst]
+  set source [[[$buffer findITerm A] getNet] getFirstOutput]
+  if {$source ne "NULL"} {
+    $buffer setLocation {*}[[$source getInst] getLocation]
+    incr moved_buffers
+  }
+}
+puts "port buffers: $moved_buffers feedthrough output buffers beside the last station"
+detailed_placement
+
 # SRAM clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the
 # registers beside them, which costs hold buffers at every SRAM input. They are hung on the

@@ -15,12 +15,13 @@ proc output_nets {inst} {
   return $nets
 }
 
-# Registers whose D pin the nets reach through a few buffers, inverters or two-input
-# gates (a synchronous reset puts an AND before a valid bit)
+# Registers whose D pin the nets reach through buffers, inverters or two-input gates (a
+# synchronous reset puts an AND before a valid bit). Hold repair can put eight buffers in front
+# of an input's station, so the search goes 16 cells deep.
 proc registers_behind {nets} {
   set found [dict create]
   set frontier $nets
-  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
     set next {}
     foreach net $frontier {
       foreach iterm [$net getITerms] {

@@ -75,7 +75,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set net [$bterm getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < 16} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
