@@ -119,6 +119,11 @@ proc add_bus_nets {bus layers nets} {
   }
 }
 
+# scan ports: M2 to M4, so the run from a pin to its chain's band goes on M3. They come first, so
+# that the last flop of a chain keeps its functional bus's layers where it has one.
+add_bus_nets scan_ports M2-M4 [repeater_nets_forward [port_nets $block scan_in*]]
+add_bus_nets scan_ports M2-M4 [repeater_nets_backward [port_nets $block scan_out*]]
+
 # feedthrough, ring, candidate lengths and ladder: M6, with drops on M5 and M7
 set feedthrough_stages [register_stages $block $feedthrough_ports 4]
 set sources [port_nets $block ft_in_*]
@@ -164,10 +169,6 @@ foreach inst [$block getInsts] {
 lappend sources {*}[register_outputs [registers_named $block u_coef_store.rd_data_*]]
 lappend sources {*}[register_outputs [registers_named $block u_coder.current_*]]
 add_bus_nets store_read M4-M5 [repeater_nets_forward $sources]
-
-# scan ports: M2 to M4, so the run from a pin to its chain's band goes on M3
-add_bus_nets scan_ports M2-M4 [repeater_nets_forward [port_nets $block scan_in*]]
-add_bus_nets scan_ports M2-M4 [repeater_nets_backward [port_nets $block scan_out*]]
 
 # A net that two buses share keeps the range given last, and is counted once.
 set assigned [dict create]

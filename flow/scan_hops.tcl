@@ -1,10 +1,21 @@
 # Scan hops kept short after repair
 
 # An SI pin is one more load on the functional net of the flip-flop before it, so repair can hang it
-# on a buffer of the functional fan-out far away, and the hop then runs out along a bus and back.
-# Such an SI pin goes back onto the first net of its buffer tree with the same polarity. A buffer
-# that drives only the SI pin was put there for hold and stays.
+# on a buffer of the functional fan-out far away, or at the end of a chain of slew buffers, and the
+# hop then runs out along a bus and back. Such an SI pin goes back onto the first net of its buffer
+# tree with the same polarity. A buffer that drives only the SI pin and stands nearer to it than
+# the tree's source was put there for hold and stays.
+set ::scan_hop_detour 10.0
+
+proc cell_distance {first second} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($dbu)}]
+}
+
 proc scan_hops_direct {} {
+  global scan_hop_detour
   set block [ord::get_db_block]
   set moved 0
   foreach inst [$block getInsts] {
@@ -13,7 +24,9 @@ proc scan_hops_direct {} {
       continue
     }
     set net [$si getNet]
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 2} {
+    set shared [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2}]
+    set first_driver [$net getFirstOutput]
+    if {$first_driver eq "NULL"} {
       continue
     }
     set root $net
@@ -38,7 +51,13 @@ proc scan_hops_direct {} {
         set root $net
       }
     }
-    if {$root ne [$si getNet]} {
+    set root_driver [$root getFirstOutput]
+    set detour 0
+    if {$root_driver ne "NULL"} {
+      set detour [expr {[cell_distance $inst [$first_driver getInst]] > \
+        [cell_distance $inst [$root_driver getInst]] + $scan_hop_detour}]
+    }
+    if {$root ne [$si getNet] && ($shared || $detour)} {
       $si disconnect
       $si connect $root
       incr moved
