@@ -69,6 +69,13 @@ The rate loop is counted from the estimator's input, which is now ``lane_station
 
 The ladder station holds one base index for each candidate, computed from the controller's ``B_0`` and ``LADDER.delta``. It stands in the middle of the estimator, so that all quantizers are about equally far from it. The lengths station stands between the candidates and the accumulators, east of the middle, on the way to the controller.
 
+Layers in the flow
+------------------
+
+The router picks layers by congestion alone. Left to itself in the fifth full pass, it put 63% of the feedthrough's long runs on M2 and M4, 45% of the ring's and 54% of the store read's on M6 (figures below). The route stage (``flow/bus_layers.tcl``) therefore gives every bus net the layers of its row before global routing: the lowest layer of the row's east-west runs up to M7, so that M5 and M7 carry the drops. Feedthrough, ring, lengths and ladder get M5 to M7, lane and configuration M4 to M7, the store read M4 and M5, and the nets between the scan pins and their chains M2 to M4. A bus net is found as the check finds it, from its station registers, pins or macro pins through every kind of repeater (repair also uses clock inverters as signal repeaters). Nets that repair splits later keep the range, since new buffers take it over. The feedthrough and ring data pins stand on M6 for the same reason.
+
+A scan hop whose flip-flop sits on a bus hangs on that bus's net, so it takes the bus's layers. Three things keep those hops short: the chains are stitched again after the timing-driven placement, an SI pin that repair hung on a far buffer of the functional fan-out goes back onto its source's net after each setup repair, and the feedthrough's output buffers stand beside the last station instead of at the east pins. A dedicated scan buffer on each bus net was tried (ninth pass) and dropped, because a buffer on a bus net extends the bus and its M2 to M4 net then counts as bus wire off the plan.
+
 Checking
 --------
 
@@ -124,77 +131,53 @@ The 90% share leaves room for a detour around a blockage without letting the bul
 
 The check writes the figures of every bus net to ``check_bus_plan.nets.txt`` in the layout folder (scan hops only where they break a rule). Its own test, ``make bus-plan-check-test``, breaks four feedthrough nets in a copy of the routed DEF, one for each item (a long M6 run moved to M2, a run drawn 200 um long, an 80 um run on M5, and a net without wire), and passes only when the check fails with each of the four nets named.
 
-Fifth full pass
-~~~~~~~~~~~~~~~
+Results
+~~~~~~~
 
-``make bus-plan-check-routed`` on the final DEF of the fifth full pass gives the figures below. Every net was found and routed, and no station of the table is bypassed. All nine buses fail the layers item, and the scan chains also fail the drops and span items.
+``make bus-plan-check-routed`` gives the figures below on the final DEF of the fifth full pass, where the router chose every layer itself, and of the thirteenth, which has the layer ranges, the scan-hop handling and the clock trunk described above. Every net was found and routed in both, and no station of the table is bypassed.
 
 .. list-table::
    :header-rows: 1
 
    * - bus
-     - east-west runs over 8.64 um
-     - on the planned layers
-     - nets under 90%
-     - longest drop
-     - widest net (allowed)
+     - fifth pass: long east-west runs on the planned layers
+     - thirteenth pass: on the planned layers
+     - thirteenth pass: longest drop, widest net (allowed)
    * - feedthrough
-     - 24,615 um (M2 5,340, M4 10,145, M6 9,130)
-     - 37.1%
-     - 602 of 1,451
-     - 17.7 um
-     - 101.8 um (159.1)
+     - 37.1% of 24,615 um (602 of 1,451 nets under 90%)
+     - 100.0% of 30,846 um
+     - 16.4 um, 112.9 um (166.2)
    * - lane L
-     - 3,839 um (M2 490, M4 1,411, M6 1,939)
-     - 87.2%
-     - 30 of 248
-     - 19.0 um
-     - 92.4 um (152.1)
+     - 87.2% of 3,839 um (30 of 248)
+     - 100.0% of 4,037 um
+     - 19.4 um, 117.2 um (154.1)
    * - lane H
-     - 3,669 um (M2 567, M4 1,184, M6 1,918)
-     - 84.6%
-     - 33 of 227
-     - 8.1 um
-     - 92.4 um (152.1)
+     - 84.6% of 3,669 um (33 of 227)
+     - 100.0% of 3,578 um
+     - 14.0 um, 95.3 um (154.1)
    * - candidate lengths
-     - 2,649 um (M2 54, M4 732, M6 1,864)
-     - 70.3%
-     - 45 of 402
-     - 27.6 um
-     - 43.8 um (152.1)
+     - 70.3% of 2,649 um (45 of 402)
+     - 100.0% of 2,553 um
+     - 23.3 um, 51.8 um (154.1)
    * - candidate ladder
-     - 670 um (M2 31, M4 279, M6 360)
-     - 53.7%
-     - 22 of 121
-     - 10.3 um
-     - 93.0 um (152.1)
+     - 53.7% of 670 um (22 of 121)
+     - 100.0% of 1,618 um
+     - 4.0 um, 87.0 um (154.1)
    * - store read
-     - 7,060 um (M2 1,104, M4 2,175, M6 3,782)
-     - 30.8%
-     - 215 of 1,153
-     - 6.3 um on M5, 4.4 um on M7
-     - 43.6 um (152.1)
+     - 30.8% of 7,060 um (215 of 1,153)
+     - 100.0% of 4,153 um
+     - 6.4 um on M5, 48.9 um (154.1)
    * - ring
-     - 6,416 um (M2 419, M4 2,459, M6 3,539)
-     - 55.2%
-     - 89 of 212
-     - 17.7 um
-     - 115.7 um (389.3)
+     - 55.2% of 6,416 um (89 of 212)
+     - 100.0% of 7,129 um
+     - 14.0 um, 131.8 um (391.3)
    * - configuration
-     - 244 um (M2 9, M4 126, M6 109)
-     - 96.3%
-     - 1 of 517
-     - 12.6 um
-     - 77.0 um (not held)
+     - 96.3% of 244 um (1 of 517)
+     - 100.0% of 95 um
+     - 13.2 um, 55.6 um (not held)
    * - scan chains
-     - 5,904 um (M2 1,356, M4 2,594, M6 1,955)
-     - 66.9%
-     - 71 of 13,913
-     - 42.9 um on M5 (limit 8.64 um)
-     - 106.7 um (116.6), 52 pieces over their span
+     - 66.9% of 5,904 um (71 of 13,913); 52 hops over their span
+     - 74.1% of 2,627 um (21 of 13,769 under 90%); 2 hops over their span
+     - 33.1 um on M7 (limit 8.64 um), 149.1 um (361.3)
 
-The route stage sets no layer limits for signal nets, so the router chose these layers itself. The feedthrough has 63% of its long runs on M2 and M4, the ring 45%, and the store read 54% on M6. The lengths and the ladder put 28% and 42% of theirs on M4.
-
-Most scan failures come from the repair of the functional nets, which hung some SI pins on buffers of the functional fan-out far from the flip-flop before them. The hop then runs out along a bus and back. Of the scan pieces that fail the layers item, 47 of 71 start at a buffer or inverter rather than at a flip-flop, and so do 42 of the 52 that fail the span item. For example ``lane_station[9]`` and ``lane_station[10]`` stand 0.7 um apart, but the hop between them passes two inverters and a buffer up to 62 um to the east and comes back on M6. On 39 pieces a north-south run on M5 is longer than 8.64 um. The longest of them (25 to 43 um) lie between the scan pins and their port buffers.
-
-These figures come from the fifth pass's DEF as it stands. No rerun with layer limits has been made yet.
+On the thirteenth pass the eight functional buses pass every item, and the scan chains fail all three. Ten of the 21 scan hops under 90% hang on the feedthrough's nets, which keep to M5 to M7, and run on M6 where they cross a gap between flip-flops, mostly the 48 um between the first feedthrough station and the vertical lifting. Two are the pieces of one hop that repair split with slew buffers: the first hop of a chain whose band lies wholly in the macro-free east end runs 351 um from its ``scan_in`` pin and takes 87.8 um of M6 and a 33.1 um drop on M7, although the flow asks M2 to M4 of it. The other nine hang on nets of the estimator, the coder and the register block, which were not traced further. The scan chains' row is therefore open.

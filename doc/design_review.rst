@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, by reading it against the requirements and working concrete cases through it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second, and S7 from the reference model, which found a fault in the code while the RTL was being written. Each row names the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. Where a row says "open", the covering test has not yet passed on the integrated design.
+The plan was reviewed twice before the RTL was written, by reading it against the requirements and working concrete cases through it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second, S7 from the reference model, which found a fault in the code while the RTL was being written, and S8 from the first sign-off of a routed layout. Each row names the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. Where a row says "open", the covering test has not yet passed on the integrated design.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ The plan was reviewed twice before the RTL was written, by reading it against th
      - The bus table missed the candidate lengths and the ladder, which are long buses inside the rate loop, and named vertical layers for east-west runs.
      - moderate
      - Bus plan corrected (the bus plan).
-     - bus-plan check on the placed design (stations, widths, places); the check of the routed layers is not written yet, so this row is open
+     - bus-plan check on the placed design (stations, widths, places) and on the routed one (layers, drops, spans): on the thirteenth full pass every functional bus passes; the scan chains' row does not (21 hops on bus nets' upper layers), so this row stays open
    * - R10
      - The SRAM's typical-only view, derated by 10%, understates its SS delay (about 320 ps against 240 ps).
      - minor
@@ -117,3 +117,8 @@ The plan was reviewed twice before the RTL was written, by reading it against th
      - serious
      - At ``k = 0`` every zero costs one bit, so a run is written where it happens (specification, section 4.2).
      - reference model's unique-decoding check
+   * - S8
+     - The plan turns the SRAMs so that their pin edge faces the channel, but the kit's view of the 256 x 64 SRAM has 24 nm M4 pins inside a whole-macro M4 obstruction, with supply stripes 24 nm behind them. Turned, every pin could only be reached by a wrong-way M4 stub as narrow as the pin, which the deck forbids (135 M4.W.5 markers in the sampled windows of the fifth full pass). Found by the first routed sign-off.
+     - serious
+     - The layout reads a view of the SRAM with a notch of room around each pin, and the router lands a V4 via on the pin (floorplan notes, "Pin access"). The macro that is finally used must leave that room (integration notes, "SRAM macros").
+     - sign-off ``drc``, ``routing``, ``lvs`` and ``macros`` on the sixth and thirteenth full passes

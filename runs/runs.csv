@@ -24,3 +24,36 @@ fifth_full_pass,cts,22.6,0.0,8.2,,,9070.3,61237
 fifth_full_pass,global_route,26.0,0.0,8.1,,,9182.9,62514
 fifth_full_pass,final,36.6,0.0,6.1,,,9182.9,62514
 fifth_full_pass,signoff,43.8,,7.7,,3,9101.0,59705
+sixth_full_pass,place,22.6,0.0,0.5,,,8735.4,57748
+sixth_full_pass,cts,26.9,0.0,8.0,,,9010.1,60914
+sixth_full_pass,global_route,26.3,0.0,8.2,9,,9108.5,61996
+sixth_full_pass,final,25.7,0.0,5.6,,0,9108.5,61996
+sixth_full_pass,signoff,27.0,,4.0,,0,9025.2,59139
+seventh_full_pass,place,-5.0,-8.6,0.5,,,8735.4,57748
+seventh_full_pass,cts,9.6,0.0,7.9,,,8979.8,60376
+seventh_full_pass,global_route,17.9,0.0,8.2,2,,9095.9,61478
+seventh_full_pass,final,29.7,0.0,8.1,,0,9101.9,61557
+eighth_full_pass,place,-91.9,-1260.7,0.3,,,8701.9,57531
+eighth_full_pass,cts,-27.7,-27.7,8.0,,,8982.9,60313
+eighth_full_pass,global_route,17.8,0.0,8.2,1,,9067.1,61327
+eighth_full_pass,final,24.2,0.0,6.7,,0,9079.3,61483
+ninth_full_pass,place,-91.9,-1260.7,0.3,,,8701.9,57531
+ninth_full_pass,cts,-27.7,-27.7,8.0,,,8982.9,60313
+ninth_full_pass,global_route,18.1,0.0,8.4,2,,9142.5,62451
+ninth_full_pass,final,28.8,0.0,7.4,,0,9142.5,62451
+tenth_full_pass,place,22.5,0.0,0.5,,,8712.1,57534
+tenth_full_pass,cts,22.0,0.0,7.8,,,9017.5,60694
+tenth_full_pass,global_route,14.0,0.0,8.5,1,,9108.2,61828
+tenth_full_pass,final,21.1,0.0,7.6,,0,9108.2,61828
+eleventh_full_pass,place,22.5,0.0,0.5,,,8712.0,57532
+eleventh_full_pass,cts,-54.3,-54.3,8.1,,,9089.0,60812
+eleventh_full_pass,global_route,18.2,0.0,8.1,1,,9183.0,61959
+eleventh_full_pass,final,25.6,0.0,7.9,,0,9183.0,61959
+twelfth_full_pass,place,22.5,0.0,0.5,,,8712.0,57532
+twelfth_full_pass,cts,-54.3,-54.3,7.6,,,9091.5,60817
+twelfth_full_pass,global_route,24.0,0.0,8.2,2,,9199.0,61982
+twelfth_full_pass,final,36.4,0.0,8.3,,0,9199.0,61982
+thirteenth_full_pass,place,22.5,0.0,0.5,,,8711.9,57530
+thirteenth_full_pass,cts,-24.9,-24.9,8.1,,,9080.2,60740
+thirteenth_full_pass,global_route,20.5,0.0,9.6,3,,9201.2,61892
+thirteenth_full_pass,final,25.9,0.0,8.5,,0,9201.2,61892

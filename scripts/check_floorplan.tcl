@@ -42,8 +42,14 @@ set cell_area 0.0
 set macro_area 0.0
 set macros {}
 set flavors [dict create R 0 L 0 SL 0]
+# Fill cells of a routed design are neither cells nor area in use.
+set fill_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr fill_count
+    continue
+  }
   set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -62,7 +68,7 @@ set detail [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
 if {$stage eq "floorplan"} {
   result utilization [expr {abs($utilization - $starting_utilization) <= 0.03}] "$detail, target [expr {100 * $starting_utilization}]% within 3 points"
 } else {
-  result utilization [expr {$utilization <= 0.75}] "$detail after placement, at most 75%"
+  result utilization [expr {$utilization <= 0.75}] "$detail after placement, $fill_count fill cells apart, at most 75%"
 }
 
 set aspect [expr {[$die dx] / double([$die dy])}]

@@ -4,39 +4,44 @@ Cepheus-RCE is the raw Bayer wavelet encoder of a cinema camera SoC, one copy fo
 
 ![layout](runs/layout.png)
 
-The routed layout of the fifth full pass (commit e9b6019), without M1, M2, M5 and M6: line store (west) and coefficient store (middle) in two turned rows along the long edges, the logic in the channel between them, the coder at the east end.
+The routed layout of the thirteenth full pass (commit 1d31886), without M1, M2, M5 and M6: line store (west) and coefficient store (middle) in two turned rows along the long edges, the logic in the channel between them, the bus stations as columns across it, the coder at the east end.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run (`signoff run signoff/cepheus_rce.toml --record`, on the layout that `make final` builds from commit e9b6019) ends SIGNOFF FAIL, because the pending list then still held rows written before the first routed layout, which name checks that now pass; with those rows removed, the two layout items below are what fails. Function, timing in both modes at every corner, power, IR drop, equivalence, crossings, LVS, placement, grid and clocks pass. What stays open is listed in `signoff/pending`, with its figure:
+The sign-off command passes: `signoff run signoff/cepheus_rce.toml --record` on the layout that `make final` builds from commit 1d31886 ends **SIGNOFF PASS** (28 checks passed, none failed; lock, function, timing in both modes at every corner, electrical, power, IR drop, equivalence with the RTL, crossings, placement, grid, macros, routing, DRC and LVS). The excerpt is in `runs/thirteenth_pass_signoff.txt`, the figures in `runs/signoff.csv`.
 
-- **DRC, rule M4.W.5 (135 markers in the sampled windows).** The SRAMs are turned so that their pin edge faces the channel, which makes every M4 pin face north or south. The router can only reach them with wrong-way M4 stubs as narrow as the 24 nm pins, below the 44 nm that the rule asks. A macro view with room at the pins, or another arrangement of the macros, is needed.
-- **Routing, three end-of-line markers on M5** beside the pins of ``u_line_0``, at the same SRAM access.
-- The routed-layer part of the bus-plan check is not written yet; the placed part passes every station.
+One item of the project's own checks stays open, listed in `signoff/pending` with its figures:
 
-Closed: the specification and interface, the reference model, the RTL of every unit at full size with eleven candidates, the testbench (twelve runs, all passing, coverage 99.5% of lines and 98.9% of branches, mutants caught 100% and 90%), the constraints of both modes, the flow from synthesis to GDS, the scan chains with their flush check, the reset check, and CI.
+- **Bus plan, scan chains' row.** The routed bus-plan check holds every bus of the plan to its layers, drops and spans. The eight functional buses pass every item, but 21 of 13,769 scan hops leave M2 to M4 (most hang on feedthrough nets, which keep to M5 to M7, and cross a gap between flip-flops on M6), one hop drops 33.1 um on M7, and 2 hops span more than their flip-flops' distance plus 10 um. The causes and the runs are in `doc/bus_plan.rst` and `runs/sixth_to_thirteenth_passes.rst`.
+
+The other own checks pass on the same layout: scan flush through all 16 chains and the four-state reset check on the final netlist, the floorplan and scan targets at the floorplan, placement and final stages, the clock arrival at both ends (west and east port registers within 5.3 ps at both corners), and the committed supply points against the floorplan. Each of them, and the bus-plan check, fails as it must on its own bad input.
+
+The layout reads a view of the SRAM with a notch of room around each pin, written from the kit's view at every build (floorplan notes, "Pin access"); the kit's view leaves no access to a turned macro's pins that the deck accepts. The macro that is finally used must leave the same room.
+
+Closed: the specification and interface, the reference model, the RTL of every unit at full size with eleven candidates (frozen; the outline below is derived from it), the testbench (twelve runs, all passing, coverage 99.5% of lines and 98.9% of branches, mutants caught 100% and 90%), the constraints of both modes, the flow from synthesis to GDS with the designed clock trunk and the bus layers, the scan chains, and CI.
 
 ## Targets
 
-Figures are from the sign-off run above (layout of commit e9b6019, whose RTL is unchanged at the head of the repository) unless the last column says otherwise.
+Figures are from the sign-off run above (layout of commit 1d31886, thirteenth full pass) unless the last column says otherwise.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 888 ps, setup slack at least 0 | +43.8 ps worst setup slack, both modes, all corners | sign-off `slack` |
-| hold | at least 0, 10 ps uncertainty | +7.7 ps worst hold slack | sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C | 888 ps, setup slack at least 0 | +31.5 ps worst setup slack, both modes, all corners | sign-off `slack` |
+| hold | at least 0, 10 ps uncertainty | +6.8 ps worst hold slack | sign-off `slack` |
 | throughput | 1 pixel a cycle, sustained | 1.000 pixel a cycle | bench `workload` |
 | frame size | 98% to 100% of target | 98.80% | bench `workload` |
 | rate loop | at most 10 cycles | 8 cycles | bench `workload` (`LOOP_MAX`) |
 | feedthrough | at most 4 cycles | 4 cycles | bench `workload` |
-| cells | about 50,000 planned, 100,000 ceiling | 49,970 synthesized, 49,889 logic cells and 59,705 placed cells after layout | sign-off `size`, `placement` |
-| SLVT share | at most 35% of cells | 5.1% (3,059 of 59,705) | own count on the same layout's final netlist, fill and taps apart |
-| starting utilization | 46% | 47.0% at the floorplan, 49.0% final | floorplan check of the same layout, sign-off `placement` |
-| outline | 5:1 strip, pins on the short edges | core 456.192 x 91.260 um, die 458.352 x 93.420 um | sign-off `placement`, floorplan check |
-| static IR drop | at most 3% a rail | 0.48% | sign-off `ir` |
-| power on the workload | (none) | 105 mW, SRAMs at 2 mW each, estimate | sign-off `power` |
-| routing layers | signals on M1 to M7 | M1 to M7 | sign-off `routing` |
-| port skew, clock slew | 5% of the period or 30 ps; 60 ps | 8.5 ps; 30.5 ps | sign-off `clocks` |
-| bus plan | routed design held to the plan | placed design: 10 of 10 stations; routed layers not checked yet | `make bus-plan-check` on the placement of commit af8bf06 (eleven candidates) |
+| cells | about 50,000 planned, 100,000 ceiling | 49,970 synthesized, 49,889 logic cells and 59,035 placed cells after layout | sign-off `size`, `placement` |
+| SLVT share | at most 35% of cells | 4.7% of 61,892 cells (taps included, fill apart) | floorplan check of the final DEF of the same layout |
+| starting utilization | 46% | 45.7% at the floorplan, 47.7% final | floorplan check of the same layout, sign-off `placement` |
+| outline | 5:1 strip, pins on the short edges | core 462.294 x 92.610 um, die 464.454 x 94.770 um | sign-off `placement`, floorplan check |
+| static IR drop | at most 3% a rail | 0.56% | sign-off `ir` |
+| power on the workload | (none) | 107 mW, SRAMs at 2 mW each, estimate | sign-off `power` |
+| routing layers | signals on M1 to M7 | M1 to M7, no router marker | sign-off `routing` |
+| port skew, clock slew | 5% of the period or 30 ps; 60 ps | 14.0 ps; 31.3 ps | sign-off `clocks` |
+| clock at both ends | same mean arrival at the west and east port registers | east minus west -5.3 ps at SS and FF | `make clock-ends-check` on the same layout |
+| bus plan | routed design held to the plan | 8 functional buses pass every item; scan chains fail (open) | `make bus-plan-check-routed` on the same layout |
 
 Figures that rest on the SRAM's typical-only view (paths through it, its power) are estimates.
 
@@ -59,6 +64,6 @@ Figures that rest on the SRAM's typical-only view (paths through it, its power) 
 
 The test command is `bash .ci/run`, which runs `make ci`: the testbench with its coverage and mutants, synthesis, the layout through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed design and the floorplan check. It ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds the design from a clean checkout to GDS and runs the whole sign-off. Other targets: `make synth`, `make place`, `make final` (routed layout and GDS), `make floorplan-check`, `make bus-plan-check`, `make eq-synth`, `make eq-placed`, `make scan-flush`, `make reset-check`.
+`make signoff` rebuilds the design from a clean checkout to GDS, runs the whole sign-off and then the project's own checks (`make own-checks`: supply points, floorplan at every stage, bus plan, clock ends, scan flush and reset check, each with its test on a bad input), and fails if any of them does. Other targets: `make synth`, `make place`, `make final` (routed layout and GDS), `make floorplan-check`, `make bus-plan-check`, `make bus-plan-check-routed`, `make clock-ends-check`, `make eq-synth`, `make eq-placed`, `make scan-flush`, `make reset-check`, `make outline`.
 
 The build needs the ASAP7 platform of the installed OpenROAD flow scripts (`$FLOW_HOME`), KLayout, Verilator, Python 3 with NumPy, and the installed `signoff` command, which is this project's sign-off: only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools are named in `tools/`, which is the only place to change when a tool changes.
