@@ -1,21 +1,6 @@
 # Clock arrival at the west and east port registers at CLOCK_ENDS_CORNER (slow or fast). CLOCK_ENDS_DELAY_EAST=N skews the tree in memory by N buffers ahead of the east port registers' clock pins.
 
-set flow_dir [file normalize [file dirname [info script]]/../flow]
-source $flow_dir/settings.tcl
-source $flow_dir/trace.tcl
-
-set passed 0
-set failed 0
-proc result {name ok detail} {
-  global passed failed
-  if {$ok} {
-    puts "PASS $name: $detail"
-    incr passed
-  } else {
-    puts "FAIL $name: $detail"
-    incr failed
-  }
-}
+source [file dirname [info script]]/check_common.tcl
 
 proc give_up {detail} {
   result load 0 $detail

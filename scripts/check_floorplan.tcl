@@ -1,28 +1,7 @@
-# Floorplan and scan targets, held against the DEF in CHECK_DEF at CHECK_STAGE (floorplan or place)
+# Floorplan and scan targets, held against the DEF in CHECK_DEF at CHECK_STAGE (floorplan, place or final)
 
-set flow_dir [file normalize [file dirname [info script]]/../flow]
-source $flow_dir/settings.tcl
-source $flow_dir/trace.tcl
-
-set passed 0
-set failed 0
-proc result {name ok detail} {
-  global passed failed
-  if {$ok} {
-    puts "PASS $name: $detail"
-    incr passed
-  } else {
-    puts "FAIL $name: $detail"
-    incr failed
-  }
-}
-
-read_lef $tech_lef
-foreach flavor $vt_flavors {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-read_lef $macro_lef
-read_def $::env(CHECK_DEF)
+source [file dirname [info script]]/check_common.tcl
+read_check_def
 set stage $::env(CHECK_STAGE)
 
 # targets of the specification
