@@ -22,6 +22,10 @@ add_shift_mode
 set_dont_use $dont_use_cells
 set min_clock_layer M4
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# The DEF carries no net layers, so the bus nets get theirs again before repair reroutes any of them.
+source $flow_dir/trace.tcl
+source $flow_dir/bus_layers.tcl
 source $platform_dir/setRC.tcl
 layout_crosstalk_repair_off
 tee -file $layout_dir/5_route.wiring.rpt {check_wiring}
