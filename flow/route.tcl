@@ -50,6 +50,9 @@ scan_hops_direct
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+# Nets that the repair split with slew buffers come out without their bus's layers, so the
+# layers are given again before those nets are routed.
+source $flow_dir/bus_layers.tcl
 global_route -end_incremental -congestion_report_file $layout_dir/5_2_congestion.rpt
 global_connect
 check_supplies
