@@ -124,6 +124,30 @@ proc add_bus_nets {bus layers nets} {
 add_bus_nets scan_ports M2-M4 [repeater_nets_forward [port_nets $block scan_in*]]
 add_bus_nets scan_ports M2-M4 [repeater_nets_backward [port_nets $block scan_out*]]
 
+# scan hops of their own: nets that carry nothing but the way to one SI pin, such as a chain of
+# slew buffers on a hop that crosses a gap between flip-flops. A bus net given below keeps its bus's
+# layers.
+set hop_nets {}
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL"} {
+    continue
+  }
+  set net [$si getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    lappend hop_nets $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater_cell [$driver getInst]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+add_bus_nets scan_hops M2-M4 $hop_nets
+
 # feedthrough, ring, candidate lengths and ladder: M6, with drops on M5 and M7
 set feedthrough_stages [register_stages $block $feedthrough_ports 4]
 set sources [port_nets $block ft_in_*]
