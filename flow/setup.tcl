@@ -106,9 +106,9 @@ proc is_chain_head {block item} {
   if {$inst eq "NULL"} {
     return 0
   }
-  # repair may have buffered the wire from the pin
+  # repair may have buffered the wire from the pin, and hold repair may add eight buffers more
   set net [[$inst findITerm SI] getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[string match {scan_in\[*\]} [$bterm getName]]} {
         return 1
@@ -120,7 +120,7 @@ proc is_chain_head {block item} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB|CKBUF|CKINV)} [[$driver getMaster] getName]]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
