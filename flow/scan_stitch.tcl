@@ -33,21 +33,13 @@ proc scan_flops {block} {
   return [list $core_flops $ring_flops]
 }
 
-# A chain must not end on a synchronizer's first stage, nor on a feedthrough station, whose net
-# keeps to the feedthrough's upper layers and would take the last hop to scan_out there. The
-# last flop that may end the chain moves to its end.
+# A chain must not end on a synchronizer's first stage.
 proc chain_tail_fixed {chain} {
   global scan_no_chain_end
-  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    set name [[lindex $chain $index 0] getName]
-    set excluded 0
-    foreach pattern $scan_no_chain_end {
-      if {[string match $pattern $name]} {
-        set excluded 1
-      }
-    }
-    if {!$excluded} {
-      return [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+  set last [lindex $chain end]
+  foreach pattern $scan_no_chain_end {
+    if {[string match $pattern [[lindex $last 0] getName]] && [llength $chain] > 1} {
+      return [lreplace $chain end-1 end $last [lindex $chain end-1]]
     }
   }
   return $chain

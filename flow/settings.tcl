@@ -92,7 +92,7 @@ set scan_enable_port scan_en
 # nets reached 395 ps of slew at SS after extraction, against the limit of 320 ps.
 set scan_fanout 8
 set scan_buffer_master BUFx4_ASAP7_75t_R
-set scan_no_chain_end {*meta* u_feedthrough.*}
+set scan_no_chain_end {*meta*}
 set reset_sync_flop_limit 4
 
 # feedthrough stations, as shares of the core width, found by tracing from the pins
