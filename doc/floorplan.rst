@@ -109,12 +109,12 @@ Scan
 
 Right after the floorplan is set, ``flow/scan_swap.tcl`` replaces every ``DFFHQN`` flip-flop by the ``SDFH`` cell of the same drive and threshold and ties its SE pin to ``scan_en``. The instance keeps the name that synthesis gave it. Both cells have only a QN output, so the polarity does not change. A flip-flop with a Q output would get an inverter behind its QN, but synthesis maps none. The four ``DFFASRHQN`` flip-flops of the two reset synchronizers have no scan twin and stay as they are. The flow stops if any other register has no twin.
 
-After a first global placement, ``flow/scan_stitch.tcl`` builds 16 chains by location. The ``clk`` flip-flops are sorted by height and cut into 15 bands of equal count, and each band becomes one chain from its ``scan_in`` pin on the west edge to its ``scan_out`` pin on the east edge, ordered west to east. Chain 15 takes the ``ring_clk`` flip-flops, also west to east. Each flip-flop's QN drives the next SI, so every chain inverts at every flip-flop. No chain ends on the first stage of a synchronizer. ``scan_en`` then reaches the SE pins and the clock gates' test enables through a buffer tree of ``BUFx4`` cells with a fanout of 16, built from the same placement in three levels.
+After a first global placement, ``flow/scan_stitch.tcl`` builds 16 chains by location. The ``clk`` flip-flops are sorted by height and cut into 15 bands of equal count, and each band becomes one chain from its ``scan_in`` pin on the west edge to its ``scan_out`` pin on the east edge, ordered west to east. Chain 15 takes the ``ring_clk`` flip-flops, also west to east. Each flip-flop's QN drives the next SI, so every chain inverts at every flip-flop. No chain ends on the first stage of a synchronizer. ``scan_en`` then reaches the SE pins and the clock gates' test enables through a buffer tree of ``BUFx4`` cells with a fanout of 8, built from the same placement. Flip-flops move in the timing-driven placement that follows, so the chains are stitched again, in the same way, once it is done.
 
 ======  ========  ========================
 chain   clock     flip-flops (placement)
 ======  ========  ========================
-0-14    ``clk``   755 or 756 each, 11,337
+0-14    ``clk``   799 or 800 each, 11,994
 15      ring_clk  329
 ======  ========  ========================
 
