@@ -72,7 +72,7 @@ The ladder station holds one base index for each candidate, computed from the co
 Layers in the flow
 ------------------
 
-The router picks layers by congestion alone. Left to itself in the fifth full pass, it put 63% of the feedthrough's long runs on M2 and M4, 45% of the ring's and 54% of the store read's on M6 (figures below). The route stage (``flow/bus_layers.tcl``) therefore gives every bus net the layers of its row before global routing: the lowest layer of the row's east-west runs up to M7, so that M5 and M7 carry the drops. Feedthrough, ring, lengths and ladder get M5 to M7, lane and configuration M4 to M7, the store read M4 and M5, and the nets between the scan pins and their chains M2 to M4. A bus net is found as the check finds it, from its station registers, pins or macro pins through every kind of repeater (repair also uses clock inverters as signal repeaters). Nets that repair splits later keep the range, since new buffers take it over. The feedthrough and ring data pins stand on M6 for the same reason.
+The router picks layers by congestion alone. Left to itself in the fifth full pass, it put 63% of the feedthrough's long runs on M2 and M4, 45% of the ring's and 54% of the store read's on M6 (figures below). The route stage (``flow/bus_layers.tcl``) therefore gives every bus net the layers of its row before global routing: the lowest layer of the row's east-west runs up to M7, so that M5 and M7 carry the drops. Feedthrough, ring, lengths and ladder get M5 to M7, lane and configuration M4 to M7, the store read M4 and M5, and the nets between the scan pins and their chains M2 to M4. A bus net is found as the check finds it, from its station registers, pins or macro pins through every kind of repeater (repair also uses clock inverters as signal repeaters). Nets that repair splits with slew buffers come out without a range, and a routed DEF carries none, so the ranges are given again after the repair on global routes and at the start of the ECO stage. Nets that carry nothing but the way to one SI pin (a chain of slew or hold buffers on a scan hop) get the scan chains' M2 to M4, and a net that a bus also reaches keeps the bus's layers. The feedthrough and ring data pins stand on M6 for the same reason.
 
 A scan hop whose flip-flop sits on a bus hangs on that bus's net, so it takes the bus's layers. Three things keep those hops short: the chains are stitched again after the timing-driven placement, an SI pin that repair hung on a far buffer of the functional fan-out goes back onto its source's net after each setup repair, and the feedthrough's output buffers stand beside the last station instead of at the east pins. A dedicated scan buffer on each bus net was tried (ninth pass) and dropped, because a buffer on a bus net extends the bus and its M2 to M4 net then counts as bus wire off the plan.
 
@@ -134,50 +134,50 @@ The check writes the figures of every bus net to ``check_bus_plan.nets.txt`` in 
 Results
 ~~~~~~~
 
-``make bus-plan-check-routed`` gives the figures below on the final DEF of the fifth full pass, where the router chose every layer itself, and of the thirteenth, which has the layer ranges, the scan-hop handling and the clock trunk described above. Every net was found and routed in both, and no station of the table is bypassed.
+``make bus-plan-check-routed`` gives the figures below on the final DEF of the fifth full pass, where the router chose every layer itself, and of the nineteenth, which has the layer ranges, the scan-hop handling and the clock trunk described above (``make signoff`` from a clean clone of commit e550129). Every net was found and routed in both, and no station of the table is bypassed.
 
 .. list-table::
    :header-rows: 1
 
    * - bus
      - fifth pass: long east-west runs on the planned layers
-     - thirteenth pass: on the planned layers
-     - thirteenth pass: longest drop, widest net (allowed)
+     - nineteenth pass: on the planned layers
+     - nineteenth pass: longest drop, widest net (allowed)
    * - feedthrough
      - 37.1% of 24,615 um (602 of 1,451 nets under 90%)
-     - 100.0% of 30,846 um
-     - 16.4 um, 112.9 um (166.2)
+     - 100.0% of 30,832 um
+     - 23.6 um, 112.8 um (166.2)
    * - lane L
      - 87.2% of 3,839 um (30 of 248)
-     - 100.0% of 4,037 um
-     - 19.4 um, 117.2 um (154.1)
+     - 100.0% of 4,089 um
+     - 19.4 um, 117.3 um (154.1)
    * - lane H
      - 84.6% of 3,669 um (33 of 227)
-     - 100.0% of 3,578 um
-     - 14.0 um, 95.3 um (154.1)
+     - 100.0% of 3,644 um
+     - 14.3 um, 95.4 um (154.1)
    * - candidate lengths
      - 70.3% of 2,649 um (45 of 402)
-     - 100.0% of 2,553 um
-     - 23.3 um, 51.8 um (154.1)
+     - 100.0% of 2,630 um
+     - 23.4 um, 51.8 um (154.1)
    * - candidate ladder
      - 53.7% of 670 um (22 of 121)
-     - 100.0% of 1,618 um
-     - 4.0 um, 87.0 um (154.1)
+     - 100.0% of 1,499 um
+     - 3.6 um, 87.0 um (154.1)
    * - store read
      - 30.8% of 7,060 um (215 of 1,153)
-     - 100.0% of 4,153 um
-     - 6.4 um on M5, 48.9 um (154.1)
+     - 100.0% of 4,081 um
+     - 7.2 um on M5, 49.4 um (154.1)
    * - ring
      - 55.2% of 6,416 um (89 of 212)
-     - 100.0% of 7,129 um
-     - 14.0 um, 131.8 um (391.3)
+     - 100.0% of 7,190 um
+     - 14.1 um, 131.7 um (391.3)
    * - configuration
      - 96.3% of 244 um (1 of 517)
-     - 100.0% of 95 um
-     - 13.2 um, 55.6 um (not held)
+     - 100.0% of 134 um
+     - 13.5 um, 55.6 um (not held)
    * - scan chains
      - 66.9% of 5,904 um (71 of 13,913); 52 hops over their span
-     - 74.1% of 2,627 um (21 of 13,769 under 90%); 2 hops over their span
-     - 33.1 um on M7 (limit 8.64 um), 149.1 um (361.3)
+     - 80.5% of 2,597 um (17 of 13,776 under 90%); no hop over its span
+     - 23.6 um on M7 (limit 8.64 um), 149.1 um (361.3)
 
-On the thirteenth pass the eight functional buses pass every item, and the scan chains fail all three. Ten of the 21 scan hops under 90% hang on the feedthrough's nets, which keep to M5 to M7, and run on M6 where they cross a gap between flip-flops, mostly the 48 um between the first feedthrough station and the vertical lifting. Two are the pieces of one hop that repair split with slew buffers: the first hop of a chain whose band lies wholly in the macro-free east end runs 351 um from its ``scan_in`` pin and takes 87.8 um of M6 and a 33.1 um drop on M7, although the flow asks M2 to M4 of it. The other nine hang on nets of the estimator, the coder and the register block, which were not traced further. The scan chains' row is therefore open.
+On the nineteenth pass the eight functional buses pass every item, and the scan chains fail the layers and drops items. Ten of the 17 scan hops under 90% hang on the feedthrough's nets, which keep to M5 to M7, and run on M6 where they cross a gap between flip-flops, mostly the 48 um between the first feedthrough station and the vertical lifting. The other seven hang on nets of the estimator, the coder and the register block, which were not traced further. The one drop is the last hop of a chain that ends on a feedthrough station register, whose net takes the hop to the ``scan_out`` buffer down M7. Moving other flip-flops to the chains' ends was tried and made things worse (records of the fourteenth to nineteenth passes). The scan chains' row is therefore open.

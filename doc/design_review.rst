@@ -56,7 +56,7 @@ The plan was reviewed twice before the RTL was written, by reading it against th
      - The bus table missed the candidate lengths and the ladder, which are long buses inside the rate loop, and named vertical layers for east-west runs.
      - moderate
      - Bus plan corrected (the bus plan).
-     - bus-plan check on the placed design (stations, widths, places) and on the routed one (layers, drops, spans): on the thirteenth full pass every functional bus passes; the scan chains' row does not (21 hops on bus nets' upper layers), so this row stays open
+     - bus-plan check on the placed design (stations, widths, places) and on the routed one (layers, drops, spans): on the nineteenth full pass every functional bus passes; the scan chains' row does not (17 hops on bus nets' upper layers, one 23.6 um drop on M7), so this row stays open
    * - R10
      - The SRAM's typical-only view, derated by 10%, understates its SS delay (about 320 ps against 240 ps).
      - minor
@@ -121,4 +121,4 @@ The plan was reviewed twice before the RTL was written, by reading it against th
      - The plan turns the SRAMs so that their pin edge faces the channel, but the kit's view of the 256 x 64 SRAM has 24 nm M4 pins inside a whole-macro M4 obstruction, with supply stripes 24 nm behind them. Turned, every pin could only be reached by a wrong-way M4 stub as narrow as the pin, which the deck forbids (135 M4.W.5 markers in the sampled windows of the fifth full pass). Found by the first routed sign-off.
      - serious
      - The layout reads a view of the SRAM with a notch of room around each pin, and the router lands a V4 via on the pin (floorplan notes, "Pin access"). The macro that is finally used must leave that room (integration notes, "SRAM macros").
-     - sign-off ``drc``, ``routing``, ``lvs`` and ``macros`` on the sixth and thirteenth full passes
+     - sign-off ``drc``, ``routing``, ``lvs`` and ``macros`` on the sixth, thirteenth, fourteenth and nineteenth full passes

@@ -143,19 +143,19 @@ Clock tree
 
 ``clk`` enters at the top of the west pin column and runs in a designed trunk along the middle of the channel. The trunk is a buffered binary tree of ``BUFx12f`` cells from a root at the west end through a centre buffer out to eight taps, one for each eighth of the strip, so that every tap lies the same wire length from the root. Its nets keep to M5 and M6 with double width and spacing. Every register and clock gate is hung on the tap above its column, and the tree builder then builds the local trees in two calls. The trees behind the eight clock gates (and ``ring_clk``) come first, so that the taps' trees, built second, see the delay behind each gate and drive it that much earlier than the ungated registers beside it. Built in one call, the gated registers came about 180 ps after the ungated ones.
 
-The taps still differ after that, because some of them carry a large gated branch. The stage measures the mean arrival below every tap at both corners, measures what each buffer kind adds behind a tap, and puts a chain behind every early tap that brings it to the latest one. In the twelfth pass the taps came out between 378 and 459 ps (SS) before the chains and between 454 and 461 ps after them, with 17 chain buffers (the trunk itself has another 17). Each SRAM's clock pin gets a ``BUFx12f`` of its own, fed one level above the leaf buffer of the registers nearest to it and delayed to match the registers within 20 um of its pin, so that the SRAM sees the arrival of the flip-flops that launch into it. Hung on a leaf net, an SRAM pin gave 100 ps of clock slew at TT against the limit of 60 ps.
+The taps still differ after that, because some of them carry a large gated branch. The stage measures the mean arrival below every tap at both corners, measures what each buffer kind adds behind a tap, and puts a chain behind every early tap that brings it to the latest one. In the twelfth pass (and the same in the later ones) the taps came out between 378 and 459 ps (SS) before the chains and between 454 and 461 ps after them, with 17 chain buffers (the trunk itself has another 17). Each SRAM's clock pin gets a ``BUFx12f`` of its own, fed one level above the leaf buffer of the registers nearest to it and delayed to match the registers within 20 um of its pin, so that the SRAM sees the arrival of the flip-flops that launch into it. Hung on a leaf net, an SRAM pin gave 100 ps of clock slew at TT against the limit of 60 ps.
 
 The tree builder's own balanced tree, which the flow used up to the tenth pass, gave a smaller spread at the fast corner (10 ps against 24 ps in trial runs from the fifth pass's placement), but 65 ps of clock slew at the SRAM pins against 27 ps for the trunk. The trunk costs about 600 more hold buffers (3,862 against 3,281 in the eleventh and tenth passes).
 
-``make clock-ends-check`` (``scripts/check_clock_ends.tcl``) holds the routed tree to that aim, on the final database and its extracted parasitics with one corner loaded in each session. It takes the port registers of each clock, that is the first register behind each input and the last in front of each output, through buffers and inverters (and, for the three valid inputs, the AND gate of their synchronous reset), and sorts them by the edge of their port. Arrivals are taken midway between early and late, as for the port budgets. At each corner the west and east means must lie within 30 ps of each other, and the registers of one edge within 30 ps of one another. That is the smaller of the port skew allowance's two figures (5% of 888 ps is 44.4 ps). A registered port of the interface without its register fails the check, as does a port that the interface lacks. The insertion delay itself has no limit in the specification and is only printed. Note that the west side of ``ring_clk`` has just two registers, and one of them (behind ``ring_in_valid``) also drives ``ring_out_valid`` and counts at both ends, so a late east end of the ring shows only in part. ``make clock-ends-check-test`` puts three ``BUFx4`` cells, in memory only, ahead of the east port registers' clock pins, and the check must then fail on the means (+94.2 ps at SS and +46.1 ps at FF on the thirteenth full pass). On the layout of the thirteenth full pass, with the trunk, it gave:
+``make clock-ends-check`` (``scripts/check_clock_ends.tcl``) holds the routed tree to that aim, on the final database and its extracted parasitics with one corner loaded in each session. It takes the port registers of each clock, that is the first register behind each input and the last in front of each output, through buffers and inverters (and, for the three valid inputs, the AND gate of their synchronous reset), and sorts them by the edge of their port. Arrivals are taken midway between early and late, as for the port budgets. At each corner the west and east means must lie within 30 ps of each other, and the registers of one edge within 30 ps of one another. That is the smaller of the port skew allowance's two figures (5% of 888 ps is 44.4 ps). A registered port of the interface without its register fails the check, as does a port that the interface lacks. The insertion delay itself has no limit in the specification and is only printed. Note that the west side of ``ring_clk`` has just two registers, and one of them (behind ``ring_in_valid``) also drives ``ring_out_valid`` and counts at both ends, so a late east end of the ring shows only in part. ``make clock-ends-check-test`` puts three ``BUFx4`` cells, in memory only, ahead of the east port registers' clock pins, and the check must then fail on the means (+92.6 ps at SS on the nineteenth full pass). On the layout of the nineteenth full pass, with the trunk, it gave:
 
 ============  ======  ====================  ==============  ==============  ====================  ===================
 clock         corner  registers west, east  west mean (ps)  east mean (ps)  east minus west (ps)  largest spread (ps)
 ============  ======  ====================  ==============  ==============  ====================  ===================
-``clk``       SS      96, 142               392.5           387.3           -5.3                  16.9
-``clk``       FF      96, 142               246.4           241.1           -5.3                  14.4
-``ring_clk``  SS      2, 18                 242.3           242.1           -0.2                  1.4
-``ring_clk``  FF      2, 18                 149.9           149.4           -0.5                  1.2
+``clk``       SS      96, 142               393.8           387.0           -6.9                  16.9
+``clk``       FF      96, 142               247.7           240.7           -6.9                  16.6
+``ring_clk``  SS      2, 18                 240.7           241.0           +0.3                  1.3
+``ring_clk``  FF      2, 18                 148.5           148.4           -0.2                  1.2
 ============  ======  ====================  ==============  ==============  ====================  ===================
 
 Placement

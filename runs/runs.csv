@@ -57,3 +57,30 @@ thirteenth_full_pass,place,22.5,0.0,0.5,,,8711.9,57530
 thirteenth_full_pass,cts,-24.9,-24.9,8.1,,,9080.2,60740
 thirteenth_full_pass,global_route,20.5,0.0,9.6,3,,9201.2,61892
 thirteenth_full_pass,final,25.9,0.0,8.5,,0,9201.2,61892
+thirteenth_full_pass,signoff,31.5,,6.8,,0,9117.9,59035
+fourteenth_full_pass,place,22.5,0.0,0.5,,,8711.9,57530
+fourteenth_full_pass,cts,-24.9,-24.9,8.1,,,9080.2,60740
+fourteenth_full_pass,global_route,20.5,0.0,9.6,3,,9201.2,61892
+fourteenth_full_pass,final,25.9,0.0,8.5,,0,9201.2,61892
+fourteenth_full_pass,signoff,31.5,,6.8,,0,9117.9,59035
+fifteenth_full_pass,place,22.5,0.0,0.5,,,8711.9,57530
+fifteenth_full_pass,cts,-24.9,-24.9,8.1,,,9080.2,60740
+fifteenth_full_pass,global_route,20.5,0.0,9.6,3,,9201.2,61892
+fifteenth_full_pass,final,25.9,0.0,8.5,,0,9201.2,61892
+sixteenth_full_pass,place,22.5,0.0,0.5,,,8711.9,57530
+sixteenth_full_pass,cts,-24.9,-24.9,8.1,,,9080.2,60740
+sixteenth_full_pass,global_route,20.5,0.0,9.6,3,,9201.2,61892
+sixteenth_full_pass,final,25.9,0.0,8.5,,0,9201.2,61892
+seventeenth_full_pass,place,22.5,0.0,0.5,,,8711.9,57530
+seventeenth_full_pass,cts,-24.9,-24.9,8.1,,,9080.2,60740
+seventeenth_full_pass,global_route,11.5,0.0,8.1,2,,9193.7,61937
+seventeenth_full_pass,final,22.8,0.0,8.0,,0,9193.7,61937
+eighteenth_full_pass,place,-244.1,-244.1,0.7,,,8706.7,57575
+eighteenth_full_pass,cts,27.0,0.0,7.8,,,9148.5,61678
+eighteenth_full_pass,global_route,26.7,0.0,8.8,1,,9261.9,62892
+eighteenth_full_pass,final,35.8,0.0,6.3,,0,9261.9,62892
+nineteenth_full_pass,place,22.5,0.0,0.5,,,8711.9,57530
+nineteenth_full_pass,cts,-24.9,-24.9,8.1,,,9080.2,60740
+nineteenth_full_pass,global_route,11.5,0.0,8.1,2,,9193.7,61937
+nineteenth_full_pass,final,22.8,0.0,8.0,,0,9193.7,61937
+nineteenth_full_pass,signoff,30.1,,7.8,,0,9110.4,59080

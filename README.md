@@ -4,17 +4,17 @@ Cepheus-RCE is the raw Bayer wavelet encoder of a cinema camera SoC, one copy fo
 
 ![layout](runs/layout.png)
 
-The routed layout of the thirteenth full pass (commit 1d31886), without M1, M2, M5 and M6: line store (west) and coefficient store (middle) in two turned rows along the long edges, the logic in the channel between them, the bus stations as columns across it, the coder at the east end.
+The routed layout of the nineteenth full pass (commit e550129), without M1, M2, M5 and M6: line store (west) and coefficient store (middle) in two turned rows along the long edges, the logic in the channel between them, the bus stations as columns across it, the coder at the east end.
 
 ## Status
 
-The sign-off command passes: `signoff run signoff/cepheus_rce.toml --record` on the layout that `make final` builds from commit 1d31886 ends **SIGNOFF PASS** (28 checks passed, none failed; lock, function, timing in both modes at every corner, electrical, power, IR drop, equivalence with the RTL, crossings, placement, grid, macros, routing, DRC and LVS). The excerpt is in `runs/thirteenth_pass_signoff.txt`, the figures in `runs/signoff.csv`.
+The sign-off command passes. `make signoff`, run as one command in a fresh clone of commit e550129, rebuilt the design from synthesis to GDS and ended the whole sign-off with **SIGNOFF PASS** (29 checks passed, none failed: lock, function, timing in both modes at every corner, electrical, power, IR drop, equivalence with the RTL, crossings, placement, grid, macros, routing, DRC, LVS and the record of the main figures). The excerpt is in `runs/nineteenth_pass_signoff.txt`. `runs/signoff.csv` holds the figures recorded on the thirteenth full pass, which the nineteenth pass matched within the 2% of the record check.
 
-One item of the project's own checks stays open, listed in `signoff/pending` with its figures:
+One item of the project's own checks stays open, listed in `signoff/pending` with its figures, so `make signoff` itself ends with an error after the sign-off's PASS:
 
-- **Bus plan, scan chains' row.** The routed bus-plan check holds every bus of the plan to its layers, drops and spans. The eight functional buses pass every item, but 21 of 13,769 scan hops leave M2 to M4 (most hang on feedthrough nets, which keep to M5 to M7, and cross a gap between flip-flops on M6), one hop drops 33.1 um on M7, and 2 hops span more than their flip-flops' distance plus 10 um. The causes and the runs are in `doc/bus_plan.rst` and `runs/sixth_to_thirteenth_passes.rst`.
+- **Bus plan, scan chains' row.** The routed bus-plan check holds every bus of the plan to its layers, drops and spans. The eight functional buses pass every item. 17 of 13,776 scan hops have under 90% of their long east-west wire on M2 and M4, because they hang on bus nets that keep to M5 to M7 (ten on the feedthrough, crossing a gap between flip-flops on M6), and the last hop of one chain, from a feedthrough station register to its `scan_out` buffer, drops 23.6 um on M7. Every scan hop stays within its span. The causes and the runs are in `doc/bus_plan.rst` and the run records.
 
-The other own checks pass on the same layout: scan flush through all 16 chains and the four-state reset check on the final netlist, the floorplan and scan targets at the floorplan, placement and final stages, the clock arrival at both ends (west and east port registers within 5.3 ps at both corners), and the committed supply points against the floorplan. Each of them, and the bus-plan check, fails as it must on its own bad input.
+The other eleven own checks pass on the same layout: the committed supply points against the floorplan, the floorplan and scan targets at the floorplan, placement and final stages, the clock arrival at both ends (west and east port registers within 6.9 ps at both corners), scan flush through all 16 chains and the four-state reset check on the final netlist, and the bad-input test of every check, the bus-plan check's included.
 
 The layout reads a view of the SRAM with a notch of room around each pin, written from the kit's view at every build (floorplan notes, "Pin access"); the kit's view leaves no access to a turned macro's pins that the deck accepts. The macro that is finally used must leave the same room.
 
@@ -22,26 +22,26 @@ Closed: the specification and interface, the reference model, the RTL of every u
 
 ## Targets
 
-Figures are from the sign-off run above (layout of commit 1d31886, thirteenth full pass) unless the last column says otherwise.
+Figures are from the sign-off and own checks of the nineteenth full pass (`make signoff` on commit e550129) unless the last column says otherwise.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 888 ps, setup slack at least 0 | +31.5 ps worst setup slack, both modes, all corners | sign-off `slack` |
-| hold | at least 0, 10 ps uncertainty | +6.8 ps worst hold slack | sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C | 888 ps, setup slack at least 0 | +30.1 ps worst setup slack, both modes, all corners | sign-off `slack` |
+| hold | at least 0, 10 ps uncertainty | +7.8 ps worst hold slack | sign-off `slack` |
 | throughput | 1 pixel a cycle, sustained | 1.000 pixel a cycle | bench `workload` |
 | frame size | 98% to 100% of target | 98.80% | bench `workload` |
 | rate loop | at most 10 cycles | 8 cycles | bench `workload` (`LOOP_MAX`) |
 | feedthrough | at most 4 cycles | 4 cycles | bench `workload` |
-| cells | about 50,000 planned, 100,000 ceiling | 49,970 synthesized, 49,889 logic cells and 59,035 placed cells after layout | sign-off `size`, `placement` |
-| SLVT share | at most 35% of cells | 4.7% of 61,892 cells (taps included, fill apart) | floorplan check of the final DEF of the same layout |
-| starting utilization | 46% | 45.7% at the floorplan, 47.7% final | floorplan check of the same layout, sign-off `placement` |
+| cells | about 50,000 planned, 100,000 ceiling | 49,970 synthesized, 49,889 logic cells and 59,080 placed cells after layout | sign-off `size`, `placement` |
+| SLVT share | at most 35% of cells | 5.6% of 61,937 cells (taps included, fill apart) | `make floorplan-check-final` |
+| starting utilization | 46% | 45.7% at the floorplan, 47.7% final | `make floorplan-check`, sign-off `placement` |
 | outline | 5:1 strip, pins on the short edges | core 462.294 x 92.610 um, die 464.454 x 94.770 um | sign-off `placement`, floorplan check |
 | static IR drop | at most 3% a rail | 0.56% | sign-off `ir` |
 | power on the workload | (none) | 107 mW, SRAMs at 2 mW each, estimate | sign-off `power` |
 | routing layers | signals on M1 to M7 | M1 to M7, no router marker | sign-off `routing` |
-| port skew, clock slew | 5% of the period or 30 ps; 60 ps | 14.0 ps; 31.3 ps | sign-off `clocks` |
-| clock at both ends | same mean arrival at the west and east port registers | east minus west -5.3 ps at SS and FF | `make clock-ends-check` on the same layout |
-| bus plan | routed design held to the plan | 8 functional buses pass every item; scan chains fail (open) | `make bus-plan-check-routed` on the same layout |
+| port skew, clock slew | 5% of the period or 30 ps; 60 ps | 15.0 ps; 31.9 ps | sign-off `clocks` |
+| clock at both ends | same mean arrival at the west and east port registers | east minus west -6.9 ps at SS and at FF | `make clock-ends-check` |
+| bus plan | routed design held to the plan | 8 functional buses pass every item; scan chains fail layers and drops (open) | `make bus-plan-check-routed` |
 
 Figures that rest on the SRAM's typical-only view (paths through it, its power) are estimates.
 
