@@ -3,7 +3,8 @@
 # The router picks layers by congestion alone, which put most of the feedthrough and the ring on M2
 # and M4 and half of the store read on M6. Each bus net therefore gets the layers of its row in the
 # bus plan: the lowest layer of its east-west runs up to M7, so that M5 and M7 carry its drops.
-# Nets that repair later splits keep the range, since new buffers take it over.
+# Nets behind the slew buffers that repair adds come out without a range, and a DEF carries none,
+# so the route stage sources this again after its repair and the ECO stage at its start.
 
 # Repair uses clock inverters as signal repeaters too, so a repeater is any cell with one signal
 # input and one signal output that holds no state.
