@@ -67,6 +67,15 @@ supply-points-check: $(LAYOUT_DIR)/2_floorplan.def
 	  || { echo "FAIL $(SUPPLY_POINTS) is not the floorplan's: run make supply-points"; exit 1; }
 	@echo "PASS $(SUPPLY_POINTS) is the floorplan's"
 
+# The comparison must fail on a copy of the committed points with the last point dropped.
+supply-points-check-test: $(LAYOUT_DIR)/2_floorplan.def
+	mkdir -p $(LAYOUT_DIR)/supply_points_test
+	awk '{ line[NR] = $$0 } END { for (i = 1; i <= NR; i++) if (i != NR - 1) print line[i] }' $(SUPPLY_POINTS) \
+	  >$(LAYOUT_DIR)/supply_points_test/points.toml
+	! $(MAKE) --no-print-directory supply-points-check SUPPLY_POINTS=$(LAYOUT_DIR)/supply_points_test/points.toml \
+	  >$(LAYOUT_DIR)/supply_points_test/check.log 2>&1
+	grep -E '^FAIL .* is not the floorplan' $(LAYOUT_DIR)/supply_points_test/check.log
+
 signoff-validate:
 	signoff validate $(SIGNOFF_CONFIG)
 
@@ -88,7 +97,7 @@ early-synth: $(SYNTH_NETLIST)
 
 # The whole sign-off, then the project's own checks of what it does not measure. Every check runs,
 # and the target fails if any of them does.
-OWN_CHECKS := supply-points-check floorplan-check floorplan-check-final floorplan-check-test \
+OWN_CHECKS := supply-points-check supply-points-check-test floorplan-check floorplan-check-final floorplan-check-test \
   bus-plan-check-routed bus-plan-check-test clock-ends-check clock-ends-check-test \
   scan-flush scan-flush-test reset-check reset-check-test
 
@@ -133,4 +142,4 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: synth supply-points supply-points-check floorplan-check-final own-checks signoff-validate signoff-design signoff-bench signoff-function early early-synth signoff ci
+.PHONY: synth supply-points supply-points-check supply-points-check-test floorplan-check-final own-checks signoff-validate signoff-design signoff-bench signoff-function early early-synth signoff ci

@@ -14,7 +14,7 @@ One item of the project's own checks stays open, listed in `signoff/pending` wit
 
 - **Bus plan, scan chains' row.** The routed bus-plan check holds every bus of the plan to its layers, drops and spans. The eight functional buses pass every item. 17 of 13,776 scan hops have under 90% of their long east-west wire on M2 and M4, because they hang on bus nets that keep to M5 to M7 (ten on the feedthrough, crossing a gap between flip-flops on M6), and the last hop of one chain, from a feedthrough station register to its `scan_out` buffer, drops 23.6 um on M7. Every scan hop stays within its span. The causes and the runs are in `doc/bus_plan.rst` and the run records.
 
-The other eleven own checks pass on the same layout: the committed supply points against the floorplan, the floorplan and scan targets at the floorplan, placement and final stages, the clock arrival at both ends (west and east port registers within 6.9 ps at both corners), scan flush through all 16 chains and the four-state reset check on the final netlist, and the bad-input test of every check, the bus-plan check's included.
+The other eleven own checks pass on the same layout: the committed supply points against the floorplan, the floorplan and scan targets at the floorplan, placement and final stages, the clock arrival at both ends (west and east port registers within 6.9 ps at both corners), scan flush through all 16 chains and the four-state reset check on the final netlist, and the bad-input test of every other check, the bus-plan check's included. The supply points' own bad-input test (`make supply-points-check-test`, one point dropped from a copy) was added after that run and was seen to fail the comparison on the same layout.
 
 The layout reads a view of the SRAM with a notch of room around each pin, written from the kit's view at every build (floorplan notes, "Pin access"); the kit's view leaves no access to a turned macro's pins that the deck accepts. The macro that is finally used must leave the same room.
 
