@@ -93,3 +93,20 @@ max = 10
 [[goal]]
 figure = "bench_feedthrough_cycles"
 max = 4
+
+# outline, fixed at RTL freeze: 46% starting utilization of the frozen netlist
+# core 462.294 x 92.610 um with a 1.080 um margin on every side
+[[goal]]
+figure = "die_area_um2"
+min = 44015.3
+max = 44017.3
+
+[[goal]]
+figure = "die_width_um"
+min = 464.444
+max = 464.464
+
+[[goal]]
+figure = "die_height_um"
+min = 94.760
+max = 94.780
