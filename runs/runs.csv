@@ -1,86 +1,86 @@
-run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_markers,cell_area_um2,cells
-first_pass_1,place,-243.4,-13851.4,,,,8103.9,53581
-first_pass_1,cts,26.8,0.0,7.9,,,8472.3,57427
-first_pass_1,global_route,18.7,0.0,8.8,0,,8565.8,58519
-first_pass_1,final,25.6,0.0,4.0,0,2210,8565.8,58519
-first_pass_3,place,-104.5,-3159.0,,,,8081.1,53416
-first_pass_3,cts,31.2,0.0,8.4,,,8386.9,56617
-first_pass_3,global_route,16.2,0.0,8.6,0,,8481.8,57718
-first_pass_3,final,23.6,0.0,8.4,0,2206,8481.8,57718
-second_full_pass,place,16.2,0.0,0.2,,,8650.8,56924
-second_full_pass,cts,18.7,0.0,8.2,,,,60719
-second_full_pass,global_route,16.9,0.0,8.3,,,9103.2,62100
-second_full_pass,final,24.6,0.0,5.9,,2208,9103.2,62100
-third_full_pass,place,28.5,0.0,0.3,,,,57131
-third_full_pass,cts,29.3,0.0,8.2,,,,60574
-third_full_pass,global_route,26.2,0.0,8.2,,,9092.0,61627
-third_full_pass,final,38.9,0.0,8.0,,2196,9092.0,61627
-fourth_full_pass,place,15.2,0.0,0.3,,,8696.5,57504
-fourth_full_pass,cts,28.4,0.0,8.1,,,9069.5,61243
-fourth_full_pass,global_route,22.9,0.0,8.3,1,,9180.6,62475
-fourth_full_pass,final,39.6,0.0,8.3,1,2194,9180.6,62475
-fifth_full_pass,place,15.2,0.0,0.3,,,8696.5,57504
-fifth_full_pass,cts,22.6,0.0,8.2,,,9070.3,61237
-fifth_full_pass,global_route,26.0,0.0,8.1,,,9182.9,62514
-fifth_full_pass,final,36.6,0.0,6.1,,,9182.9,62514
-fifth_full_pass,signoff,43.8,,7.7,,3,9101.0,59705
-sixth_full_pass,place,22.6,0.0,0.5,,,8735.4,57748
-sixth_full_pass,cts,26.9,0.0,8.0,,,9010.1,60914
-sixth_full_pass,global_route,26.3,0.0,8.2,9,,9108.5,61996
-sixth_full_pass,final,25.7,0.0,5.6,,0,9108.5,61996
-sixth_full_pass,signoff,27.0,,4.0,,0,9025.2,59139
-seventh_full_pass,place,-5.0,-8.6,0.5,,,8735.4,57748
-seventh_full_pass,cts,9.6,0.0,7.9,,,8979.8,60376
-seventh_full_pass,global_route,17.9,0.0,8.2,2,,9095.9,61478
-seventh_full_pass,final,29.7,0.0,8.1,,0,9101.9,61557
-eighth_full_pass,place,-91.9,-1260.7,0.3,,,8701.9,57531
-eighth_full_pass,cts,-27.7,-27.7,8.0,,,8982.9,60313
-eighth_full_pass,global_route,17.8,0.0,8.2,1,,9067.1,61327
-eighth_full_pass,final,24.2,0.0,6.7,,0,9079.3,61483
-ninth_full_pass,place,-91.9,-1260.7,0.3,,,8701.9,57531
-ninth_full_pass,cts,-27.7,-27.7,8.0,,,8982.9,60313
-ninth_full_pass,global_route,18.1,0.0,8.4,2,,9142.5,62451
-ninth_full_pass,final,28.8,0.0,7.4,,0,9142.5,62451
-tenth_full_pass,place,22.5,0.0,0.5,,,8712.1,57534
-tenth_full_pass,cts,22.0,0.0,7.8,,,9017.5,60694
-tenth_full_pass,global_route,14.0,0.0,8.5,1,,9108.2,61828
-tenth_full_pass,final,21.1,0.0,7.6,,0,9108.2,61828
-eleventh_full_pass,place,22.5,0.0,0.5,,,8712.0,57532
-eleventh_full_pass,cts,-54.3,-54.3,8.1,,,9089.0,60812
-eleventh_full_pass,global_route,18.2,0.0,8.1,1,,9183.0,61959
-eleventh_full_pass,final,25.6,0.0,7.9,,0,9183.0,61959
-twelfth_full_pass,place,22.5,0.0,0.5,,,8712.0,57532
-twelfth_full_pass,cts,-54.3,-54.3,7.6,,,9091.5,60817
-twelfth_full_pass,global_route,24.0,0.0,8.2,2,,9199.0,61982
-twelfth_full_pass,final,36.4,0.0,8.3,,0,9199.0,61982
-thirteenth_full_pass,place,22.5,0.0,0.5,,,8711.9,57530
-thirteenth_full_pass,cts,-24.9,-24.9,8.1,,,9080.2,60740
-thirteenth_full_pass,global_route,20.5,0.0,9.6,3,,9201.2,61892
-thirteenth_full_pass,final,25.9,0.0,8.5,,0,9201.2,61892
-thirteenth_full_pass,signoff,31.5,,6.8,,0,9117.9,59035
-fourteenth_full_pass,place,22.5,0.0,0.5,,,8711.9,57530
-fourteenth_full_pass,cts,-24.9,-24.9,8.1,,,9080.2,60740
-fourteenth_full_pass,global_route,20.5,0.0,9.6,3,,9201.2,61892
-fourteenth_full_pass,final,25.9,0.0,8.5,,0,9201.2,61892
-fourteenth_full_pass,signoff,31.5,,6.8,,0,9117.9,59035
-fifteenth_full_pass,place,22.5,0.0,0.5,,,8711.9,57530
-fifteenth_full_pass,cts,-24.9,-24.9,8.1,,,9080.2,60740
-fifteenth_full_pass,global_route,20.5,0.0,9.6,3,,9201.2,61892
-fifteenth_full_pass,final,25.9,0.0,8.5,,0,9201.2,61892
-sixteenth_full_pass,place,22.5,0.0,0.5,,,8711.9,57530
-sixteenth_full_pass,cts,-24.9,-24.9,8.1,,,9080.2,60740
-sixteenth_full_pass,global_route,20.5,0.0,9.6,3,,9201.2,61892
-sixteenth_full_pass,final,25.9,0.0,8.5,,0,9201.2,61892
-seventeenth_full_pass,place,22.5,0.0,0.5,,,8711.9,57530
-seventeenth_full_pass,cts,-24.9,-24.9,8.1,,,9080.2,60740
-seventeenth_full_pass,global_route,11.5,0.0,8.1,2,,9193.7,61937
-seventeenth_full_pass,final,22.8,0.0,8.0,,0,9193.7,61937
-eighteenth_full_pass,place,-244.1,-244.1,0.7,,,8706.7,57575
-eighteenth_full_pass,cts,27.0,0.0,7.8,,,9148.5,61678
-eighteenth_full_pass,global_route,26.7,0.0,8.8,1,,9261.9,62892
-eighteenth_full_pass,final,35.8,0.0,6.3,,0,9261.9,62892
-nineteenth_full_pass,place,22.5,0.0,0.5,,,8711.9,57530
-nineteenth_full_pass,cts,-24.9,-24.9,8.1,,,9080.2,60740
-nineteenth_full_pass,global_route,11.5,0.0,8.1,2,,9193.7,61937
-nineteenth_full_pass,final,22.8,0.0,8.0,,0,9193.7,61937
-nineteenth_full_pass,signoff,30.1,,7.8,,0,9110.4,59080
+run,stage,reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_markers,signoff_drc_markers,cell_area_um2,cells
+first_pass_1,place,final,-243.4,-13851.4,,,,,8103.9,53581
+first_pass_1,cts,final,26.8,0.0,7.9,,,,8472.3,57427
+first_pass_1,global_route,final,18.7,0.0,8.8,0,,,8565.8,58519
+first_pass_1,final,final,25.6,0.0,4.0,0,2210,,8565.8,58519
+first_pass_3,place,final,-104.5,-3159.0,,,,,8081.1,53416
+first_pass_3,cts,final,31.2,0.0,8.4,,,,8386.9,56617
+first_pass_3,global_route,final,16.2,0.0,8.6,0,,,8481.8,57718
+first_pass_3,final,final,23.6,0.0,8.4,0,2206,,8481.8,57718
+second_full_pass,place,final,16.2,0.0,0.2,,,,8650.8,56924
+second_full_pass,cts,final,18.7,0.0,8.2,,,,,60719
+second_full_pass,global_route,final,16.9,0.0,8.3,,,,9103.2,62100
+second_full_pass,final,final,24.6,0.0,5.9,,2208,,9103.2,62100
+third_full_pass,place,final,28.5,0.0,0.3,,,,,57131
+third_full_pass,cts,final,29.3,0.0,8.2,,,,,60574
+third_full_pass,global_route,final,26.2,0.0,8.2,,,,9092.0,61627
+third_full_pass,final,final,38.9,0.0,8.0,,2196,,9092.0,61627
+fourth_full_pass,place,final,15.2,0.0,0.3,,,,8696.5,57504
+fourth_full_pass,cts,final,28.4,0.0,8.1,,,,9069.5,61243
+fourth_full_pass,global_route,final,22.9,0.0,8.3,1,,,9180.6,62475
+fourth_full_pass,final,final,39.6,0.0,8.3,1,2194,,9180.6,62475
+fifth_full_pass,place,final,15.2,0.0,0.3,,,,8696.5,57504
+fifth_full_pass,cts,final,22.6,0.0,8.2,,,,9070.3,61237
+fifth_full_pass,global_route,final,26.0,0.0,8.1,,,,9182.9,62514
+fifth_full_pass,final,final,36.6,0.0,6.1,,,,9182.9,62514
+fifth_full_pass,signoff,final,43.8,,7.7,,3,135,9101.0,59705
+sixth_full_pass,place,final,22.6,0.0,0.5,,,,8735.4,57748
+sixth_full_pass,cts,final,26.9,0.0,8.0,,,,9010.1,60914
+sixth_full_pass,global_route,final,26.3,0.0,8.2,9,,,9108.5,61996
+sixth_full_pass,final,final,25.7,0.0,5.6,,0,,9108.5,61996
+sixth_full_pass,signoff,final,27.0,,4.0,,0,0,9025.2,59139
+seventh_full_pass,place,final,-5.0,-8.6,0.5,,,,8735.4,57748
+seventh_full_pass,cts,final,9.6,0.0,7.9,,,,8979.8,60376
+seventh_full_pass,global_route,final,17.9,0.0,8.2,2,,,9095.9,61478
+seventh_full_pass,final,final,29.7,0.0,8.1,,0,,9101.9,61557
+eighth_full_pass,place,final,-91.9,-1260.7,0.3,,,,8701.9,57531
+eighth_full_pass,cts,final,-27.7,-27.7,8.0,,,,8982.9,60313
+eighth_full_pass,global_route,final,17.8,0.0,8.2,1,,,9067.1,61327
+eighth_full_pass,final,final,24.2,0.0,6.7,,0,,9079.3,61483
+ninth_full_pass,place,final,-91.9,-1260.7,0.3,,,,8701.9,57531
+ninth_full_pass,cts,final,-27.7,-27.7,8.0,,,,8982.9,60313
+ninth_full_pass,global_route,final,18.1,0.0,8.4,2,,,9142.5,62451
+ninth_full_pass,final,final,28.8,0.0,7.4,,0,,9142.5,62451
+tenth_full_pass,place,final,22.5,0.0,0.5,,,,8712.1,57534
+tenth_full_pass,cts,final,22.0,0.0,7.8,,,,9017.5,60694
+tenth_full_pass,global_route,final,14.0,0.0,8.5,1,,,9108.2,61828
+tenth_full_pass,final,final,21.1,0.0,7.6,,0,,9108.2,61828
+eleventh_full_pass,place,final,22.5,0.0,0.5,,,,8712.0,57532
+eleventh_full_pass,cts,final,-54.3,-54.3,8.1,,,,9089.0,60812
+eleventh_full_pass,global_route,final,18.2,0.0,8.1,1,,,9183.0,61959
+eleventh_full_pass,final,final,25.6,0.0,7.9,,0,,9183.0,61959
+twelfth_full_pass,place,final,22.5,0.0,0.5,,,,8712.0,57532
+twelfth_full_pass,cts,final,-54.3,-54.3,7.6,,,,9091.5,60817
+twelfth_full_pass,global_route,final,24.0,0.0,8.2,2,,,9199.0,61982
+twelfth_full_pass,final,final,36.4,0.0,8.3,,0,,9199.0,61982
+thirteenth_full_pass,place,final,22.5,0.0,0.5,,,,8711.9,57530
+thirteenth_full_pass,cts,final,-24.9,-24.9,8.1,,,,9080.2,60740
+thirteenth_full_pass,global_route,final,20.5,0.0,9.6,3,,,9201.2,61892
+thirteenth_full_pass,final,final,25.9,0.0,8.5,,0,,9201.2,61892
+thirteenth_full_pass,signoff,final,31.5,,6.8,,0,0,9117.9,59035
+fourteenth_full_pass,place,final,22.5,0.0,0.5,,,,8711.9,57530
+fourteenth_full_pass,cts,final,-24.9,-24.9,8.1,,,,9080.2,60740
+fourteenth_full_pass,global_route,final,20.5,0.0,9.6,3,,,9201.2,61892
+fourteenth_full_pass,final,final,25.9,0.0,8.5,,0,,9201.2,61892
+fourteenth_full_pass,signoff,final,31.5,,6.8,,0,0,9117.9,59035
+fifteenth_full_pass,place,final,22.5,0.0,0.5,,,,8711.9,57530
+fifteenth_full_pass,cts,final,-24.9,-24.9,8.1,,,,9080.2,60740
+fifteenth_full_pass,global_route,final,20.5,0.0,9.6,3,,,9201.2,61892
+fifteenth_full_pass,final,final,25.9,0.0,8.5,,0,,9201.2,61892
+sixteenth_full_pass,place,final,22.5,0.0,0.5,,,,8711.9,57530
+sixteenth_full_pass,cts,final,-24.9,-24.9,8.1,,,,9080.2,60740
+sixteenth_full_pass,global_route,final,20.5,0.0,9.6,3,,,9201.2,61892
+sixteenth_full_pass,final,final,25.9,0.0,8.5,,0,,9201.2,61892
+seventeenth_full_pass,place,final,22.5,0.0,0.5,,,,8711.9,57530
+seventeenth_full_pass,cts,final,-24.9,-24.9,8.1,,,,9080.2,60740
+seventeenth_full_pass,global_route,final,11.5,0.0,8.1,2,,,9193.7,61937
+seventeenth_full_pass,final,final,22.8,0.0,8.0,,0,,9193.7,61937
+eighteenth_full_pass,place,final,-244.1,-244.1,0.7,,,,8706.7,57575
+eighteenth_full_pass,cts,final,27.0,0.0,7.8,,,,9148.5,61678
+eighteenth_full_pass,global_route,final,26.7,0.0,8.8,1,,,9261.9,62892
+eighteenth_full_pass,final,final,35.8,0.0,6.3,,0,,9261.9,62892
+nineteenth_full_pass,place,final,22.5,0.0,0.5,,,,8711.9,57530
+nineteenth_full_pass,cts,final,-24.9,-24.9,8.1,,,,9080.2,60740
+nineteenth_full_pass,global_route,final,11.5,0.0,8.1,2,,,9193.7,61937
+nineteenth_full_pass,final,final,22.8,0.0,8.0,,0,,9193.7,61937
+nineteenth_full_pass,signoff,final,30.1,,7.8,,0,0,9110.4,59080
