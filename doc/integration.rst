@@ -1,44 +1,112 @@
 Integration notes
 =================
 
-The SoC carries four copies of ``cepheus_rce`` side by side in the channel between the ISP to the north and the display pipeline to the south. Each copy encodes one 2,048-column stripe. This note lists what chip integration needs beyond the interface document.
+The SoC carries four copies of ``cepheus_rce`` side by side in the channel between the ISP to the north and the display pipeline to the south. Each copy encodes one 2,048-column stripe. This note gives what chip integration needs beyond the interface document: how the copies abut, the budgets at each edge, the clock, resets, scan, power and the SRAM that the layout assumes. The views themselves are described in the README's hand-off section, and every figure below names the run that made it.
 
-Placement and abutment
-----------------------
+Four copies side by side
+------------------------
 
-The block is a 5:1 strip with pins on its short edges only. The pixel input, the ring input, the feedthrough input and the scan inputs enter on the west edge, and their outputs leave on the east edge, so the strips chain west to east without crossing wires over a long edge. The pixel input's 360 ps budget assumes that the sensor front end abuts the west edge. Nothing may route over the block on M1 to M7. The hand-off views are the GDS, a LEF abstract, a Liberty model at the slow, typical and fast corners, the pin order and the bus plan.
+The block is a 5:1 strip, 464.454 um east-west by 94.770 um north-south, with pins on its short edges only. The four copies stand in a row, each one's east edge against the next one's west edge. Three interfaces chain through the abutments, pin to pin, with no wire between the copies:
 
-Clocks and resets
------------------
+==================  ========================================  ===========================================================
+interface           west edge of copy ``n+1``                 east edge of copy ``n``
+==================  ========================================  ===========================================================
+feedthrough         ``ft_in_valid``, ``ft_in_data[71:0]``     ``ft_out_valid``, ``ft_out_data[71:0]``
+register ring       ``ring_in_valid``, ``ring_in_data``       ``ring_out_valid``, ``ring_out_data``
+scan chains         ``scan_in[15:0]``                         ``scan_out[15:0]``
+==================  ========================================  ===========================================================
 
-``clk`` runs at 1.125 GHz (888 ps) and ``ring_clk`` at 200 MHz, asynchronous to it. The clock tree inside the block is balanced to the registers at both short edges, and port budgets count from the mean clock arrival at those registers, so the SoC should deliver ``clk`` to all four copies with matched insertion delay. Both resets are asserted asynchronously and released through synchronizers inside the block. Either can be pulsed alone (interface document, "Resets").
+The pins of each pair stand at the same height and on the same layer on both edges (pin order table, hand-off views), so an abutted pair touches. The pixel input of each copy comes from its own stripe of the sensor front end on the west edge, and each copy's coded output goes to the fabric on the east edge. The first copy's west inputs and the last copy's east outputs are the only ones that leave the row.
 
-Register ring
--------------
+Each port is timed against a budget for the logic outside the block. In the abutted row the two budgets of a chained pair add up to less than one cycle, so the row closes as long as each copy meets its own.
 
-The four copies and any other nodes form one daisy chain. Software reaches the ``n``-th node after the ring's start with hop count ``n``. Each node adds one ``ring_clk`` cycle of latency. After a ring reset the first valid word must be a header.
+=================================  ===========  =====================  ========================================================
+ports                              clock        budget outside         meaning for the neighbour
+=================================  ===========  =====================  ========================================================
+``pix_*``                          ``clk``      360 ps input delay     the front end's flip-flop and wire to our pin take at most 360 ps
+``out_valid``, ``out_last``,       ``clk``      400 ps output delay    the fabric's path from our pin to its flip-flop takes at most 400 ps
+``out_data``
+``out_ready``                      ``clk``      400 ps input delay     the fabric drives ready within 400 ps of the clock
+``ft_in_*``, ``ft_out_*``          ``clk``      440 ps each way        the neighbour's station and our station split the cycle
+``ring_in_*``, ``ring_out_*``      ``ring_clk`` 2.5 ns each way        half the 5 ns ring cycle on each side
+``scan_in``, ``scan_out``          both         3.0 ns each way        in ``shift`` only, at 100 MHz
+=================================  ===========  =====================  ========================================================
 
-Coded output
-------------
+Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF in the constraints, and the hand-off SDC gives the same delays as plain numbers.
 
-The fabric merges the four stripes' precincts on fixed slots, so each copy must see ``out_ready`` within the stall limits of the interface document: at most 16 cycles of stall in total while the frame's second-to-last precinct is read, and at most 1,024 cycles in total for any other precinct. Beyond them a precinct's body is corrupt.
+Clock at each edge
+------------------
 
-Statistics feedthrough
-----------------------
+``clk`` runs at 1.125 GHz (888 ps) and ``ring_clk`` at 200 MHz, asynchronous to it. Inside the block the clock enters on the west edge and runs east in a trunk with balanced taps, so that the port registers of both short edges see the same mean arrival. Every port budget counts from that mean arrival, which is the insertion delay that the SoC's tree must allow for at each copy. The figures are from the routed layout of the nineteenth full pass, with extracted parasitics and one corner a session (``make clock-ends-check``):
 
-The 72-bit statistics stream and its valid cross each copy in exactly four cycles, so four abutted copies add 16 cycles between the front end and the fabric. The ISP's exposure loop must allow for that.
+============  ======  ==================  ==================  ========================
+clock         corner  west mean (ps)      east mean (ps)      largest spread at an edge
+============  ======  ==================  ==================  ========================
+``clk``       SS      393.8               387.0               16.9 ps
+``clk``       FF      247.7               240.7               16.6 ps
+``ring_clk``  SS      240.7               241.0               1.3 ps
+``ring_clk``  FF      148.5               148.4               1.2 ps
+============  ======  ==================  ==================  ========================
+
+Deliver ``clk`` to the four copies with matched insertion delay, so that the chained feedthrough and ring see the same clock at both sides of each abutment. A copy whose clock arrives late by ``t`` takes ``t`` from the budget of the copy west of it.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring and its registers. Each is asserted asynchronously at its synchronizer and released through it, and must be held low for at least two cycles of its clock. Either can be pulsed alone (interface document, "Resets"). At power-up we expect this order:
+
+1. Both resets low while the clocks start.
+2. ``ring_rst_n`` released. The registers hold their defaults, and the ring takes words from the first ``ring_clk`` cycle after the release.
+3. ``rst_n`` released. The core leaves reset two or three ``clk`` cycles later.
+4. The registers are programmed over the ring. Each write reaches the core within about 60 ns, and ``STATUS.ready`` rises once a transfer made after the core reset has arrived.
+5. The first frame marker after that starts a frame (with ``CONTROL.enable`` at 1, its default).
+
+Releasing ``rst_n`` first also works: the core then waits for the next settings transfer, which runs continuously.
 
 Scan
 ----
 
-Sixteen chains run from ``scan_in[15:0]`` on the west edge to ``scan_out[15:0]`` on the east edge. Chain 15 holds the ``ring_clk`` flip-flops. In ``shift`` both clocks run at 100 MHz with ``scan_mode`` and ``scan_en`` high. The reset synchronizers are not in any chain, and scan mode holds their outputs released.
+The block has 16 chains, from ``scan_in[15:0]`` on the west edge to ``scan_out[15:0]`` on the east edge. In ``shift`` both clocks run at 100 MHz, and ``scan_mode`` and ``scan_en`` are held at 1. Chains 0 to 14 are clocked by ``clk`` and chain 15, which holds every ``ring_clk`` flip-flop, by ``ring_clk``. The reset synchronizers are in no chain, and ``scan_mode`` holds their outputs released. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at each flip-flop, and the scan flush (``make scan-flush``) shifts through every chain with that in mind. In the nineteenth full pass the chains held:
+
+=========  ===========  ===================
+chains     clock        flip-flops a chain
+=========  ===========  ===================
+0 to 14    ``clk``      799 or 800
+15         ``ring_clk`` 329
+=========  ===========  ===================
+
+If the four copies are chained through the abutments, chain ``i`` of the row is chain ``i`` of each copy in turn, about 3,200 flip-flops (1,316 for chain 15), and chain 15 stays on ``ring_clk`` throughout.
 
 Power
 -----
 
-The block has one supply and one ground, fed from the SoC's grid through the connection points given in the floorplan notes (the floorplan notes). The static IR drop limit of 3% per rail covers the block's own grid. Each SRAM is counted at 2 mW.
+The block has one supply and one ground. The SoC feeds them at the supply points of the hand-off (the M6 straps of the block's grid, 374 for VDD and 396 for VSS, listed in ``signoff/cepheus_rce.supply.toml``). The specification allows a static IR drop of 3% on each rail, and the drops of the SoC's grid and the block's grid add. With the supply points held ideal, the block's own drop was 0.56% in the sign-off of the nineteenth full pass, at 107 mW with each SRAM counted at 2 mW. The SoC's grid must therefore keep its own drop at the supply points within 2.4% of the supply on each rail, which leaves the block about 0.04% of margin over its measured figure.
 
 SRAM macros
 -----------
 
-The layout uses the kit's 256 x 64 SRAM turned by 90 degrees, and reaches each signal pin from M5 with a V4 via. The view that the layout is made with leaves every signal pin 0.144 um of room on M4, free of obstruction and supply metal, and 0.108 um along the edge on either side (floorplan notes, "Pin access"). The macro that is finally placed must leave at least that room at its pins, or the pin access has to be drawn again.
+The layout uses the kit's 256 x 64 SRAM (``fakeram_256x64``) turned by 90 degrees, with the pin edge facing the channel, and reaches each signal pin from M5 with a V4 via. The kit's view of this macro has M4 obstruction over the whole macro and M4 supply stripes 24 nm behind the pins, which leaves no access that the DRC deck accepts. The layout and the sign-off therefore read a view (written by ``flow/macro_view.py``) that leaves room at each signal pin. The macro that is finally placed must leave at least this room:
+
+=====================================================  ===========
+feature, measured in the macro's own frame             value
+=====================================================  ===========
+pin edge                                               x = 0 (west edge), all signal pins on M4
+notch depth, free of M4 obstruction and M4 supply      0.144 um from the pin edge
+notch length along the edge                            the pin's length plus 0.108 um on each side
+M4 supply stripes                                      start 0.144 um or more from the pin edge
+pins, size and the rest of the supply                  as the kit's view
+=====================================================  ===========
+
+A memory supplier can check a real macro against this table. If its pins cannot be reached this way, the pin access has to be drawn again.
+
+What rests on estimates
+-----------------------
+
+- Every timing arc into or out of an SRAM rests on its typical-only view, derated by 10% (specification, section 13). The real SS figures may be nearer 320 ps clock-to-output and 72 ps setup, which we planned for by registering every SRAM output. The Liberty models of the hand-off carry the same arcs at every corner.
+- The power and IR figures use the sign-off's default activity and 2 mW for each SRAM.
+- The LEF abstract, Liberty and SDC of the hand-off are written from the signed-off layout. The Liberty models are checked against flat timing of that layout within stated tolerances (README, hand-off section), so timing of the SoC from them is as good as those tolerances.
+
+Open items
+----------
+
+- Bus plan, scan chains' row: a few scan hops run on upper layers because they share bus nets that keep to M5 to M7, and the routed check fails that row (bus plan, "Results"). The chains shift correctly (scan flush) and meet timing in ``shift``.
