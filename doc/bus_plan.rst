@@ -1,9 +1,9 @@
 Cepheus-RCE bus plan
 ====================
 
-This table lists every bus that spans more than a third of the strip, about 150 um of its 456 um. A station is a rank of flip-flops on the bus. Its place is set by the floorplan (the floorplan notes), not left to the placer. East-west runs use M4 in the channel, where the macros do not block it, and M6 anywhere. M5 and M7 carry only short north-south drops.
+A long bus is one that spans more than a third of the strip. The core is 462.294 um long (Cepheus-RCE floorplan, section Outline), so a long bus spans more than about 154 um. Every long bus is listed below. A station is a rank of flip-flops on the bus. Its place is set by the floorplan (Cepheus-RCE floorplan, section Stations), not left to the placer. East-west runs use M4 in the channel, where the macros do not block it, and M6 anywhere. M5 and M7 carry only short north-south drops.
 
-.. list-table::
+.. list-table:: Long buses
    :header-rows: 1
 
    * - bus
@@ -15,51 +15,109 @@ This table lists every bus that spans more than a third of the strip, about 150 
    * - feedthrough
      - 73 (72 data, valid)
      - west pins to east pins
-     - 4, at 0.02, 1/3, 2/3 and 0.98 of the length
-     - M6, pins on M6
+     - 4, ``feedthrough_0`` to ``feedthrough_3``
+     - M5-M7
      - 4 cycles, fixed
    * - lane L, lane H
-     - 2 x 16 coefficient, 9 tag bits and valid shared (42)
+     - 42 (2 x 16 coefficient, 9 tag bits and valid shared)
      - ``u_hlift`` to ``u_estimator``, ``u_rate_ctrl`` and ``u_coef_store``
-     - 3, the lane register of ``u_hlift`` at 0.31 (42), ``lane_station`` at 0.42 (42) and the input register of ``u_coef_store`` at 0.45 (35)
-     - M4, M6
+     - 3, ``lane_station_0``, ``lane_station_2`` and ``lane_station_1``
+     - M4-M7
      - 1 cycle a station, the rate loop counted from ``lane_station``
    * - candidate lengths
-     - ``CANDIDATES`` x 2 x 6 (132)
+     - 132 (``CANDIDATES`` x 2 x 6)
      - estimator candidates to their accumulators beside the controller
-     - 1, ``length_l`` and ``length_h`` at 0.62
-     - M6
+     - 1, ``length_station``
+     - M5-M7
      - 1 cycle, inside the 10-cycle rate loop
    * - candidate ladder
-     - 11 in (base and delta), 77 out (``CANDIDATES`` x 7)
+     - 77 out (``CANDIDATES`` x 7), 11 in (base and delta)
      - controller to every estimator quantizer
-     - 1, ``base_ladder`` at 0.55
-     - M6
+     - 1, ``ladder_station``
+     - M5-M7
      - 1 cycle, before the next precinct
    * - store read
-     - 2 x 64
+     - 128 (2 x 64)
      - coefficient macros to the coder
      - 1, the coder's read register
-     - M4 in the channel, M5 drops
+     - M4-M5
      - fixed by the coder's pipeline
    * - ring
      - 17
      - west pins to the ring node to the east pins
      - 1 for each crossing
-     - M6
+     - M5-M7
      - 1 ring cycle for the node
    * - configuration
      - about 300
      - frame-start copies beside the ring node to the pixel input, estimator and coder
      - none, ordinary ``clk`` paths
-     - M4, M6
+     - M4-M7
      - 1 cycle
    * - scan chains
      - 16
      - ``scan_in`` (west) to ``scan_out`` (east)
      - every flip-flop
-     - M2 to M4
+     - M2-M4
      - shift only
+
+The layers column gives the range of routing layers that a bus's nets may use. The horizontal layers of the range (M2, M4 and M6) carry the east-west runs, and M5 and M7, where the range holds them, carry the drops. So the feedthrough runs on M6 and drops on M5 and M7, the lane runs on M4 and M6, the store read runs on M4 and drops only on M5, and the scan chains run on M2 and M4 and never drop from above M4.
+
+.. list-table:: Stations
+   :header-rows: 1
+
+   * - station
+     - bus
+     - registers
+     - place
+     - made of
+   * - ``feedthrough_0``
+     - feedthrough
+     - 73
+     - 0.02
+     - first stage of ``u_feedthrough``, behind the ``ft_in`` pins
+   * - ``feedthrough_1``
+     - feedthrough
+     - 73
+     - 0.333
+     - second stage
+   * - ``feedthrough_2``
+     - feedthrough
+     - 73
+     - 0.667
+     - third stage
+   * - ``feedthrough_3``
+     - feedthrough
+     - 73
+     - 0.98
+     - fourth stage, which drives the ``ft_out`` pins
+   * - ``lane_station_0``
+     - lane L, lane H
+     - 42
+     - 0.31
+     - lane register at the east end of ``u_hlift``
+   * - ``lane_station_2``
+     - lane L, lane H
+     - 42
+     - 0.42
+     - ``lane_station`` in the top level, beside the estimator
+   * - ``lane_station_1``
+     - lane L, lane H
+     - 35
+     - 0.45
+     - input register of ``u_coef_store``
+   * - ``ladder_station``
+     - candidate ladder
+     - 77
+     - 0.55
+     - ``base_ladder`` of ``u_estimator``
+   * - ``length_station``
+     - candidate lengths
+     - 132
+     - 0.62
+     - ``length_l`` and ``length_h`` of every candidate
+
+A place is the share of the core length, from the west edge of the core, at which the station's column stands. The register counts are those of the netlist built with 11 candidates.
 
 The feedthrough stations are the four register stages of ``u_feedthrough``, each clock-gated by the valid bit of the stage before it. The first and last stand 2% in from the ends, beside the pin columns. A word in cycle ``t`` leaves in cycle ``t + 4``, and no buffer chain may replace a station, since the latency is part of the interface.
 
@@ -72,16 +130,42 @@ The ladder station holds one base index for each candidate, computed from the co
 Layers in the flow
 ------------------
 
-The router picks layers by congestion alone. Left to itself in the fifth full pass, it put 63% of the feedthrough's long runs on M2 and M4, 45% of the ring's and 54% of the store read's on M6 (figures below). The route stage (``flow/bus_layers.tcl``) therefore gives every bus net the layers of its row before global routing: the lowest layer of the row's east-west runs up to M7, so that M5 and M7 carry the drops. Feedthrough, ring, lengths and ladder get M5 to M7, lane and configuration M4 to M7, the store read M4 and M5, and the nets between the scan pins and their chains M2 to M4. A bus net is found as the check finds it, from its station registers, pins or macro pins through every kind of repeater (repair also uses clock inverters as signal repeaters). Nets that repair splits with slew buffers come out without a range, and a routed DEF carries none, so the ranges are given again after the repair on global routes and at the start of the ECO stage. Nets that carry nothing but the way to one SI pin (a chain of slew or hold buffers on a scan hop) get the scan chains' M2 to M4, and a net that a bus also reaches keeps the bus's layers. The feedthrough and ring data pins stand on M6 for the same reason.
+The router picks layers by congestion alone. Left to itself in the fifth full pass, it put 63% of the feedthrough's long runs on M2 and M4, 45% of the ring's and 54% of the store read's on M6 (figures below). The route stage (``flow/bus_layers.tcl``) therefore gives every bus net the range in the layers column of its row before global routing. It reads the ranges from the long-bus table of this document, so a change of the table changes the flow's layers and the check together. The stage stops if a row that it needs is missing or its layers cell is not a range such as ``M5-M7``.
+
+A bus net is found as the check finds it, from its station registers, pins or macro pins through every kind of repeater (repair also uses clock inverters as signal repeaters). Nets that repair splits with slew buffers come out without a range, and a routed DEF carries none, so the ranges are given again after the repair on global routes and at the start of the ECO stage. The nets between the scan pins and their chains take the scan chains' range, and so do nets that carry nothing but the way to one SI pin (a chain of slew or hold buffers on a scan hop). A net that a bus also reaches keeps the bus's range. The feedthrough and ring pins stand on M6 for the same reason.
 
 A scan hop whose flip-flop sits on a bus hangs on that bus's net, so it takes the bus's layers. Three things keep those hops short: the chains are stitched again after the timing-driven placement, an SI pin that repair hung on a far buffer of the functional fan-out goes back onto its source's net after each setup repair, and the feedthrough's output buffers stand beside the last station instead of at the east pins. A dedicated scan buffer on each bus net was tried (ninth pass) and dropped, because a buffer on a bus net extends the bus and its M2 to M4 net then counts as bus wire off the plan.
 
 Checking
 --------
 
-``scripts/check_bus_plan.tcl`` holds a placed or routed DEF to this table. ``make bus-plan-check`` runs it on the placed design and ``make bus-plan-check-routed`` on the final routed one (``ROUTED_DEF`` names another).
+``scripts/check_bus_plan.tcl`` holds a placed or routed DEF to this plan. ``make bus-plan-check`` runs it on the placed design and ``make bus-plan-check-routed`` on the final routed one (``ROUTED_DEF`` names another).
 
-On a placed design it finds every station, checks its register count against the widths above, checks that its mean position lies within 3% of the length of the planned share and that it is no wider than its column, and checks that every feedthrough output comes from the fourth station through buffers only. Synthesis removes a station register whose bit no unit reads, so a tag that falls out of use shows up as a short station and must be taken out of the lane and this table. The layer items need the routed design and are reported as skipped on a placed one.
+The check takes its rules from the three tables of this document titled Long buses, Stations and Check limits, and the flow takes its layer ranges from the first. The cells that they read keep a fixed form: a bus name or names separated by commas, a layers cell such as ``M5-M7``, a whole register count, a place as a decimal share, and a limit as a number with its unit or as a fraction. Before it checks anything, the check stops with ``FAIL bus_plan_table`` if one of these tables, a row or a column that it needs is missing, or if a cell does not have its form. It stops in the same way if the tables name a bus that the check has no rules for, a station that the layout settings do not place, or a layer that the technology lacks.
+
+.. list-table:: Check limits
+   :header-rows: 1
+
+   * - limit
+     - value
+     - use
+   * - station place
+     - 3%
+     - of the core length, how far a station's mean position may lie from its place
+   * - short run
+     - 8.64 um
+     - the longest run that counts as pin access or a jog, the width of a station column
+   * - share on plan
+     - 90%
+     - of a net's long east-west wire, the least that must lie on its run layers
+   * - span margin
+     - 10 um
+     - added to the distance that a net must cover to the next station or pin
+   * - unit span
+     - 1/3
+     - of the core length, the span of a net that leaves a station into the units
+
+On a placed design the check finds every station, checks its register count against the station table, checks that its mean position lies within the station-place limit of its place and that it is no wider than its column, and checks that every feedthrough output comes from the fourth station through buffers only. The place that the layout settings give each station must lie within the same limit of the table's, or that station fails. Synthesis removes a station register whose bit no unit reads, so a tag that falls out of use shows up as a short station and must be taken out of the lane and this plan. The layer items need the routed design and are reported as skipped on a placed one.
 
 On a routed design the check also reads the wire of every bus net and reports four items for each bus: routed, layers, drops and span. A bus net is a net that the check reaches from a station or a pin through buffers and inverters only. Where the router's repair split a long net with buffers, each piece is a bus net of its own.
 
@@ -109,7 +193,7 @@ On a routed design the check also reads the wire of every bus net and reports fo
 
 The SI pin of a scan flip-flop hangs on the functional net of the flip-flop before it, so for the scan chains we measure only the way from the driver to the SI pin. The functional branches of that net belong to the functional buses or to no bus.
 
-A run is a straight piece of wire on one layer. Runs of 8.64 um or less, the width of a station column, are pin access and jogs, and no layer rule applies to them. The rules below hold every bus net, and the bus passes an item only if every one of its nets does.
+A run is a straight piece of wire on one layer. Runs no longer than the short-run limit are pin access and jogs, and no layer rule applies to them. The rules below hold every bus net, and the bus passes an item only if every one of its nets does.
 
 .. list-table::
    :header-rows: 1
@@ -119,22 +203,22 @@ A run is a straight piece of wire on one layer. Runs of 8.64 um or less, the wid
    * - routed
      - The net has a routed wire that the check can read, and for a scan hop that wire joins the two pins. A net that is missing, has no wire or holds a wire step that the check does not read fails this item, and it fails the other three items of its bus too, since it could not be measured.
    * - layers
-     - At least 90% of the net's east-west wire in runs longer than 8.64 um lies on the layers of the table. M4 counts only where it crosses no macro. For the scan chains the east-west layers are M2 and M4.
+     - Of the net's east-west wire in runs longer than the short-run limit, at least the share on plan lies on the run layers of its row. M4 counts only where it crosses no macro.
    * - drops
-     - No north-south run on M5 or M7 is longer than the channel between the macro rows as drawn (57.8 um on the fifth full pass). The store read may drop only on M5, and the scan chains on neither layer. A north-south run on a layer that the bus may not drop on is held to 8.64 um.
+     - No north-south run on a drop layer of the row is longer than the channel between the macro rows as drawn (59.1 um on the nineteenth full pass). A north-south run on M5 or M7 outside the row's range is held to the short-run limit.
    * - span
-     - The x extent of the net's wire is at most the distance from where its bit starts (a station register or a pin) to the farthest register of the next station that the bit reaches, or to the pin where it leaves, plus 10 um. Every register that the bit reaches through buffers and inverters must belong to the next station, and the next station must be reached with at most two other gates on the way.
+     - The x extent of the net's wire is at most the distance from where its bit starts (a station register or a pin) to the farthest register of the next station that the bit reaches, or to the pin where it leaves, plus the span margin. Every register that the bit reaches through buffers and inverters must belong to the next station, and the next station must be reached with at most two other gates on the way.
 
-The 10 um margin covers the 8.64 um of the two station columns, since a register may stand anywhere in its column, and a cell's width at each end. For a ring input the next station is the ring node. The lane's nets from ``lane_station`` on, and every net of the lengths, the ladder and the store read, may span a third of the strip (152.1 um). The table places these stations beside units rather than between two stations, and a net longer than a third of the strip would be a long bus of its own that needs a row in this table. The configuration has no station, so its widest net is reported and not held. In a scan chain every flip-flop is a station, so each piece of a hop may span the x distance between the hop's two ends plus 10 um.
+The span margin covers the two station columns, since a register may stand anywhere in its column, and a cell's width at each end. For a ring input the next station is the ring node. The lane's nets from ``lane_station`` on, and every net of the lengths, the ladder and the store read, may span the unit span (154.1 um on the frozen outline). The plan places these stations beside units rather than between two stations, and a net longer than a third of the strip would be a long bus of its own that needs a row in the long-bus table. The configuration has no station, so its widest net is reported and not held. In a scan chain every flip-flop is a station, so each piece of a hop may span the x distance between the hop's two ends plus the margin.
 
-The 90% share leaves room for a detour around a blockage without letting the bulk of a net leave the plan. A net that falls under it is listed with its layers, so that the flow can be given layer limits for it.
+The share on plan leaves room for a detour around a blockage without letting the bulk of a net leave the plan. A net that falls under it is listed with its layers, so that the flow can be given layer limits for it.
 
-The check writes the figures of every bus net to ``check_bus_plan.nets.txt`` in the layout folder (scan hops only where they break a rule). Its own test, ``make bus-plan-check-test``, breaks four feedthrough nets in a copy of the routed DEF, one for each item (a long M6 run moved to M2, a run drawn 200 um long, an 80 um run on M5, and a net without wire), and passes only when the check fails with each of the four nets named.
+The check writes the figures of every bus net to ``check_bus_plan.nets.txt`` in the layout folder (scan hops only where they break a rule). It has two tests of its own, and ``make bus-plan-check-test`` runs both. The first (``make bus-plan-table-test``) runs the check on the routed design with copies of this document. In one copy the store read's layers are changed from M4-M5 to M5-M7, and the test passes only when the check fails the store read's layers item. In the other the feedthrough's layers cell reads ``M5 to M7``, and the test passes only when the check stops with ``FAIL bus_plan_table`` on that row. The second breaks four feedthrough nets in a copy of the routed DEF, one for each item (a long M6 run moved to M2, a run drawn 200 um long, an 80 um run on M5, and a net without wire), and passes only when the check fails with each of the four nets named.
 
 Results
 ~~~~~~~
 
-``make bus-plan-check-routed`` gives the figures below on the final DEF of the fifth full pass, where the router chose every layer itself, and of the nineteenth, which has the layer ranges, the scan-hop handling and the clock trunk described above (``make signoff`` from a clean clone of commit e550129). Every net was found and routed in both, and no station of the table is bypassed.
+``make bus-plan-check-routed`` gives the figures below on the final DEF of the fifth full pass, where the router chose every layer itself, and of the nineteenth, which has the layer ranges, the scan-hop handling and the clock trunk described above (``make signoff`` from a clean clone of commit e550129). Every net was found and routed in both, and no station of the plan is bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -180,4 +264,4 @@ Results
      - 80.5% of 2,597 um (17 of 13,776 under 90%); no hop over its span
      - 23.6 um on M7 (limit 8.64 um), 149.1 um (361.3)
 
-On the nineteenth pass the eight functional buses pass every item, and the scan chains fail the layers and drops items. Ten of the 17 scan hops under 90% hang on the feedthrough's nets, which keep to M5 to M7, and run on M6 where they cross a gap between flip-flops, mostly the 48 um between the first feedthrough station and the vertical lifting. The other seven hang on nets of the estimator, the coder and the register block, which were not traced further. The one drop is the last hop of a chain that ends on a feedthrough station register, whose net takes the hop to the ``scan_out`` buffer down M7. Moving other flip-flops to the chains' ends was tried and made things worse (records of the fourteenth to nineteenth passes). The scan chains' row is therefore open.
+On the nineteenth pass the eight functional buses pass every item, and the scan chains fail the layers and drops items. Ten of the 17 scan hops under 90% hang on the feedthrough's nets, which keep to M5 to M7, and run on M6 where they cross a gap between flip-flops, mostly the 48 um between the first feedthrough station and the vertical lifting. Two hang on nets of the ladder and two on nets of the configuration, which keep to their own ranges, and three on nets of the estimator and the coder that belong to no bus. These seven were not traced further. The one drop is the last hop of a chain that ends on a feedthrough station register, whose net takes the hop to the ``scan_out`` buffer down M7. Moving other flip-flops to the chains' ends was tried and made things worse (Fourteenth to nineteenth full passes, the run record). The scan chains' row is therefore open.

@@ -85,11 +85,34 @@ ROUTED_DEF ?= $(LAYOUT_DIR)/6_final.def
 bus-plan-check-routed: $(ROUTED_DEF) $(MACRO_VIEW)
 	$(call bus_plan_check,$(ROUTED_DEF),route,$(LAYOUT_DIR)/check_bus_plan.route.log)
 
+# The check must take its rules from the bus plan's tables. With the store read's layers changed in a copy of
+# the document, it must fail that bus's layers item on the routed design, measured against M6. With a layers
+# cell that is not a range, it must stop on the table.
+BUS_PLAN_TABLE_DIR = $(LAYOUT_DIR)/bus_plan_table_test
+
+# $(1): case, $(2): bus cell of the row, $(3): new layers cell, $(4): line that the check must print
+define bus_plan_table_case
+	awk -v bus='$(2)' -v layers='$(3)' -f tests/cases/bus_plan_broken_table.awk doc/bus_plan.rst \
+	  >$(BUS_PLAN_TABLE_DIR)/$(1).rst
+	$(LAYOUT_ENV) LAYOUT_DIR=$(BUS_PLAN_TABLE_DIR) BUS_PLAN_DOC=$(BUS_PLAN_TABLE_DIR)/$(1).rst CHECK_DEF=$(ROUTED_DEF) \
+	  CHECK_STAGE=route timeout 600 $(ROUTER) $(ROUTER_FLAGS) -exit scripts/check_bus_plan.tcl \
+	  >$(BUS_PLAN_TABLE_DIR)/$(1).log 2>&1; \
+	  test $$? -eq 1 || { echo "the check did not fail with $(BUS_PLAN_TABLE_DIR)/$(1).rst"; exit 1; }; \
+	  grep -E '$(4)' $(BUS_PLAN_TABLE_DIR)/$(1).log \
+	    || { echo "no line of $(BUS_PLAN_TABLE_DIR)/$(1).log matches '$(4)'"; exit 1; }
+endef
+
+bus-plan-table-test: $(ROUTED_DEF) $(MACRO_VIEW) doc/bus_plan.rst tests/cases/bus_plan_broken_table.awk
+	mkdir -p $(BUS_PLAN_TABLE_DIR)
+	cp $(MACRO_VIEW) $(BUS_PLAN_TABLE_DIR)/
+	$(call bus_plan_table_case,layers,store read,M5-M7,^FAIL store_read_layers: .*% on M6 )
+	$(call bus_plan_table_case,form,feedthrough,M5 to M7,^FAIL bus_plan_table: .*feedthrough.*M5 to M7)
+
 # The routed check must fail on a copy of the routed DEF with four feedthrough nets broken, one for each of its
-# items, and name each net. The copy and its figures go to a folder of their own.
+# items, and name each net. The copy and its figures go to a folder of their own. The table test runs first.
 BUS_PLAN_TEST_DIR = $(LAYOUT_DIR)/bus_plan_test
 
-bus-plan-check-test: $(ROUTED_DEF) $(MACRO_VIEW)
+bus-plan-check-test: $(ROUTED_DEF) $(MACRO_VIEW) bus-plan-table-test
 	mkdir -p $(BUS_PLAN_TEST_DIR)
 	rm -f $(BUS_PLAN_TEST_DIR)/broken_nets.txt
 	cp $(MACRO_VIEW) $(BUS_PLAN_TEST_DIR)/
@@ -117,8 +140,8 @@ outline: $(SYNTH_NETLIST)
 	  || { tail -5 $(LAYOUT_DIR)/outline.log; exit 1; }
 	grep -E '^outline' $(LAYOUT_DIR)/outline.log
 
-.PHONY: floorplan place floorplan-check bus-plan-check bus-plan-check-routed bus-plan-check-test floorplan-check-test \
-  outline
+.PHONY: floorplan place floorplan-check bus-plan-check bus-plan-check-routed bus-plan-check-test bus-plan-table-test \
+  floorplan-check-test outline
 
 ir-estimate: $(PLACED_DEF)
 	$(LAYOUT_ENV) timeout 900 $(ROUTER) $(ROUTER_FLAGS) -exit scripts/ir_estimate.tcl >$(LAYOUT_DIR)/ir_estimate.log 2>&1 \

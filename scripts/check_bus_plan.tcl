@@ -2,8 +2,158 @@
 
 source [file dirname [info script]]/check_common.tcl
 set skipped 0
+
+# The rules come from the bus plan's own tables (BUS_PLAN_DOC names another copy of the document).
+# A table, row or cell that cannot be read stops the check before any item.
+proc table_fault {message} {
+  global passed failed skipped
+  result bus_plan_table 0 $message
+  puts "check_bus_plan: $passed passed, $failed failed, $skipped skipped"
+  exit 1
+}
+
+set bus_plan_tables_only 1
+source $flow_dir/bus_layers.tcl
+set plan_file [file normalize $flow_dir/../doc/bus_plan.rst]
+if {[info exists ::env(BUS_PLAN_DOC)] && $::env(BUS_PLAN_DOC) ne ""} {
+  set plan_file [file normalize $::env(BUS_PLAN_DOC)]
+}
+if {[catch {read_plan_tables $plan_file} plan_tables]} {
+  table_fault $plan_tables
+}
+
+# buses that the check knows how to follow, each of which needs its row
+set buses {feedthrough lane_l lane_h candidate_lengths candidate_ladder store_read ring configuration scan_chains}
+if {[catch {plan_layer_ranges $plan_tables} plan_ranges]} {
+  table_fault $plan_ranges
+}
+foreach bus $buses {
+  if {![dict exists $plan_ranges $bus]} {
+    table_fault "the long-bus table has no row for $bus"
+  }
+}
+foreach bus [dict keys $plan_ranges] {
+  if {$bus ni $buses} {
+    table_fault "the long-bus table has a row for $bus, which the check has no rules for"
+  }
+}
+
+# stations: register count and place of each
+set station_registers [dict create]
+set station_places [dict create]
+if {[catch {plan_rows $plan_tables Stations {station bus registers place}} station_rows]} {
+  table_fault $station_rows
+}
+foreach row $station_rows {
+  set name [dict get $row station]
+  if {![regexp {^[a-z][a-z0-9_]*$} $name] || [dict exists $station_registers $name]} {
+    table_fault "the station table names a station '$name' that is not a name or comes twice"
+  }
+  if {[catch {plan_bus_names [dict get $row bus]} names]} {
+    table_fault $names
+  }
+  foreach bus $names {
+    if {![dict exists $plan_ranges $bus]} {
+      table_fault "station $name is on $bus, which has no row in the long-bus table"
+    }
+  }
+  if {![regexp {^[1-9][0-9]*$} [dict get $row registers]]} {
+    table_fault "station $name has '[dict get $row registers]' registers, not a whole number"
+  }
+  if {![regexp {^(0|1)?\.[0-9]+$} [dict get $row place]] || [dict get $row place] > 1.0} {
+    table_fault "station $name is placed at '[dict get $row place]', not a share of the length such as 0.42"
+  }
+  dict set station_registers $name [dict get $row registers]
+  dict set station_places $name [dict get $row place]
+}
+set feedthrough_count 4
+for {set index 0} {$index < $feedthrough_count} {incr index} {
+  if {![dict exists $station_places feedthrough_$index]} {
+    table_fault "the station table has no row for feedthrough_$index"
+  }
+}
+if {[llength $feedthrough_station_x] != $feedthrough_count} {
+  table_fault "the layout settings place [llength $feedthrough_station_x] feedthrough stations, the plan $feedthrough_count"
+}
+set named {}
+foreach {name pattern share} $named_stations {
+  lappend named $name
+}
+foreach name [dict keys $station_places] {
+  if {![regexp {^feedthrough_[0-9]+$} $name] && $name ni $named} {
+    table_fault "station $name of the plan is not among the stations of the layout settings"
+  }
+}
+foreach name $named {
+  if {![dict exists $station_places $name]} {
+    table_fault "the station table has no row for $name, which the layout settings place"
+  }
+}
+
+# limits: a number with the unit asked for, or a fraction
+if {[catch {plan_rows $plan_tables "Check limits" {limit value}} limit_rows]} {
+  table_fault $limit_rows
+}
+set plan_limits [dict create]
+foreach row $limit_rows {
+  dict set plan_limits [dict get $row limit] [dict get $row value]
+}
+proc plan_limit {name unit} {
+  global plan_limits
+  if {![dict exists $plan_limits $name]} {
+    table_fault "the limit table has no row for the $name"
+  }
+  set value [dict get $plan_limits $name]
+  if {$unit eq "fraction"} {
+    if {![regexp {^([1-9][0-9]*)/([1-9][0-9]*)$} $value -> numerator denominator] || $numerator >= $denominator} {
+      table_fault "the $name limit reads '$value', not a fraction such as 1/3"
+    }
+    return [list $numerator $denominator]
+  }
+  if {![regexp {^([0-9]+(\.[0-9]+)?) ?(%|um)$} $value -> number - found] || $found ne $unit} {
+    table_fault "the $name limit reads '$value', not a number in $unit"
+  }
+  return [expr {$unit eq "%" ? $number / 100.0 : double($number)}]
+}
+set place_tolerance [plan_limit "station place" %]
+set short_run [plan_limit "short run" um]
+set share_limit [plan_limit "share on plan" %]
+set station_margin [plan_limit "span margin" um]
+set unit_span [plan_limit "unit span" fraction]
+if {abs($short_run - $station_width) > 1e-6} {
+  table_fault "the short run of the plan is $short_run um, but a station column of the layout settings is $station_width um"
+}
+puts "check_bus_plan: rules from $plan_file, [dict size $plan_ranges] buses, [dict size $station_places] stations"
+
 read_check_def
 set stage $::env(CHECK_STAGE)
+
+# run layers (horizontal) and drop layers (M5 and M7) of each range
+set upper_vertical_layers {M5 M7}
+set tech [[ord::get_db] getTech]
+set plan_layers [dict create]
+set plan_drops [dict create]
+dict for {bus range} $plan_ranges {
+  regexp {^M([1-9])-M([1-9])$} $range -> low high
+  set runs {}
+  set drops {}
+  for {set level $low} {$level <= $high} {incr level} {
+    set layer [$tech findLayer M$level]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      table_fault "the range $range of $bus holds M$level, which is no routing layer of the technology"
+    }
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      lappend runs M$level
+    } elseif {"M$level" in $upper_vertical_layers} {
+      lappend drops M$level
+    }
+  }
+  if {![llength $runs]} {
+    table_fault "the range $range of $bus holds no horizontal layer for its runs"
+  }
+  dict set plan_layers $bus $runs
+  dict set plan_drops $bus $drops
+}
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -27,25 +177,25 @@ proc station_place {insts} {
 }
 
 proc hold_station {name insts width planned} {
-  global station_width
+  global station_width place_tolerance
   if {[llength $insts] != $width} {
     result $name 0 "[llength $insts] registers, the plan has $width"
     return
   }
   lassign [station_place $insts] share spread
-  result $name [expr {abs($share - $planned) <= 0.03 && $spread <= $station_width + 1.0}] \
+  result $name [expr {abs($share - $planned) <= $place_tolerance && $spread <= $station_width + 1.0}] \
     [format "%d registers at %.3f of the length (plan %.3f), %.1f um wide" $width $share $planned $spread]
 }
 
-# feedthrough: 73 bits, stations at 0, 1/3, 2/3 and 1, four cycles
-set planned_shares {0.0 0.333 0.667 1.0}
-set stages [register_stages $block $feedthrough_ports 4]
-foreach registers $stages planned $planned_shares setting $feedthrough_station_x index {0 1 2 3} {
-  if {abs($setting - $planned) > 0.03} {
+# feedthrough: four stations, four cycles
+set stages [register_stages $block $feedthrough_ports $feedthrough_count]
+foreach registers $stages setting $feedthrough_station_x index {0 1 2 3} {
+  set planned [dict get $station_places feedthrough_$index]
+  if {abs($setting - $planned) > $place_tolerance} {
     result feedthrough_$index 0 "flow setting $setting is off the plan's $planned"
     continue
   }
-  hold_station feedthrough_$index $registers 73 $setting
+  hold_station feedthrough_$index $registers [dict get $station_registers feedthrough_$index] $setting
 }
 set last_stage [lindex $stages end]
 set direct 0
@@ -80,29 +230,27 @@ foreach bterm [$block getBTerms] {
     incr direct
   }
 }
-result feedthrough_latency [expr {$direct == 73}] "$direct of 73 output bits come from the fourth station through buffers only"
+set output_bits [dict get $station_registers feedthrough_3]
+result feedthrough_latency [expr {$direct == $output_bits}] \
+  "$direct of $output_bits output bits come from the fourth station through buffers only"
 
-# named stations: lane bus, candidate ladder and candidate lengths
-# the count the block is built with (CANDIDATES of the top)
-set candidates 11
-set planned_widths [dict create \
-  lane_station_0 42 \
-  lane_station_1 35 \
-  lane_station_2 42 \
-  ladder_station [expr {$candidates * 7}] \
-  length_station [expr {$candidates * 2 * 6}]]
-foreach {name pattern share} $named_stations {
+# named stations: lane bus, candidate ladder and candidate lengths, found by the settings' patterns
+foreach {name pattern setting} $named_stations {
+  set planned [dict get $station_places $name]
+  if {abs($setting - $planned) > $place_tolerance} {
+    result $name 0 "flow setting $setting is off the plan's $planned"
+    continue
+  }
   set members {}
   foreach inst [$block getInsts] {
     if {[is_register $inst] && [string match $pattern [$inst getName]]} {
       lappend members $inst
     }
   }
-  hold_station $name $members [dict get $planned_widths $name] $share
+  hold_station $name $members [dict get $station_registers $name] $setting
 }
 
 # layers and spans need the routed design
-set buses {feedthrough lane_l lane_h candidate_lengths candidate_ladder store_read ring configuration scan_chains}
 if {$stage ne "route"} {
   foreach bus $buses {
     if {$stage eq "place"} {
@@ -125,11 +273,9 @@ proc lookup {values key fallback} {
 
 # Rules of the routed design
 # A run no longer than a station column is pin access or a jog and is not held to the layers.
-set run_limit $station_width
-set share_limit 0.90
-set upper_vertical_layers {M5 M7}
-set station_margin 10.0
-set strip_third [expr {[$core dx] / $dbu / 3.0}]
+set run_limit $short_run
+lassign $unit_span numerator denominator
+set strip_third [expr {[$core dx] / $dbu * $numerator / double($denominator)}]
 
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -799,11 +945,6 @@ foreach bterm [ports_matching scan_out*] {
 }
 
 # each bus against its row of the table
-set plan_layers [dict create feedthrough {M6} lane_l {M4 M6} lane_h {M4 M6} candidate_lengths {M6} \
-  candidate_ladder {M6} store_read {M4} ring {M6} configuration {M4 M6} scan_chains {M2 M4}]
-set plan_drops [dict create feedthrough {M5 M7} lane_l {M5 M7} lane_h {M5 M7} candidate_lengths {M5 M7} \
-  candidate_ladder {M5 M7} store_read {M5} ring {M5 M7} configuration {M5 M7} scan_chains {}]
-
 proc layer_figures {by_layer} {
   set text {}
   foreach layer [lsort [dict keys $by_layer]] {
