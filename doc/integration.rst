@@ -20,17 +20,16 @@ The pins of each pair stand at the same height and on the same layer on both edg
 
 Each port is timed against a budget for the logic outside the block. In the abutted row the two budgets of a chained pair add up to less than one cycle, so the row closes as long as each copy meets its own.
 
-=================================  ===========  =====================  ========================================================
-ports                              clock        budget outside         meaning for the neighbour
-=================================  ===========  =====================  ========================================================
-``pix_*``                          ``clk``      360 ps input delay     the front end's flip-flop and wire to our pin take at most 360 ps
-``out_valid``, ``out_last``,       ``clk``      400 ps output delay    the fabric's path from our pin to its flip-flop takes at most 400 ps
-``out_data``
-``out_ready``                      ``clk``      400 ps input delay     the fabric drives ready within 400 ps of the clock
-``ft_in_*``, ``ft_out_*``          ``clk``      440 ps each way        the neighbour's station and our station split the cycle
-``ring_in_*``, ``ring_out_*``      ``ring_clk`` 2.5 ns each way        half the 5 ns ring cycle on each side
-``scan_in``, ``scan_out``          both         3.0 ns each way        in ``shift`` only, at 100 MHz
-=================================  ===========  =====================  ========================================================
+=========================================  ============  ===================  ====================================================================
+ports                                      clock         budget outside       meaning for the neighbour
+=========================================  ============  ===================  ====================================================================
+``pix_*``                                  ``clk``       360 ps input delay   the front end's flip-flop and wire to our pin take at most 360 ps
+``out_valid``, ``out_last``, ``out_data``  ``clk``       400 ps output delay  the fabric's path from our pin to its flip-flop takes at most 400 ps
+``out_ready``                              ``clk``       400 ps input delay   the fabric drives ready within 400 ps of the clock
+``ft_in_*``, ``ft_out_*``                  ``clk``       440 ps each way      the neighbour's station and our station split the cycle
+``ring_in_*``, ``ring_out_*``              ``ring_clk``  2.5 ns each way      half the 5 ns ring cycle on each side
+``scan_in``, ``scan_out``                  both          3.0 ns each way      in ``shift`` only, at 100 MHz
+=========================================  ============  ===================  ====================================================================
 
 Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF in the constraints, and the hand-off SDC gives the same delays as plain numbers.
 
@@ -68,12 +67,12 @@ Scan
 
 The block has 16 chains, from ``scan_in[15:0]`` on the west edge to ``scan_out[15:0]`` on the east edge. In ``shift`` both clocks run at 100 MHz, and ``scan_mode`` and ``scan_en`` are held at 1. Chains 0 to 14 are clocked by ``clk`` and chain 15, which holds every ``ring_clk`` flip-flop, by ``ring_clk``. The reset synchronizers are in no chain, and ``scan_mode`` holds their outputs released. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at each flip-flop, and the scan flush (``make scan-flush``) shifts through every chain with that in mind. In the nineteenth full pass the chains held:
 
-=========  ===========  ===================
-chains     clock        flip-flops a chain
-=========  ===========  ===================
-0 to 14    ``clk``      799 or 800
-15         ``ring_clk`` 329
-=========  ===========  ===================
+=======  ============  ==================
+chains   clock         flip-flops a chain
+=======  ============  ==================
+0 to 14  ``clk``       799 or 800
+15       ``ring_clk``  329
+=======  ============  ==================
 
 If the four copies are chained through the abutments, chain ``i`` of the row is chain ``i`` of each copy in turn, about 3,200 flip-flops (1,316 for chain 15), and chain 15 stays on ``ring_clk`` throughout.
 
