@@ -1,7 +1,7 @@
 Cepheus-RCE specification
 =========================
 
-Cepheus-RCE encodes one 2,048-column stripe of an 8K cinema sensor in the raw Bayer domain. It takes one 12-bit pixel a cycle at 1.125 GHz, splits the four colour planes, runs one vertical and four horizontal levels of reversible 5/3 lifting on each plane, and codes every precinct (two plane rows of all four planes, 8,192 coefficients) with an adaptive Rice code, in which runs of zeros cost one bit a coefficient, at the finest base index that fits the frame's size budget. The coded stream leaves as 64-bit words with valid and ready. The SoC carries four copies side by side in the channel between the ISP and the display pipeline, so the block is a long east-west strip with pins only on its short edges. It is implemented flat in ASAP7 as one level, ``cepheus_rce``.
+Cepheus-RCE encodes one 2,048-column stripe of an 8K cinema sensor in the raw Bayer domain. It takes one 12-bit pixel a cycle at 1.125 GHz, splits the four colour planes, runs one vertical and four horizontal levels of reversible 5/3 lifting on each plane, and codes every precinct (two plane rows of all four planes, 8,192 coefficients) with an adaptive Rice code that writes an aligned group of zeros as a single bit, at the finest base index that fits the frame's size budget. The coded stream leaves as 64-bit words with valid and ready. The SoC carries four copies side by side in the channel between the ISP and the display pipeline, so the block is a long east-west strip with pins only on its short edges. It is implemented flat in ASAP7 as one level, ``cepheus_rce``.
 
 The lifting and its symmetric extension follow *Analysis and Architecture Design of Lifting Based DWT and EBCOT for JPEG 2000* (Section II, Lifting Based DWT) and the integer 5/3 filter of JPEG 2000 Part 1 (Annex F). Everything else is our own design. Ports, registers, the ring packet and the bitstream are specified in the interface document (the interface document). This document defines what the block computes, the order in which it computes it, and how it is built.
 
@@ -90,36 +90,87 @@ A band's step is ``s = min(w[b] + B, 127)`` in eighth-octaves, where ``w[b]`` is
 4. Code
 -------
 
+Each band of each plane row is coded on its own, with a Rice code whose parameter adapts to the band and with one-bit flags for aligned groups of coefficients, many of which hold only zeros. The bits of all bands are interleaved in lane order (section 4.4).
+
 4.1 Band state
 ~~~~~~~~~~~~~~
 
-Every band of every plane row is coded with its own Rice parameter ``k`` (0 to 14). At the band's first coefficient ``k = 2``. The state does not carry from one row to the next.
+Every band of every plane row (40 bands a precinct) keeps the state below. It starts afresh at the band's first coefficient and does not carry from one plane row to the next.
 
-4.2 Codewords
-~~~~~~~~~~~~~
+=========  ==========================================  ===============================
+state      values                                      at the band's first coefficient
+=========  ==========================================  ===============================
+``k``      Rice parameter, 0 to 14                     2
+``g``      group order, 1 to ``G_b``                   1
+group      none open, a zero group or a coded group    none open
+=========  ==========================================  ===============================
 
-Bits are written most significant first. ``unary(u)`` is ``u`` ones followed by a zero. ``sign`` is one bit, 1 for a negative coefficient. With ``u = q >> k``:
+The group size is ``n = 2^g``. Coefficient ``i`` of a band stands at lane position ``p + i * s``, where ``p`` is the band's first position in its plane row (section 2.3), so a group of ``n`` coefficients spans ``(n - 1) * s`` positions.
+
+=====  =====  ============  =======  =============  ===========  =====================
+band   level  coefficients  ``G_b``  largest ``n``  ``s``        span of largest group
+=====  =====  ============  =======  =============  ===========  =====================
+H1     0      512           4        16             4            60
+H2     1      256           3        8              8            56
+H3     2      128           2        4              16           48
+H4     3      64            1        2              32           32
+L4     4      64            1        2              32           32
+=====  =====  ============  =======  =============  ===========  =====================
+
+4.2 Codewords and flags
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits are written most significant first. ``unary(u)`` is ``u`` ones followed by a zero. ``sign`` is one bit, 1 for a negative coefficient. With ``u = q >> k``, the plain codeword of a coefficient is:
 
 - ``u <= 10``: ``unary(u)``, then the ``k`` low bits of ``q``, then ``sign`` if ``q != 0``.
 - ``u >= 11``: escape, eleven ones, then ``q`` in 15 bits, then ``sign``.
 
-The longest codeword is 27 bits, so the two lanes' codewords of one cycle always fit one 64-bit word.
+The longest codeword is 27 bits. A group's flag is one bit, 0 for a zero group, in which all ``n`` coefficients quantize to 0, and 1 for a coded group.
 
-At ``k = 0`` a zero costs one bit, so a run of zeros is written as its length in unary, ahead of the code of the nonzero coefficient that ends it. We write the run where it happens, one bit a zero, because a run count written at the run's end cannot be decoded once the bands are interleaved in lane order: a decoder could not tell whether a band in a run wrote anything at a given position.
+4.3 Groups and adaptation
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-4.3 Adaptation
-~~~~~~~~~~~~~~
+Let ``i`` be the coefficient's index in its band (0 to length - 1). Each coefficient goes through these steps:
 
-After each coefficient, with the ``k`` it was coded with and ``u = q >> k``:
+1. If no group is open, ``k = 0`` and ``i mod n = 0``, the group of coefficients ``i`` to ``i + n - 1`` opens, and its flag is written ahead of anything else for coefficient ``i``.
+2. A coefficient of a zero group writes nothing else.
+3. Every other coefficient, outside a group or in a coded group, writes its plain codeword, after the flag at the group's first coefficient. Escapes inside coded groups are written as anywhere else.
+4. ``k`` adapts, inside groups too.
+5. At the group's last coefficient (``i mod n = n - 1``) the group closes. After a zero group ``g = min(g + 1, G_b)``, after a coded group ``g = max(g - 1, 1)``.
+
+``k`` adapts after every coefficient, with the ``k`` that the coefficient was coded with and ``u = q >> k``:
 
 - ``u >= 2`` gives ``k = min(k + 1, 14)``.
 - Otherwise, for ``k >= 1``, ``q < 2^(k-1)`` gives ``k = k - 1``.
 - Otherwise ``k`` stays.
 
+A zero at ``k = 0`` leaves ``k`` at 0, so a band leaves a zero group with ``k = 0`` and can open the next group at the next aligned index. ``g`` changes only when a group closes, so ``n`` is fixed while a group is open. Groups are aligned and ``n`` divides every band length, so no group crosses the end of its band, which is also the end of a plane row or of a precinct. A band whose ``k`` reaches 0 at an unaligned index codes plainly until its next aligned index.
+
+As an example, an H1 band of zeros codes indices 0 and 1 plainly (3 and 2 bits, while ``k`` falls from 2 to 0), opens zero groups of 2, 4 and 8 at indices 2, 4 and 8, and then 31 zero groups of 16, which makes 39 bits. The other bands of zeros cost 38 (H2), 37 (H3) and 36 bits (H4, L4), so a precinct of zeros has a body of 1,488 bits, 24 words.
+
 4.4 Precinct body and length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A precinct's body is the codewords of lane positions 0 to 4,095, lane L before lane H at each position, padded with zeros to a whole 64-bit word. Its cost is ``1 + ceil(bits / 64)`` words, counting the header word. The coder codes in exactly this order with exactly the estimator's states, so the body that it writes always has the length that the estimator measured for the chosen base index.
+A precinct's body is the flags and codewords of lane positions 0 to 4,095, lane L before lane H at each position, padded with zeros to a whole 64-bit word. Its cost is ``1 + ceil(bits / 64)`` words, counting the header word. At one position a lane writes at most a flag and a codeword, 28 bits, so both lanes' bits of one position always fit one 64-bit word (56 bits at most).
+
+The decoder walks the positions in lane order and keeps ``k``, ``g`` and the open group of every band from the values that it has already decoded. At a coefficient it reads the flag if a group opens there, reads nothing in a zero group, and reads a plain codeword otherwise. Every one of these decisions rests on decoded state only, so the body decodes in lane order with the bands interleaved.
+
+A group's flag depends on coefficients up to 60 positions ahead. The coder therefore holds the quantized values of the next 60 positions of each lane, and the flag of a group opening at position ``p`` is the OR of ``q != 0`` at ``p``, ``p + s``, and so on up to ``p + (n - 1) * s``.
+
+The estimator cannot look ahead, so it counts the same bits causally. For each coefficient it adds the bits below, where ``j = i mod n`` is the number of coefficients before it in its group.
+
+=====================================================  ====================================================
+coefficient                                            bits added
+=====================================================  ====================================================
+outside a group                                        its codeword length
+first of a group                                       1 for the flag, then as for the rows below
+in a group, every earlier coefficient of which is 0    0 for a zero, ``j`` plus the codeword length otherwise
+in a group, after the group's first nonzero            its codeword length
+=====================================================  ====================================================
+
+A zero group writes only its flag. In a coded group each zero before the first nonzero was written as one bit, because ``k`` is 0 when a group opens and a zero keeps it there, and the first nonzero pays for these bits. The precinct's sum is therefore exactly the body's bit count before padding. The largest addition is 42 bits (15 earlier zeros and an escape), so it fits 6 bits. For each candidate, lane and band the estimator keeps ``k`` (4 bits), ``g`` (2 bits), whether a group is open (1 bit) and whether it has been all zeros so far (1 bit). The index bits ``i mod n`` come from the shared slot count within the plane row: ``i`` is the slot shifted right by 1 for H1, 2 for H2, 3 for H3 and 4 for H4 and L4.
+
+The coder codes in this order with exactly the estimator's states, so the body that it writes always has the length that the estimator measured for the chosen base index.
 
 5. Rate control
 ---------------
@@ -270,7 +321,11 @@ There is one precinct of space. Precinct ``n+1`` overwrites precinct ``n`` word 
 8.3 Coder time and the longest stall
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The coder reads one position of each lane a cycle, so a precinct's body takes 4,096 cycles, followed by its filler (at most ``budget`` words, since the slack before it is at most the cap). Normally it has the 8,192 cycles of the two store rows and the next two coding rows. In the back-to-back pair the writer of the last precinct is only 32 positions behind. Less the rate loop and the coder's read latency, that leaves 26 cycles by which the coder may fall behind (25 when precinct ``P-2`` escapes). Each stall cycle costs the coder at most one cycle, so the stated limit of 16 keeps 9 cycles of margin. The output FIFO holds 8 words.
+The coder reads one position of each lane a cycle, so a precinct's body takes 4,096 cycles of reads. The look-ahead register (section 4.4) shifts once for each position read and then takes 60 empty shifts after the precinct's last position, so a precinct's coding ends about 61 cycles after its last read. Its filler follows (at most ``budget`` words, since the slack before it is at most the cap). Normally the coder has the 8,192 cycles of the two store rows and the next two coding rows. The step (10 cycles), the header, the reads, the flush, 2,048 filler words and 1,024 stall cycles take at most 7,240 of them, leaving 952.
+
+The flush never delays a read of its own precinct, whose reads keep the times they had without the look-ahead. The values still in the register after the last read are held in flip-flops, so the writer may overwrite their words. In the back-to-back pair the writer of the last precinct is only 32 positions behind. Less the rate loop and the coder's read latency, that leaves 26 cycles by which the coder may fall behind (25 when precinct ``P-2`` escapes). Each stall cycle costs the coder at most one cycle, so the stated limit of 16 keeps 9 cycles of margin.
+
+The last precinct starts only when precinct ``P-2`` has ended. Even with 1,024 stall cycles in ``P-2``, that is at most 10 + 1 + 4,096 + 61 + 2,048 + 1,024 = 7,240 cycles after ``P-2``'s last coefficient, or 3,144 cycles after the last precinct's own last coefficient (61 more than without the look-ahead). The last precinct then reads position ``i`` within 3,144 + 1 + 1,024 + ``i`` cycles of its last coefficient, while the next frame's writer reaches that position no earlier than 8,192 + ``i`` cycles, since it starts with that frame's rows 4 and 5. That is about 4,000 cycles of margin. The last precinct ends, with its filler and 1,024 stall cycles, within 3,144 + 1 + 4,096 + 61 + 2,048 + 1,024 = 10,374 cycles, before the next frame's first precinct needs the coder at 8,192 + 4,096 + 10 = 12,298 cycles. The output FIFO holds 8 words.
 
 ``out_ready`` may be low, while ``out_valid`` is high, for at most 16 cycles in total from the header of precinct ``P-2`` until its last body word has been sent, and at most 1,024 cycles in total for any other precinct (from its header to the next header). Stalls add up, so the limit is on their sum. A stall beyond these limits lets the writer overwrite unread coefficients, and the precinct's body is then wrong. The bench runs at both limits.
 

@@ -53,6 +53,25 @@ def noise(seed, height=ROWS):
     return rng.integers(0, 4096, size=(height, model.COLUMNS)).astype(np.uint16)
 
 
+def sparse(seed, height=8):
+    """Mid-grey with scattered impulses, so that most bands code in groups."""
+    rng = np.random.default_rng(seed)
+    image = np.full((height, model.COLUMNS), 2048, dtype=np.int64)
+    chosen = rng.random(image.shape) < 0.002
+    chosen[:, -320:] = False
+    image[chosen] += rng.integers(20, 300, int(chosen.sum())) * rng.choice([-1, 1], int(chosen.sum()))
+
+    # a few large impulses for escape codewords
+    for row, column in zip(rng.integers(0, height, 6), rng.integers(0, model.COLUMNS - 320, 6)):
+        image[row, column] += 1500 if image[row, column] < 2048 else -1500
+
+    # Gr impulses end the first R/Gr row and B impulses the last Gb/B row with coded groups,
+    # while the other rows end in empty ones
+    image[2, [2043, 2045]] += 150
+    image[height - 1, [2043, 2045]] -= 150
+    return np.clip(image, 0, 4095).astype(np.uint16)
+
+
 def mixed(seed, height=ROWS):
     """Smooth precincts and full-scale noise precincts, alternating by eight rows."""
     image = natural(seed, height)
@@ -105,6 +124,7 @@ def case_list():
         "gaps": [(natural(1001), default_settings())],
         "ring": [(natural(1101), default_settings()), (natural(1102), default_settings())],
         "escape": [(mixed(1201), default_settings(target=1400))],
+        "runs": [(sparse(1301), default_settings(height=8, target=800))],
     }
 
 

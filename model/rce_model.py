@@ -4,9 +4,9 @@
 The model splits the Bayer planes, runs the vertical and the four horizontal
 5/3 levels, puts every plane row into the lane order of the hardware, and then
 measures, chooses and codes each precinct the way the rate controller and the
-coder do. The Rice state machine runs vectorized over all bands and candidates
-of a pair of precincts, because the ladder of precinct n depends on the choice
-of precinct n-2 only.
+coder do. The band state machine (Rice parameter and zero groups) runs
+vectorized over all bands and candidates of a pair of precincts, because the
+ladder of precinct n depends on the choice of precinct n-2 only.
 """
 
 import argparse
@@ -23,6 +23,7 @@ LEVELS = 5
 BAND_LENGTHS = (512, 256, 128, 64, 64)
 BAND_OFFSETS = (0, 512, 768, 896, 960)
 POSITIONS = 4096
+GROUP_ORDER_LIMIT = np.array([4, 3, 2, 1, 1], dtype=np.int64)
 MANTISSA = np.array([32768, 30048, 27554, 25268, 23170, 21247, 19484, 17867], dtype=np.int64)
 HEADER_MARK = 0xA5
 FILLER_WORD = 0x5A00_0000_0000_0000
@@ -193,10 +194,11 @@ def rice_step(q, k):
 
 
 def measure(lanes, bases, weights):
-    """Body bits of each precinct at each base index.
+    """Body bits of each precinct at each base index, counted causally.
 
     lanes is (precincts, 2, 4096), bases (precincts, candidates). Returns the
-    bits, the quantized magnitudes and the k before every coefficient, in band
+    bits, the quantized magnitudes, the k before every coefficient and the size
+    of the group that opens at it (0 where none opens), the last three in band
     layout (precincts, candidates, lane, plane, level, 512).
     """
     magnitude = np.abs(lanes)[:, :, BAND_POSITION]
@@ -204,15 +206,40 @@ def measure(lanes, bases, weights):
     q = quantize(magnitude[:, None], steps[:, :, :, None, :, None])
     shape = q.shape[:-1]
     k = np.full(shape, 2, dtype=np.int64)
+    order = np.ones(shape, dtype=np.int64)
+    limit = np.broadcast_to(GROUP_ORDER_LIMIT, shape)
+    inside = np.zeros(shape, dtype=bool)
+    zeros_so_far = np.zeros(shape, dtype=bool)
     k_trace = np.empty(q.shape, dtype=np.int8)
+    group_trace = np.zeros(q.shape, dtype=np.int8)
     bits = np.zeros(shape, dtype=np.int64)
     for t in range(512):
-        k_trace[..., t] = k
-        length, k_next = rice_step(q[..., t], k)
         valid = BAND_VALID[:, t]
-        bits += np.where(valid, length, 0)
+        value = q[..., t]
+        size = 1 << order
+        k_trace[..., t] = k
+
+        # opening
+        opening = valid & ~inside & (k == 0) & (t % size == 0)
+        group_trace[..., t] = np.where(opening, size, 0)
+        inside |= opening
+        zeros_so_far |= opening
+
+        # a coded group pays for its earlier zeros at its first nonzero
+        length, k_next = rice_step(value, k)
+        earlier = t & (size - 1)
+        in_group = np.where(zeros_so_far, np.where(value == 0, 0, earlier + length), length)
+        cost = np.where(inside, in_group, length) + opening
+        bits += np.where(valid, cost, 0)
+        zeros_so_far &= value == 0
         k = np.where(valid, k_next, k)
-    return bits.sum(axis=(2, 3, 4)), q, k_trace
+
+        # closing
+        closing = valid & inside & (earlier == size - 1)
+        grown = np.where(zeros_so_far, np.minimum(order + 1, limit), np.maximum(order - 1, 1))
+        order = np.where(closing, grown, order)
+        inside &= ~closing
+    return bits.sum(axis=(2, 3, 4)), q, k_trace, group_trace
 
 
 def codewords(q, negative, k):
@@ -243,11 +270,33 @@ def pack_bits(values, lengths):
     return np.packbits(padded).view(">u8").astype(np.uint64)
 
 
-def code_body(lanes, q, k_trace):
-    """Body words of one precinct from its chosen candidate's trace."""
+def code_body(lanes, q, k_trace, group_trace):
+    """Body words of one precinct from its chosen candidate's traces.
+
+    A group's flag looks ahead over its own coefficients, which the coder finds
+    in the 60 positions of each lane that it holds after the one it codes.
+    """
     negative = (lanes[:, BAND_POSITION] < 0) & (q != 0)
     value, length = codewords(q, negative, k_trace)
     length = np.where(BAND_VALID, length, 0)
+
+    # flags, and the members of zero groups
+    size = group_trace.astype(np.int64)
+    opening = size > 0
+    nonzero = np.concatenate([np.zeros(q.shape[:-1] + (1,), dtype=np.int64),
+                              np.cumsum(q != 0, axis=-1)], axis=-1)
+    end = np.minimum(np.arange(512) + size, 512)
+    flag = opening & (np.take_along_axis(nonzero, end, axis=-1) > nonzero[..., :-1])
+    silent = np.zeros(q.shape, dtype=bool)
+    for group in (2, 4, 8, 16):
+        start = opening & (size == group) & ~flag
+        for offset in range(group):
+            silent[..., offset:] |= start[..., :512 - offset]
+    length = np.where(silent, 0, length)
+    value = np.where(silent, np.uint64(0), value)
+    value = np.where(opening, (flag.astype(np.uint64) << length.astype(np.uint64)) | value, value)
+    length = length + opening
+
     lane_value = np.zeros((2, POSITIONS), dtype=np.uint64)
     lane_length = np.zeros((2, POSITIONS), dtype=np.int64)
     valid = np.broadcast_to(BAND_VALID, q.shape[1:])
@@ -324,7 +373,7 @@ def encode_frame(pixels, settings, candidates=8, keep_lanes=False):
         batch = list(range(start, min(start + 2, count)))
         first_bases = [ladder_start(reference[n - 2], candidates, delta) for n in batch]
         bases = np.array([[b + j * delta for j in range(candidates)] for b in first_bases])
-        bits, q, k_trace = measure(lanes[batch], bases, settings.weights)
+        bits, q, k_trace, group_trace = measure(lanes[batch], bases, settings.weights)
         costs = 1 + (bits + 63) // 64
 
         for slot, n in enumerate(batch):
@@ -341,7 +390,8 @@ def encode_frame(pixels, settings, candidates=8, keep_lanes=False):
                 base = int(bases[slot, choice])
                 cost = int(costs[slot, choice])
                 reference[n] = base
-                body, body_bits = code_body(lanes[n], q[slot, choice], k_trace[slot, choice])
+                body, body_bits = code_body(lanes[n], q[slot, choice], k_trace[slot, choice],
+                                            group_trace[slot, choice])
                 if body_bits != bits[slot, choice] or len(body) != cost - 1:
                     raise AssertionError(f"precinct {n}: coded length differs from the measured one")
 

@@ -116,6 +116,9 @@ def forward_packed(pixels):
 
 # Independent encoder and decoder of one precinct body
 
+GROUP_LIMIT = (4, 3, 2, 1, 1)
+
+
 def rice_codeword(q, negative, k):
     """Bits of one coefficient and the next k, from the codeword rules."""
     u = q >> k
@@ -141,24 +144,96 @@ def position_bands():
     for position in range(4096):
         plane = 2 * (position >> 11) + (position & 1)
         level, index = slots[(position & 2047) >> 1]
-        table.append((plane, level, index == 0))
+        table.append((plane, level, index))
     return table
 
 
 POSITION_BANDS = position_bands()
+BAND_MEMBERS = {}
+for _position, (_plane, _level, _index) in enumerate(POSITION_BANDS):
+    BAND_MEMBERS.setdefault((_plane, _level), []).append(_position)
+
+
+class Band:
+    """Code state of one band in one plane row."""
+
+    def __init__(self, level):
+        self.limit = GROUP_LIMIT[level]
+        self.k = 2
+        self.order = 1
+        self.size = 0
+        self.zero = False
+
+    def opens(self, index):
+        return not self.size and self.k == 0 and index % (1 << self.order) == 0
+
+    def close_after(self, index):
+        if self.size and index % self.size == self.size - 1:
+            if self.zero:
+                self.order = min(self.order + 1, self.limit)
+            else:
+                self.order = max(self.order - 1, 1)
+            self.size = 0
+
+
+def encode_body(q, negative, groups=True):
+    """(lane, plane, level, bits) of every position and lane, in lane order."""
+    state = {}
+    pieces = []
+    for position, (plane, level, index) in enumerate(POSITION_BANDS):
+        for lane in range(2):
+            key = (lane, plane, level)
+            if index == 0:
+                state[key] = Band(level)
+            band = state[key]
+            bits = ""
+            if groups and band.opens(index):
+                band.size = 1 << band.order
+                members = BAND_MEMBERS[plane, level][index:index + band.size]
+                band.zero = all(q[lane, member] == 0 for member in members)
+                bits = "0" if band.zero else "1"
+            codeword, band.k = rice_codeword(int(q[lane, position]), bool(negative[lane, position]), band.k)
+            if not (band.size and band.zero):
+                bits += codeword
+            band.close_after(index)
+            pieces.append((key, bits))
+    return pieces
 
 
 def encode_body_bits(q, negative):
-    state = {}
-    pieces = []
-    for position, (plane, level, first) in enumerate(POSITION_BANDS):
+    return "".join(bits for _, bits in encode_body(q, negative))
+
+
+def causal_bits(q):
+    """Bits of every band as the estimator adds them, without looking ahead, and the largest addition."""
+    totals = {}
+    largest = 0
+    for (plane, level), members in BAND_MEMBERS.items():
         for lane in range(2):
-            key = (lane, plane, level)
-            if first:
-                state[key] = 2
-            bits, state[key] = rice_codeword(int(q[lane, position]), bool(negative[lane, position]), state[key])
-            pieces.append(bits)
-    return "".join(pieces)
+            band = Band(level)
+            zeros_so_far = False
+            total = 0
+            for index, position in enumerate(members):
+                value = int(q[lane, position])
+                added = 0
+                if band.opens(index):
+                    band.size = 1 << band.order
+                    zeros_so_far = True
+                    added = 1
+                length = len(rice_codeword(value, False, band.k)[0])
+                if band.size and zeros_so_far:
+                    if value:
+                        added += index % band.size + length
+                        zeros_so_far = False
+                else:
+                    added += length
+                band.zero = zeros_so_far
+                band.k = next_k(value, band.k)
+                band.close_after(index)
+                total += added
+                largest = max(largest, added)
+            totals[lane, plane, level] = total
+    return totals, largest
 
 
 def words_to_bits(words):
@@ -166,9 +241,12 @@ def words_to_bits(words):
 
 
 def decode_body(bits):
-    """Quantized magnitudes and signs of a body, from its bits alone."""
+    """Quantized magnitudes and signs of a body, from its bits alone, and a log of its groups."""
     q = np.zeros((2, 4096), dtype=np.int64)
     sign = np.zeros((2, 4096), dtype=bool)
+    written = np.zeros((2, 4096), dtype=bool)
+    groups = []
+    escapes_in_groups = 0
     state = {}
     at = 0
 
@@ -186,24 +264,43 @@ def decode_body(bits):
             count += 1
         return count
 
-    for position, (plane, level, first) in enumerate(POSITION_BANDS):
+    for position, (plane, level, index) in enumerate(POSITION_BANDS):
         for lane in range(2):
             key = (lane, plane, level)
-            if first:
-                state[key] = 2
-            k = state[key]
-            u = ones(11)
-            if u == 11:
-                value = int(take(15), 2)
+            if index == 0:
+                state[key] = Band(level)
+            band = state[key]
+            begin = at
+            if band.opens(index):
+                band.size = 1 << band.order
+                band.zero = take(1) == "0"
+                last = BAND_MEMBERS[plane, level][index + band.size - 1]
+                groups.append((lane, plane, level, position, last, band.size, band.zero))
+            k = band.k
+            if band.size and band.zero:
+                value = 0
+                negative = False
             else:
-                value = (u << k) | (int(take(k), 2) if k else 0)
-            negative = take(1) == "1" if value else False
-            state[key] = next_k(value, k)
+                u = ones(11)
+                if u == 11:
+                    value = int(take(15), 2)
+                    escapes_in_groups += bool(band.size)
+                else:
+                    value = (u << k) | (int(take(k), 2) if k else 0)
+                negative = take(1) == "1" if value else False
+            band.k = next_k(value, k)
+            band.close_after(index)
             q[lane, position] = value
             sign[lane, position] = negative
+            written[lane, position] = at > begin
     if set(bits[at:]) - {"0"} or len(bits) - at >= 64:
         raise AssertionError("body padding is wrong")
-    return q, sign
+    for lane, plane, level, position, last, size, zero in groups:
+        members = BAND_MEMBERS[plane, level]
+        group = members[members.index(position):members.index(last) + 1]
+        if not zero and not q[lane, group].any():
+            raise AssertionError(f"coded group at lane {lane} position {position} holds only zeros")
+    return q, sign, {"groups": groups, "written": written, "escapes_in_groups": escapes_in_groups}
 
 
 def quantize_lanes(lanes, base, weights):
@@ -238,8 +335,9 @@ def decode_stream(words, last, settings):
                 raise AssertionError(f"precinct {n}: escape with a body")
             q = np.zeros((2, 4096), dtype=np.int64)
             sign = np.zeros((2, 4096), dtype=bool)
+            log = None
         else:
-            q, sign = decode_body(words_to_bits(words[at + 1:at + 1 + body_words]))
+            q, sign, log = decode_body(words_to_bits(words[at + 1:at + 1 + body_words]))
         cost = 1 + body_words
         if cost > budget + slack:
             raise AssertionError(f"precinct {n}: cost {cost} over {budget + slack}")
@@ -250,7 +348,7 @@ def decode_stream(words, last, settings):
         if any(int(word) != model.FILLER_WORD for word in words[at:at + filler]):
             raise AssertionError(f"precinct {n}: filler words wrong")
         at += filler
-        precincts.append((base, escape, q, sign))
+        precincts.append((base, escape, q, sign, log))
     if at != len(words):
         raise AssertionError(f"{len(words) - at} words after the last precinct")
     if list(np.nonzero(last)[0]) != [len(words) - 1]:
@@ -261,14 +359,14 @@ def decode_stream(words, last, settings):
 def decode_frame(words, last, settings, lanes):
     """Decoded coefficients against the quantized lanes at each header's base index."""
     decoded = decode_stream(words, last, settings)
-    for n, (base, escape, q, sign) in enumerate(decoded):
+    for n, (base, escape, q, sign, _) in enumerate(decoded):
         if escape:
             continue
         expected, negative = quantize_lanes(lanes[n], base, settings.weights)
         if not np.array_equal(q, expected) or not np.array_equal(sign, negative):
             wrong = np.argwhere((q != expected) | (sign != negative))
             raise AssertionError(f"precinct {n}: {len(wrong)} coefficients differ, first {wrong[0]}")
-    return [base for base, _, _, _ in decoded]
+    return decoded
 
 
 # Checks
@@ -403,6 +501,7 @@ def sample_frames():
         ("short", gen_cases.natural(14, height=8), model.Settings(height=8, target=700)),
         ("odd target", gen_cases.natural(15, height=36),
          model.Settings(height=36, target=4999, delta=7, base=90)),
+        ("runs", run_frame(), run_settings()),
     ]
 
 
@@ -462,10 +561,146 @@ def test_window():
 
 
 def test_costs():
-    for name, pixels, settings in sample_frames()[:3]:
+    frames = sample_frames()
+    for name, pixels, settings in frames[:3] + frames[-1:]:
         result = model.encode_frame(pixels, settings, 8)
         check_costs(pixels, settings, result, (0, settings.precincts - 1))
         check_body_bits(result.words, pixels, settings, result)
+
+
+def check_causal(q, pieces):
+    """The estimator's causal additions give every band's coded bits exactly, each addition within 6 bits."""
+    totals, largest = causal_bits(q)
+    coded = {}
+    for key, bits in pieces:
+        coded[key] = coded.get(key, 0) + len(bits)
+    wrong = [key for key in totals if totals[key] != coded.get(key)]
+    if wrong:
+        lane, plane, level = wrong[0]
+        raise AssertionError(f"{len(wrong)} bands differ, first lane {lane} plane {plane} level {level}: "
+                             f"counted {totals[wrong[0]]}, coded {coded.get(wrong[0])}")
+    if largest >= 64:
+        raise AssertionError(f"an addition of {largest} bits does not fit 6 bits")
+    return largest
+
+
+def causal_inputs():
+    """Quantized precincts of the sample frames at their chosen base indices, run frame first."""
+    frames = sample_frames()
+    inputs = []
+    for name, pixels, settings in frames[-1:] + frames[:3]:
+        lanes = model.transform(pixels)
+        result = model.encode_frame(pixels, settings, 8)
+        for precinct in result.precincts:
+            if not precinct.escape:
+                inputs.append(quantize_lanes(lanes[precinct.number], precinct.base, settings.weights))
+    return inputs
+
+
+def test_causal():
+    largest = 0
+    for q, negative in causal_inputs():
+        largest = max(largest, check_causal(q, encode_body(q, negative)))
+    return f"largest addition {largest} bits"
+
+
+# Frames built for the groups
+
+def run_settings():
+    return model.Settings(height=16, target=1024, delta=1, base=0, weights=[0] * 10)
+
+
+def put(packed, lane, plane, precinct, level, index, value):
+    packed[lane, plane, precinct, model.BAND_OFFSETS[level] + index] = value
+
+
+def run_packed(escape=True, swap=False):
+    """Four precincts in band layout: 0, 2 and 3 mostly zero, 1 too dense to code.
+
+    With run_settings() every step is 0 up to base index 7, so most of these
+    coefficients are their own quantized values.
+    """
+    packed = np.zeros((2, 4, 4, 1024), dtype=np.int64)
+    rng = np.random.default_rng(6)
+    for n in (0, 2, 3):
+        # row 0: lane H writes throughout, lane L sits in groups, and the reverse in row 1
+        for busy, quiet, planes in ((1, 0, (0, 1)), (0, 1, (2, 3))):
+            for plane in planes:
+                packed[busy, plane, n, 512:768] = rng.integers(-6, 7, 256)
+                # in odd planes an escape after 15 zeros gives the estimator its largest addition
+                index, value = (111, 40) if plane & 1 else (100, 4)
+                put(packed, quiet, plane, n, 0, index, value)
+                put(packed, quiet, plane, n, 1, 50, -40)
+                put(packed, quiet, plane, n, 2, 62, 2)
+                put(packed, quiet, plane, n, 3, 31, -2)
+                put(packed, quiet, plane, n, 4, 30, 6)
+
+        # coded groups ending at the plane-row end (lane L) and the precinct end (lane H)
+        put(packed, 0, 1, n, 0, 505, 2)
+        put(packed, 1, 3, n, 0, 511, -4)
+    if escape:
+        packed[:, :, 1] = rng.integers(30, 81, (2, 4, 1024)) * rng.choice([-1, 1], (2, 4, 1024))
+    return packed[::-1].copy() if swap else packed
+
+
+def run_frame(escape=True, swap=False):
+    pixels = inverse_transform(run_packed(escape, swap))
+    if pixels.min() < 0 or pixels.max() > 4095:
+        raise AssertionError("the run frame leaves the pixel range")
+    return pixels.astype(np.uint16)
+
+
+def run_features(decoded):
+    """Names of the group situations found in a decoded frame."""
+    found = set()
+    for n, (_, escape, _, _, log) in enumerate(decoded):
+        if escape:
+            around = [decoded[m] for m in (n - 1, n + 1) if 0 <= m < len(decoded)]
+            if len(around) == 2 and all(not other[1] and other[4]["groups"] for other in around):
+                found.add("escaped precinct between run-mode precincts")
+            continue
+        previous = decoded[n - 1] if n else None
+        if (previous and not previous[1] and any(group[4] == 4095 for group in previous[4]["groups"])
+                and any(group[3] < 64 for group in log["groups"])):
+            found.add("back-to-back precincts with groups at the boundary")
+        for lane, plane, level, first, last, size, zero in log["groups"]:
+            kind = "zero" if zero else "coded"
+            if log["written"][1 - lane, first + 1:last].any():
+                found.add(f"{kind} group in lane {'LH'[lane]} while lane {'HL'[lane]} writes")
+            if size == 1 << GROUP_LIMIT[level]:
+                found.add(f"largest {kind} group of level {level}")
+            if last == 2047:
+                found.add(f"{kind} group ending at the plane-row end")
+            if last == 4095:
+                found.add(f"{kind} group ending at the precinct end")
+        if log["escapes_in_groups"]:
+            found.add("escape codeword in a coded group")
+    return found
+
+
+REQUIRED_FEATURES = {f"{kind} group in lane {lane} while lane {other} writes"
+                     for kind in ("zero", "coded") for lane, other in (("L", "H"), ("H", "L"))}
+REQUIRED_FEATURES |= {f"largest {kind} group of level {level}" for kind in ("zero", "coded") for level in range(5)}
+REQUIRED_FEATURES |= {f"{kind} group ending at the {end} end" for kind in ("zero", "coded")
+                      for end in ("plane-row", "precinct")}
+REQUIRED_FEATURES |= {"escape codeword in a coded group", "escaped precinct between run-mode precincts",
+                      "back-to-back precincts with groups at the boundary"}
+
+
+def check_features(frames):
+    """The run frames, decoded from their own words, show every situation of the group rules."""
+    found = set()
+    for pixels in frames:
+        result = model.encode_frame(pixels, run_settings(), 8)
+        found |= run_features(decode_frame(result.words, result.last, run_settings(), model.transform(pixels)))
+    missing = REQUIRED_FEATURES - found
+    if missing:
+        raise AssertionError(f"{len(missing)} situations missing: " + "; ".join(sorted(missing)))
+    return len(found)
+
+
+def test_features():
+    return f"{check_features([run_frame(), run_frame(swap=True)])} situations"
 
 
 def unique_frames():
@@ -485,9 +720,9 @@ def unique_frames():
     return frames
 
 
-def check_unique(frames, streams):
+def check_unique(frames, streams, settings=None):
     """Each stream decodes, from the settings alone, to its own frame's coefficients."""
-    settings = model.Settings()
+    settings = settings or model.Settings()
     for number, (pixels, (words, last)) in enumerate(zip(frames, streams)):
         try:
             decode_frame(words, last, settings, model.transform(pixels))
@@ -503,6 +738,12 @@ def test_unique_decoding():
         if q.sum() != 1 or q[lane, 10] != 1:
             raise AssertionError("the first two frames do not quantize to the intended single coefficients")
     check_unique(frames, [(result.words, result.last) for result in results])
+
+    # the run frames and their lane-swapped twin, in which every group changes lane
+    runs = [run_frame(), run_frame(swap=True)]
+    streams = [model.encode_frame(pixels, run_settings(), 8) for pixels in runs]
+    check_unique(runs, [(result.words, result.last) for result in streams], run_settings())
+    return f"{len(frames) + len(runs)} frames"
 
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -528,6 +769,7 @@ def check_case(settings, pixels, lines, meta):
         raise AssertionError("meta.hex frame sizes disagree with the words")
     words = np.array([int(line[1:], 16) for line in lines], dtype=np.uint64)
     last = np.array([int(line[0]) for line in lines])
+    decoded = []
     pixel_at = word_at = 0
     for frame, frame_settings in enumerate(settings):
         size = frame_settings.height * model.COLUMNS
@@ -536,11 +778,12 @@ def check_case(settings, pixels, lines, meta):
         result = model.encode_frame(image, frame_settings, gen_cases.BUILT_CANDIDATES)
         if not np.array_equal(result.words, words[word_at:word_at + count]):
             raise AssertionError(f"frame {frame}: words differ from the model")
-        decode_frame(words[word_at:word_at + count], last[word_at:word_at + count],
-                     frame_settings, model.transform(image))
+        decoded.append(decode_frame(words[word_at:word_at + count], last[word_at:word_at + count],
+                                    frame_settings, model.transform(image)))
         check_window(result)
         pixel_at += size
         word_at += count
+    return decoded
 
 
 def code_coverage(pixels, settings, result):
@@ -550,7 +793,7 @@ def code_coverage(pixels, settings, result):
     for precinct in result.precincts:
         if precinct.escape:
             continue
-        _, q, k = model.measure(lanes[[precinct.number]], np.array([[precinct.base]]), settings.weights)
+        _, q, k, _ = model.measure(lanes[[precinct.number]], np.array([[precinct.base]]), settings.weights)
         valid = np.broadcast_to(model.BAND_VALID, q.shape)
         largest = max(largest, int(k[valid].max()))
         escapes += int(((q >> k.astype(np.int64)) >= 11)[valid].sum())
@@ -562,18 +805,22 @@ def test_cases():
     if not names:
         raise AssertionError("no cases found")
     largest = escapes = 0
+    groups = {True: 0, False: 0}
     for name in names:
         settings, pixels, lines, meta = read_case(name)
-        check_case(settings, pixels, lines, meta)
+        decoded = check_case(settings, pixels, lines, meta)
         at = 0
-        for frame_settings in settings:
+        for frame_settings, frame in zip(settings, decoded):
             size = frame_settings.height * model.COLUMNS
             image = pixels[at:at + size].reshape(frame_settings.height, model.COLUMNS)
             at += size
             frame_k, frame_escapes = code_coverage(image, frame_settings, model.encode_frame(image, frame_settings, gen_cases.BUILT_CANDIDATES))
             largest = max(largest, frame_k)
             escapes += frame_escapes
-    return f"largest k {largest}, {escapes} escape codewords"
+            for precinct in frame:
+                for group in (precinct[4]["groups"] if precinct[4] else []):
+                    groups[group[6]] += 1
+    return f"largest k {largest}, {escapes} escape codewords, {groups[True]} zero and {groups[False]} coded groups"
 
 
 # Broken inputs: every check must fail on its own
@@ -638,6 +885,20 @@ def bad_inputs():
         first = model.encode_frame(frames[0], settings, 8)
         check_unique(frames, [(first.words, first.last)] * 2)
 
+    def causal():
+        # the body without groups, as the old code wrote it
+        q, negative = causal_inputs()[0]
+        check_causal(q, encode_body(q, negative, groups=False))
+
+    def features():
+        check_features([run_frame(escape=False), run_frame(escape=False, swap=True)])
+
+    def unique_runs():
+        # the run frame's words given for its lane-swapped twin
+        runs = [run_frame(), run_frame(swap=True)]
+        first = model.encode_frame(runs[0], run_settings(), 8)
+        check_unique(runs, [(first.words, first.last)] * 2, run_settings())
+
     def case():
         settings_list, case_pixels, lines, meta = read_case("workload")
         lines = list(lines)
@@ -646,12 +907,14 @@ def bad_inputs():
 
     return {"inverse": inverse, "column state": column_state, "range": range_,
             "lane order": lane_order, "decode": decode, "window": window, "costs": costs,
-            "body bits": body_bits, "case": case, "unique decoding": unique}
+            "body bits": body_bits, "causal count": causal, "case": case, "unique decoding": unique,
+            "unique decoding, run frames": unique_runs, "run situations": features}
 
 
 TESTS = {"inverse": test_inverse, "column state": test_column_state, "range": test_range,
          "lane order": test_lane_order, "decode": test_decode, "window": test_window,
-         "costs": test_costs, "cases": test_cases, "unique decoding": test_unique_decoding}
+         "costs": test_costs, "causal count": test_causal, "cases": test_cases,
+         "unique decoding": test_unique_decoding, "run situations": test_features}
 
 
 def main(argv):
