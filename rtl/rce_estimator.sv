@@ -5,6 +5,8 @@
 // candidate has its own pair of Rice length units, band states and bit
 // accumulator. The accumulator starts each precinct at 127 (64 header bits plus
 // 63 for the rounding), so bits 18:6 at the precinct's end are its cost in words.
+// We cannot see ahead, so a zero group's zeros cost nothing until the group's
+// first nonzero, which pays one bit for each of them.
 // The steps are registered one position ahead from a count of the position in
 // the fixed lane order.
 module rce_estimator #(
@@ -26,9 +28,7 @@ module rce_estimator #(
   localparam int LEVELS = 5;
 
   // band level of a lane position, from its slot (position / 2) modulo 16
-  function automatic logic [2:0] slot_level(input logic [4:0] position);
-    logic [3:0] slot;
-    slot = position[4:1];
+  function automatic logic [2:0] slot_level(input logic [3:0] slot);
     if (slot == 4'd0) begin
       slot_level = 3'd4;
     end else if (slot[0]) begin
@@ -40,6 +40,16 @@ module rce_estimator #(
     end else begin
       slot_level = 3'd3;
     end
+  endfunction
+
+  // index in the band modulo its largest group, from slot / 2 modulo 16
+  function automatic logic [3:0] band_index(input logic [3:0] half_slot, input logic [2:0] level);
+    case (level)
+      3'd0:    band_index = half_slot;
+      3'd1:    band_index = {1'b0, half_slot[3:1]};
+      3'd2:    band_index = {2'b0, half_slot[3:2]};
+      default: band_index = {3'b0, half_slot[3]};
+    endcase
   endfunction
 
   logic take;
@@ -54,17 +64,17 @@ module rce_estimator #(
   logic       open;
   logic       open_next;
   logic       frame_pending;
-  logic [4:0] position;
-  logic [4:0] position_next;
+  logic [5:0] position;
+  logic [5:0] position_next;
 
   assign open_next     = take_first || (open && !take_last);
-  assign position_next = take_last ? 5'd0 : take_first ? 5'd1 : take ? position + 5'd1 : position;
+  assign position_next = take_last ? 6'd0 : take_first ? 6'd1 : take ? position + 6'd1 : position;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open          <= 1'b0;
       frame_pending <= 1'b1;
-      position      <= 5'd0;
+      position      <= 6'd0;
     end else begin
       open     <= open_next;
       position <= position_next;
@@ -97,7 +107,7 @@ module rce_estimator #(
   logic [5:0] weight_l;
   logic [5:0] weight_h;
 
-  assign level_next = slot_level(position_next);
+  assign level_next = slot_level(position_next[4:1]);
   assign weight_l   = weight[level_next];
   assign weight_h   = weight[LEVELS + 32'(level_next)];
 
@@ -138,6 +148,7 @@ module rce_estimator #(
   typedef struct packed {
     logic       odd;
     logic [2:0] level;
+    logic [3:0] index;
     logic       band_first;
     logic       first;
     logic       last;
@@ -154,6 +165,7 @@ module rce_estimator #(
   assign tag_in = '{
     odd:         lane.odd,
     level:       lane.level,
+    index:       band_index(position[5:2], lane.level),
     band_first:  lane.band_first,
     first:       lane.first,
     last:        lane.last,
@@ -185,7 +197,8 @@ module rce_estimator #(
   // The step of each position is chosen from the slot count, so the count
   // must agree with the tags on the bus.
   lane_order: assert property (@(posedge clk) disable iff (!rst_n)
-    take |-> (lane.level == slot_level(position)) && (lane.first == (open == 1'b0)));
+    take |-> (lane.level == slot_level(position[4:1])) && (lane.first == (open == 1'b0))
+             && (!lane.band_first || band_index(position[5:2], lane.level) == 4'd0));
 
   // steps of the next position
   logic [CANDIDATES-1:0][6:0] step_l;
@@ -227,68 +240,112 @@ module rce_estimator #(
   // candidates
   logic [CANDIDATES-1:0][18:0] bits;
 
+  // largest group order of each level, less one
+  function automatic logic [1:0] order_limit(input logic [2:0] level);
+    case (level)
+      3'd0:    order_limit = 2'd3;
+      3'd1:    order_limit = 2'd2;
+      3'd2:    order_limit = 2'd1;
+      default: order_limit = 2'd0;
+    endcase
+  endfunction
+
   for (genvar j = 0; j < CANDIDATES; j++) begin : g_candidate
-    // Rice parameters of the bands, one per plane parity and level
-    logic [1:0][LEVELS-1:0][3:0] k_state_l;
-    logic [1:0][LEVELS-1:0][3:0] k_state_h;
-    logic [3:0] k_l;
-    logic [3:0] k_h;
+    logic [1:0][14:0] q_lane;
+    logic [1:0][5:0]  length;
+    logic [1:0][3:0]  extra;
 
-    // The state is read a cycle ahead, while the quantizer finishes. The same
-    // plane's band comes back two positions later at the earliest, so the state
-    // written for one coefficient is in place when the next one reads it.
-    always_ff @(posedge gclk) begin
-      k_l <= tag_1.band_first ? 4'd2 : k_state_l[tag_1.odd][tag_1.level];
-      k_h <= tag_1.band_first ? 4'd2 : k_state_h[tag_1.odd][tag_1.level];
-    end
+    assign q_lane = {q_h[j], q_l[j]};
 
-    // codeword lengths and next states
-    logic [5:0] len_l;
-    logic [5:0] len_h;
-    logic [3:0] k_next_l;
-    logic [3:0] k_next_h;
+    for (genvar side = 0; side < 2; side++) begin : g_lane
+      // band states, one per plane parity and level
+      // The group order is kept less one, and zeros marks an open group whose
+      // coefficients have all been zero so far.
+      logic [1:0][LEVELS-1:0][3:0] k_state;
+      logic [1:0][LEVELS-1:0][1:0] order_state;
+      logic [1:0][LEVELS-1:0]      open_state;
+      logic [1:0][LEVELS-1:0]      zeros_state;
+      logic [3:0] k;
+      logic [1:0] order;
+      logic       open_group;
+      logic       zeros;
 
-    rce_rice_state u_rice_l (
-      .q         (q_l[j]),
-      .k         (k_l),
-      .len       (len_l),
-      .escape    (),
-      .ones      (),
-      .k_next    (k_next_l),
-      .code      (),
-      .sign_used ()
-    );
+      // The state is read a cycle ahead, while the quantizer finishes. The same
+      // plane's band comes back two positions later at the earliest, so the state
+      // written for one coefficient is in place when the next one reads it.
+      always_ff @(posedge gclk) begin
+        k          <= tag_1.band_first ? 4'd2 : k_state[tag_1.odd][tag_1.level];
+        order      <= tag_1.band_first ? 2'd0 : order_state[tag_1.odd][tag_1.level];
+        open_group <= tag_1.band_first ? 1'b0 : open_state[tag_1.odd][tag_1.level];
+        zeros      <= zeros_state[tag_1.odd][tag_1.level];
+      end
 
-    rce_rice_state u_rice_h (
-      .q         (q_h[j]),
-      .k         (k_h),
-      .len       (len_h),
-      .escape    (),
-      .ones      (),
-      .k_next    (k_next_h),
-      .code      (),
-      .sign_used ()
-    );
+      // codeword length and next Rice parameter
+      logic [5:0] len;
+      logic [3:0] k_next;
 
-    always_ff @(posedge gclk) begin
-      if (valid_2) begin
-        k_state_l[tag_2.odd][tag_2.level] <= k_next_l;
-        k_state_h[tag_2.odd][tag_2.level] <= k_next_h;
+      rce_rice_state u_rice (
+        .q         (q_lane[side]),
+        .k         (k),
+        .len       (len),
+        .escape    (),
+        .ones      (),
+        .k_next    (k_next),
+        .code      (),
+        .sign_used ()
+      );
+
+      // zero groups
+      logic [3:0] group_mask;
+      logic [3:0] group_index;
+      logic       opening;
+      logic       in_group;
+      logic       all_zero;
+      logic       q_zero;
+      logic       closing;
+      logic       zeros_next;
+      logic [1:0] order_next;
+
+      assign group_mask  = {order == 2'd3, order >= 2'd2, order != 2'd0, 1'b1};
+      assign group_index = tag_2.index & group_mask;
+      assign opening     = !open_group && k == 4'd0 && group_index == 4'd0;
+      assign in_group      = open_group || opening;
+      assign all_zero    = in_group && (opening || zeros);
+      assign q_zero      = q_lane[side] == 15'd0;
+      assign closing     = in_group && group_index == group_mask;
+      assign zeros_next  = all_zero && q_zero;
+
+      always_comb begin
+        order_next = order;
+        if (closing && zeros_next) begin
+          order_next = (order == order_limit(tag_2.level)) ? order : order + 2'd1;
+        end else if (closing) begin
+          order_next = (order == 2'd0) ? order : order - 2'd1;
+        end
+      end
+
+      always_ff @(posedge gclk) begin
+        if (valid_2) begin
+          k_state[tag_2.odd][tag_2.level]     <= k_next;
+          order_state[tag_2.odd][tag_2.level] <= order_next;
+          open_state[tag_2.odd][tag_2.level]  <= in_group && !closing;
+          zeros_state[tag_2.odd][tag_2.level] <= zeros_next;
+        end
+      end
+
+      // A zero in_group a group of zeros costs nothing yet. The group's first
+      // nonzero pays one bit for each zero before it, and an opening adds the flag.
+      always_ff @(posedge gclk) begin
+        length[side] <= (all_zero && q_zero) ? 6'd0 : len;
+        extra[side]  <= opening ? 4'd1 : (all_zero && !q_zero) ? group_index : 4'd0;
       end
     end
 
     // lane sum and precinct accumulation
-    logic [5:0] length_l;
-    logic [5:0] length_h;
-
-    always_ff @(posedge gclk) begin
-      length_l <= len_l;
-      length_h <= len_h;
-    end
-
     always_ff @(posedge gclk) begin
       if (valid_3) begin
-        bits[j] <= (tag_3.first ? 19'd127 : bits[j]) + 19'(length_l) + 19'(length_h);
+        bits[j] <= (tag_3.first ? 19'd127 : bits[j]) + 19'(length[0]) + 19'(extra[0])
+                 + 19'(length[1]) + 19'(extra[1]);
       end
     end
 

@@ -1,7 +1,8 @@
 // Packer, output FIFO and port
 //
 // Codeword chunks of up to 64 bits are packed most significant bit first into
-// 64-bit words, and a body's last chunk pads its word with zeros. Whole words
+// 64-bit words, and a body's last chunk pads its word with zeros. A chunk may be
+// empty, even the body's last, so the coder marks the body's last word by count. Whole words
 // from the coder (headers and filler) join the same FIFO. The FIFO feeds a
 // two-entry skid buffer, so out_ready only enables the port registers and the
 // FIFO is popped on registered state alone.
@@ -16,6 +17,7 @@ module rce_packer (
   input  logic [6:0]  chunk_len,
   input  logic        chunk_end,
   input  logic        chunk_last,
+  input  logic        word_final,
 
   // whole words
   input  logic        word_valid,
@@ -61,8 +63,8 @@ module rce_packer (
     emit_last = 1'b0;
     body_word = 1'b0;
     if (chunk_valid) begin
-      emit      = total[6] || chunk_end;
-      emit_last = chunk_end && chunk_last && (total[5:0] == 6'd0 || !total[6]);
+      emit      = total[6] || (chunk_end && (pack_fill != 6'd0 || chunk_len != 7'd0));
+      emit_last = chunk_last && word_final;
       body_word = emit;
     end else if (pad_pending) begin
       emit      = 1'b1;
@@ -203,8 +205,8 @@ module rce_packer (
         else $error("packer: output FIFO overflow");
       assert (!(word_valid && (chunk_valid || pad_pending)))
         else $error("packer: whole word meets a chunk");
-      assert (!(chunk_valid && chunk_end && total == 7'd0))
-        else $error("packer: empty body end");
+      assert (!(chunk_valid && chunk_len > 7'd56))
+        else $error("packer: chunk of %0d bits", chunk_len);
     end
   end
 

@@ -292,14 +292,75 @@ module rce_back_tb;
     end
   end
 
-  // the coder's own lane tags against the model's
+  // the tags of the coder's head position against the model's
   always @(posedge clk) begin
-    if (rst_n && u_coder.go) begin
-      if ({u_coder.band_first, u_coder.level, u_coder.position[0]} !== tags[u_coder.position]) begin
-        $error("position %0d: coder tags %b, model %b", u_coder.position,
-               {u_coder.band_first, u_coder.level, u_coder.position[0]}, tags[u_coder.position]);
+    if (rst_n && u_coder.head_pop) begin
+      if ({u_coder.head_first, u_coder.head_level, u_coder.head[0]} !== tags[u_coder.head]) begin
+        $error("position %0d: coder tags %b, model %b", u_coder.head,
+               {u_coder.head_first, u_coder.head_level, u_coder.head[0]}, tags[u_coder.head]);
         errors++;
       end
+    end
+  end
+
+  // zero groups seen by the coder's lanes: groups that close on a band's last
+  // coefficient, groups that open right after a nonzero of their band, and
+  // groups of the largest size of each level
+  int band_end_groups = 0;
+  int after_nonzero_groups = 0;
+  int largest_groups [5] = '{0, 0, 0, 0, 0};
+  logic [9:0] last_nonzero [2];
+
+  function automatic logic band_last(input logic [11:0] position);
+    logic [9:0] slot;
+    slot = position[10:1];
+    return slot == 10'd1008 || slot == 10'd1023 || slot == 10'd1022 || slot == 10'd1020 || slot == 10'd1016;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && u_coder.head_pop) begin
+      logic [3:0] band;
+      band = {u_coder.head_level, u_coder.head[0]};
+      for (int side = 0; side < 2; side++) begin
+        logic opening;
+        logic closing;
+        logic [1:0] order;
+        logic nonzero;
+        if (side == 0) begin
+          opening = u_coder.g_lane[0].opening;
+          closing = u_coder.g_lane[0].closing;
+          order   = u_coder.g_lane[0].order;
+          nonzero = u_coder.ahead_q[0][0] != 15'd0;
+        end else begin
+          opening = u_coder.g_lane[1].opening;
+          closing = u_coder.g_lane[1].closing;
+          order   = u_coder.g_lane[1].order;
+          nonzero = u_coder.ahead_q[1][0] != 15'd0;
+        end
+        if (closing && band_last(u_coder.head)) band_end_groups++;
+        if (opening && !u_coder.head_first && last_nonzero[side][band]) after_nonzero_groups++;
+        if (opening && (u_coder.head_level[2] || order == 2'd3 - u_coder.head_level[1:0])) begin
+          largest_groups[u_coder.head_level]++;
+        end
+        last_nonzero[side][band] = nonzero;
+      end
+    end
+  end
+
+  // chunk lengths at the packer's limits, and bodies that end on an empty chunk
+  int empty_chunks = 0;
+  int full_chunks = 0;
+  int empty_ends = 0;
+  int whole_ends = 0;
+  int longest_chunk = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && u_coder.chunk_valid) begin
+      if (u_coder.chunk_len == 7'd0) empty_chunks++;
+      if (u_coder.chunk_len == 7'd56) full_chunks++;
+      if (int'(u_coder.chunk_len) > longest_chunk) longest_chunk = int'(u_coder.chunk_len);
+      if (u_coder.chunk_end && u_coder.chunk_len == 7'd0) empty_ends++;
+      if (u_coder.chunk_end && u_coder.chunk_len == 7'd0 && u_coder.u_packer.pack_fill == 6'd0) whole_ends++;
     end
   end
 
@@ -308,12 +369,16 @@ module rce_back_tb;
   int     body_stalls;
   int     body_checks = 0;
 
+  logic body_go;
+
+  assign body_go = u_coder.go && u_coder.state == u_coder.BODY;
+
   always @(posedge clk) begin
-    if (rst_n && u_coder.go && u_coder.position == 12'd0) begin
+    if (rst_n && body_go && u_coder.position == 12'd0) begin
       body_start  = cycle;
       body_stalls = stalls;
     end
-    if (rst_n && u_coder.go && u_coder.position == 12'd4095 && stalls == body_stalls) begin
+    if (rst_n && body_go && u_coder.position == 12'd4095 && stalls == body_stalls) begin
       body_checks++;
       if (cycle - body_start != 4095) begin
         $error("body took %0d cycles without a stall", cycle - body_start + 1);
@@ -401,6 +466,17 @@ module rce_back_tb;
       $fatal(1, "rce_back_tb FAILED");
     end
     $display("rce_back_tb: %0d bodies checked for one position a cycle", body_checks);
+    $display("rce_back_tb: chunks of 0 bits %0d, of 56 bits %0d, longest %0d, bodies ending on an empty chunk %0d, of them in whole words %0d",
+             empty_chunks, full_chunks, longest_chunk, empty_ends, whole_ends);
+    $display("rce_back_tb: groups closing at a band end %0d, opening after a nonzero %0d, largest by level %0d %0d %0d %0d %0d",
+             band_end_groups, after_nonzero_groups, largest_groups[0], largest_groups[1], largest_groups[2],
+             largest_groups[3], largest_groups[4]);
+    // +cover asks that the vectors reach every case above
+    if ($test$plusargs("cover") && (empty_chunks == 0 || full_chunks == 0 || empty_ends == 0 || whole_ends == 0 || band_end_groups == 0
+        || after_nonzero_groups == 0 || largest_groups[0] == 0 || largest_groups[1] == 0 || largest_groups[2] == 0
+        || largest_groups[3] == 0 || largest_groups[4] == 0)) begin
+      $fatal(1, "rce_back_tb FAILED: a case of the run mode was not reached");
+    end
     $display("rce_back_tb PASSED");
     $finish;
   end

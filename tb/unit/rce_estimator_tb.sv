@@ -147,6 +147,7 @@ module rce_estimator_tb;
   endtask
 
   // lane bus driver
+  int driven_position;
   int idle_percent;
   int precinct_gap;
   int frame_gap;
@@ -171,6 +172,7 @@ module rce_estimator_tb;
         if (driven == stop_after) return;
         driven++;
         @(negedge clk);
+        driven_position = p;
         // The pixel input takes the next frame's settings while the last precinct drains.
         if (n == PRECINCTS - 1 && p == switch_position && f + 1 < frames) cfg_in = frame_cfg[f + 1];
         lane.valid       = 1'b1;
@@ -182,6 +184,57 @@ module rce_estimator_tb;
     end
     idle(frame_gap);
   endtask
+
+  // zero groups of candidate 0, at the estimator's Rice stage: groups that
+  // close on a band's last coefficient, groups that open right after a nonzero
+  // of their band, and groups of the largest size of each level
+  int position_1;
+  int position_2;
+  int band_end_groups;
+  int after_nonzero_groups;
+  int largest_groups [5];
+  logic [9:0] last_nonzero [2];
+
+  function automatic logic band_last(input int position);
+    int slot;
+    slot = (position % 2048) / 2;
+    return slot == 1008 || slot == 1023 || slot == 1022 || slot == 1020 || slot == 1016;
+  endfunction
+
+  always @(posedge clk) begin
+    if (lane.valid) position_1 <= driven_position;
+    if (u_estimator.valid_1) position_2 <= position_1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && u_estimator.valid_2) begin
+      logic [3:0] band;
+      band = {u_estimator.tag_2.level, u_estimator.tag_2.odd};
+      for (int side = 0; side < 2; side++) begin
+        logic opening;
+        logic closing;
+        logic [1:0] order;
+        logic nonzero;
+        if (side == 0) begin
+          opening = u_estimator.g_candidate[0].g_lane[0].opening;
+          closing = u_estimator.g_candidate[0].g_lane[0].closing;
+          order   = u_estimator.g_candidate[0].g_lane[0].order;
+          nonzero = !u_estimator.g_candidate[0].g_lane[0].q_zero;
+        end else begin
+          opening = u_estimator.g_candidate[0].g_lane[1].opening;
+          closing = u_estimator.g_candidate[0].g_lane[1].closing;
+          order   = u_estimator.g_candidate[0].g_lane[1].order;
+          nonzero = !u_estimator.g_candidate[0].g_lane[1].q_zero;
+        end
+        if (closing && band_last(position_2)) band_end_groups++;
+        if (opening && !u_estimator.tag_2.band_first && last_nonzero[side][band]) after_nonzero_groups++;
+        if (opening && (u_estimator.tag_2.level[2] || order == 2'd3 - u_estimator.tag_2.level[1:0])) begin
+          largest_groups[u_estimator.tag_2.level]++;
+        end
+        last_nonzero[side][band] = nonzero;
+      end
+    end
+  end
 
   // ladder check at each precinct's first position
   int ladder_frame;
@@ -292,6 +345,9 @@ module rce_estimator_tb;
     command_precinct = 0;
     cycle            = 0;
     longest_loop     = 0;
+    band_end_groups      = 0;
+    after_nonzero_groups = 0;
+    largest_groups       = '{0, 0, 0, 0, 0};
 
     // The settings file has 16 register lines a frame, and the dump folder holds
     // the model's frameF_lanes.txt and frameF_costs.txt. Idle cycles are given
@@ -359,6 +415,12 @@ module rce_estimator_tb;
       $display("MISSING: %0d costs, %0d commands and %0d ladders of %0d precincts",
                costs_checked, commands_checked, ladders_checked, frames * PRECINCTS);
     end
+    // +cover asks that the run reach every case of the zero groups
+    if ($test$plusargs("cover") && (band_end_groups == 0 || after_nonzero_groups == 0 || largest_groups[0] == 0
+        || largest_groups[1] == 0 || largest_groups[2] == 0 || largest_groups[3] == 0 || largest_groups[4] == 0)) begin
+      errors++;
+      $display("COVER: a case of the zero groups was not reached");
+    end
     if (int'(loop_max) != longest_loop) begin
       errors++;
       $display("LOOP_MAX %0d, measured %0d", loop_max, longest_loop);
@@ -374,6 +436,9 @@ module rce_estimator_tb;
   final begin
     $display("rce_estimator_tb: %0d candidates, %0d precincts, longest loop %0d cycles, %0d errors",
              CANDIDATES, commands_checked, longest_loop, errors);
+    $display("rce_estimator_tb: groups of candidate 0 closing at a band end %0d, opening after a nonzero %0d, largest by level %0d %0d %0d %0d %0d",
+             band_end_groups, after_nonzero_groups, largest_groups[0], largest_groups[1], largest_groups[2],
+             largest_groups[3], largest_groups[4]);
     if (errors != 0 || commands_checked == 0) $error("rce_estimator_tb FAILED");
     else $display("rce_estimator_tb PASSED");
   end

@@ -71,6 +71,23 @@ for candidates in 4 5 8 12; do
       fi
     done
   done > "$build/estimator_$candidates.summary"
+
+  # crafted lanes for the zero groups, which must reach every case of them
+  dump="$build/dumps/crafted_$candidates"
+  if ! timeout 300 python3 "$root/tb/unit/back_vectors.py" --estimator $candidates "$dump" > "$build/crafted_$candidates.log" 2>&1; then
+    echo "FAIL crafted at $candidates candidates: vectors" >> "$build/estimator_$candidates.summary"
+  else
+    for timing in "+idle=0 +gap=0 +frame_gap=7" "+idle=50 +gap=7 +frame_gap=12"; do
+      log="$dump/$(echo $timing | tr -d '+ =').log"
+      timeout 600 "$build/estimator_$candidates/sim" +settings="$dump/settings.hex" +dump="$dump" +frames=2 +loop=8 +cover \
+        $timing > "$log" 2>&1
+      if [ $? -eq 0 ] && grep -q "rce_estimator_tb PASSED" "$log"; then
+        echo "PASS crafted, $candidates candidates, $timing"
+      else
+        echo "FAIL crafted, $candidates candidates, $timing: see $log"
+      fi
+    done >> "$build/estimator_$candidates.summary"
+  fi
   cat "$build/estimator_$candidates.summary"
   grep -q "^FAIL" "$build/estimator_$candidates.summary" && status=1
 done
