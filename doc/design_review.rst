@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, by reading it against the requirements and working concrete cases through it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second, S7 from the reference model, which found a fault in the code while the RTL was being written, and S8 from the first sign-off of a routed layout. Each row names the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. Where a row says "open", the covering test has not yet passed on the integrated design.
+The plan was reviewed twice before the RTL was written, by reading it against the requirements and working concrete cases through it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second, S7 from the reference model, which found a fault in the code while the RTL was being written, S8 from the first sign-off of a routed layout, and S9 to S15 from the review of the run mode of the code. That review was made on the requirements and the changed sections of the specification alone, by working concrete cases with an encoder and decoder written for it (7,046 whole precincts and 1.9 million single-band patterns, all of which decoded to their own coefficients with the estimated length). Each row names the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. Where a row says "open", the covering test has not yet passed on the integrated design.
 
 .. list-table::
    :header-rows: 1
@@ -115,10 +115,45 @@ The plan was reviewed twice before the RTL was written, by reading it against th
    * - S7
      - The first code wrote a zero run's count at the run's end. With bands interleaved in lane order, a decoder could not tell whether a band in a run wrote anything at a position: lane L ``q = 1`` with lane H ``q = 0`` gave the same bits as the reverse. Found by the reference model's decoding check.
      - serious
-     - At ``k = 0`` every zero costs one bit, so a run is written where it happens (specification, section 4.2).
+     - At ``k = 0`` every zero cost one bit, so a run was written where it happened. This was replaced by the run mode (row S9): group flags stand at positions that the decoder predicts from decoded state.
      - reference model's unique-decoding check
    * - S8
      - The plan turns the SRAMs so that their pin edge faces the channel, but the kit's view of the 256 x 64 SRAM has 24 nm M4 pins inside a whole-macro M4 obstruction, with supply stripes 24 nm behind them. Turned, every pin could only be reached by a wrong-way M4 stub as narrow as the pin, which the deck forbids (135 M4.W.5 markers in the sampled windows of the fifth full pass). Found by the first routed sign-off.
      - serious
      - The layout reads a view of the SRAM with a notch of room around each pin, and the router lands a V4 via on the pin (floorplan notes, "Pin access"). The macro that is finally used must leave that room (integration notes, "SRAM macros").
      - sign-off ``drc``, ``routing``, ``lvs`` and ``macros`` on the sixth, thirteenth, fourteenth and nineteenth full passes
+   * - S9
+     - The run mode's cost was not stated. The look-ahead holds 61 positions of 16 bits in each lane (1,952 flip-flops) and shifts on every read, and the estimator's state grows from 4 to 8 bits for each candidate, lane and band (880 flip-flops at 11 candidates).
+     - moderate
+     - The look-ahead's data shifts on a clock gated by the push, so it needs no load enables. The cell, flip-flop and SLVT figures of the synthesized netlist are recorded against the old code's.
+     - synthesis cell and flip-flop counts (README and run records); sign-off power and IR
+   * - S10
+     - Nothing limited the stalls of precinct ``P-2`` after its last body word, and the look-ahead's flush takes 61 cycles of the same margin. A stall of about 6,000 cycles there lets the next frame's writer overwrite the last precinct before it is read.
+     - moderate
+     - The 1,024-cycle limit covers every precinct, ``P-2`` included, of which at most 16 cycles fall before ``P-2``'s last body word (specification 8.3, interface "Coded output").
+     - unit bench of the coder with 16 stall cycles in ``P-2``'s body and 1,024 in the other precincts; a run with the 1,008 remaining cycles in ``P-2``'s filler is not in the bench, so this row's test stays open
+   * - S11
+     - The width of ``g`` was given as 2 bits for values 1 to 4. Stored as its plain value, 4 wraps to 0 and a band of zeros then costs 504 bits instead of 39.
+     - minor
+     - The state holds ``g - 1`` (specification 4.4).
+     - ``flat`` (a precinct of zeros is 1,488 bits in the model, the estimator and the coder); estimator unit bench (largest group of each band)
+   * - S12
+     - The look-ahead depth could be read one short. The Rice stage needs 61 values, the head and the 60 after it: an H1 group of 16 at index 16 whose only nonzero is index 31 gets the flag 0 from a register of 60.
+     - minor
+     - The specification states 61 values and counts the 60 flush shifts from the last value that enters the register (sections 4.4 and 8.3).
+     - coder unit bench (largest group of each band, nonzero at the group's last index); model run situations
+   * - S13
+     - The design notes of the change disagreed with the specification in four places: the largest estimator addition (43 against 42), the slot count's reference row, a claim that no read becomes later (the last precinct's reads start up to 61 cycles later), and the smallest plain-coded body.
+     - minor
+     - The specification governs and gives 42, the slot within the plane row, and the later start of the last precinct with its margin (sections 4.4 and 8.3).
+     - reading; the margins of section 8.3 were recomputed with a cycle model in the review
+   * - S14
+     - The 26-cycle margin of the back-to-back pair cannot be derived from the text alone, which does not give the header cycle, the read latency or the cycle in which the write delay writes. The review found 25 by its own reading.
+     - minor
+     - None in the text. The margin rests on the RTL's latencies, and the stated stall limit of 16 keeps at least 9 cycles against either figure.
+     - ``backtoback`` with the stall limit; coder unit bench with 16 stalls in ``P-2``, at the flush too
+   * - S15
+     - The bit order of the body in the output word was not stated.
+     - minor
+     - The first body bit is bit 63 of the first body word, and the padding takes the low bits of the last (interface "Coded output").
+     - every top-level run compares the words with the model

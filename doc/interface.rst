@@ -87,9 +87,9 @@ bits     field
 15:0     body words
 =======  ===============================================================
 
-The body holds the group flags and codewords of spec 4.2, most significant bit first, in the order of spec 4.4, padded with zeros to a whole word. A filler word is ``0x5A00_0000_0000_0000``. The number of filler words after each precinct follows spec 5.2.
+The body holds the group flags and codewords of spec 4.2, most significant bit first, in the order of spec 4.4, padded with zeros to a whole word. The first body bit is bit 63 of the first body word, and the padding takes the low bits of the last. A filler word is ``0x5A00_0000_0000_0000``. The number of filler words after each precinct follows spec 5.2.
 
-Stall limits. ``out_ready`` may be low while ``out_valid`` is high for at most 16 cycles in total while the coder reads the frame's second-to-last precinct (from that precinct's header until its last body word has been sent), and at most 1,024 cycles in total for any other precinct (from its header to the next header). The limit is on the sum, because the writer of the next precinct never waits. Beyond it the body of the second-to-last precinct, or of the precinct after a long stall, is corrupt, although its length and the frame's size stay as stated.
+Stall limits. ``out_ready`` may be low while ``out_valid`` is high for at most 16 cycles in total while the coder reads the frame's second-to-last precinct (from that precinct's header until its last body word has been sent), and at most 1,024 cycles in total for every precinct, the second-to-last included (from its header to the next header). The limit is on the sum, because the writer of the next precinct never waits. Beyond it the body of the second-to-last precinct, or of the precinct after a long stall, is corrupt, although its length and the frame's size stay as stated.
 
 Feedthrough
 -----------

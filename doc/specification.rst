@@ -155,7 +155,7 @@ A precinct's body is the flags and codewords of lane positions 0 to 4,095, lane 
 
 The decoder walks the positions in lane order and keeps ``k``, ``g`` and the open group of every band from the values that it has already decoded. At a coefficient it reads the flag if a group opens there, reads nothing in a zero group, and reads a plain codeword otherwise. Every one of these decisions rests on decoded state only, so the body decodes in lane order with the bands interleaved.
 
-A group's flag depends on coefficients up to 60 positions ahead. The coder therefore holds the quantized values of the next 60 positions of each lane, and the flag of a group opening at position ``p`` is the OR of ``q != 0`` at ``p``, ``p + s``, and so on up to ``p + (n - 1) * s``.
+A group's flag depends on coefficients up to 60 positions ahead. The coder therefore holds the quantized values of 61 positions of each lane, the head ``p`` and the 60 after it, and the flag of a group opening at position ``p`` is the OR of ``q != 0`` at ``p``, ``p + s``, and so on up to ``p + (n - 1) * s``.
 
 The estimator cannot look ahead, so it counts the same bits causally. For each coefficient it adds the bits below, where ``j = i mod n`` is the number of coefficients before it in its group.
 
@@ -168,7 +168,7 @@ in a group, every earlier coefficient of which is 0    0 for a zero, ``j`` plus 
 in a group, after the group's first nonzero            its codeword length
 =====================================================  ====================================================
 
-A zero group writes only its flag. In a coded group each zero before the first nonzero was written as one bit, because ``k`` is 0 when a group opens and a zero keeps it there, and the first nonzero pays for these bits. The precinct's sum is therefore exactly the body's bit count before padding. The largest addition is 42 bits (15 earlier zeros and an escape), so it fits 6 bits. For each candidate, lane and band the estimator keeps ``k`` (4 bits), ``g`` (2 bits), whether a group is open (1 bit) and whether it has been all zeros so far (1 bit). The index bits ``i mod n`` come from the shared slot count within the plane row: ``i`` is the slot shifted right by 1 for H1, 2 for H2, 3 for H3 and 4 for H4 and L4.
+A zero group writes only its flag. In a coded group each zero before the first nonzero was written as one bit, because ``k`` is 0 when a group opens and a zero keeps it there, and the first nonzero pays for these bits. The precinct's sum is therefore exactly the body's bit count before padding. The largest addition is 42 bits (15 earlier zeros and an escape), so it fits 6 bits. For each candidate, lane and band the estimator keeps ``k`` (4 bits), ``g`` (2 bits, holding ``g - 1``), whether a group is open (1 bit) and whether it has been all zeros so far (1 bit). The index bits ``i mod n`` come from the shared slot count within the plane row: ``i`` is the slot shifted right by 1 for H1, 2 for H2, 3 for H3 and 4 for H4 and L4.
 
 The coder codes in this order with exactly the estimator's states, so the body that it writes always has the length that the estimator measured for the chosen base index.
 
@@ -321,13 +321,13 @@ There is one precinct of space. Precinct ``n+1`` overwrites precinct ``n`` word 
 8.3 Coder time and the longest stall
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The coder reads one position of each lane a cycle, so a precinct's body takes 4,096 cycles of reads. The look-ahead register (section 4.4) shifts once for each position read and then takes 60 empty shifts after the precinct's last position, so a precinct's coding ends about 61 cycles after its last read. Its filler follows (at most ``budget`` words, since the slack before it is at most the cap). Normally the coder has the 8,192 cycles of the two store rows and the next two coding rows. The step (10 cycles), the header, the reads, the flush, 2,048 filler words and 1,024 stall cycles take at most 7,240 of them, leaving 952.
+The coder reads one position of each lane a cycle, so a precinct's body takes 4,096 cycles of reads. The look-ahead register (section 4.4) shifts once for each position read and then takes 60 empty shifts after the precinct's last position, so a precinct's coding ends about 61 cycles after its last read. The 60 empty shifts are counted from the last value that enters the register, after the read and the quantizer. Its filler follows (at most ``budget`` words, since the slack before it is at most the cap). Normally the coder has the 8,192 cycles of the two store rows and the next two coding rows. The step (10 cycles), the header, the reads, the flush, 2,048 filler words and 1,024 stall cycles take at most 7,240 of them, leaving 952.
 
 The flush never delays a read of its own precinct, whose reads keep the times they had without the look-ahead. The values still in the register after the last read are held in flip-flops, so the writer may overwrite their words. In the back-to-back pair the writer of the last precinct is only 32 positions behind. Less the rate loop and the coder's read latency, that leaves 26 cycles by which the coder may fall behind (25 when precinct ``P-2`` escapes). Each stall cycle costs the coder at most one cycle, so the stated limit of 16 keeps 9 cycles of margin.
 
 The last precinct starts only when precinct ``P-2`` has ended. Even with 1,024 stall cycles in ``P-2``, that is at most 10 + 1 + 4,096 + 61 + 2,048 + 1,024 = 7,240 cycles after ``P-2``'s last coefficient, or 3,144 cycles after the last precinct's own last coefficient (61 more than without the look-ahead). The last precinct then reads position ``i`` within 3,144 + 1 + 1,024 + ``i`` cycles of its last coefficient, while the next frame's writer reaches that position no earlier than 8,192 + ``i`` cycles, since it starts with that frame's rows 4 and 5. That is about 4,000 cycles of margin. The last precinct ends, with its filler and 1,024 stall cycles, within 3,144 + 1 + 4,096 + 61 + 2,048 + 1,024 = 10,374 cycles, before the next frame's first precinct needs the coder at 8,192 + 4,096 + 10 = 12,298 cycles. The output FIFO holds 8 words.
 
-``out_ready`` may be low, while ``out_valid`` is high, for at most 16 cycles in total from the header of precinct ``P-2`` until its last body word has been sent, and at most 1,024 cycles in total for any other precinct (from its header to the next header). Stalls add up, so the limit is on their sum. A stall beyond these limits lets the writer overwrite unread coefficients, and the precinct's body is then wrong. The bench runs at both limits.
+``out_ready`` may be low, while ``out_valid`` is high, for at most 16 cycles in total from the header of precinct ``P-2`` until its last body word has been sent, and at most 1,024 cycles in total for every precinct, ``P-2`` included (from its header to the next header). Stalls add up, so the limit is on their sum. A stall beyond these limits lets the writer overwrite unread coefficients, and the precinct's body is then wrong. The bench runs at both limits.
 
 9. Rate loop
 ------------
