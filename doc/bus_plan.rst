@@ -25,7 +25,7 @@ A long bus is one that spans more than a third of the strip. The core is 462.294
      - M4-M7
      - 1 cycle a station, the rate loop counted from ``lane_station``
    * - candidate lengths
-     - 132 (``CANDIDATES`` x 2 x 6)
+     - 220 (``CANDIDATES`` x 2 x 10, a 6-bit codeword length and a 4-bit flag or deferred count)
      - estimator candidates to their accumulators beside the controller
      - 1, ``length_station``
      - M5-M7
@@ -113,9 +113,9 @@ The layers column gives the range of routing layers that a bus's nets may use. T
      - ``base_ladder`` of ``u_estimator``
    * - ``length_station``
      - candidate lengths
-     - 132
+     - 220
      - 0.62
-     - ``length_l`` and ``length_h`` of every candidate
+     - ``length_code`` and ``length_extra`` of both lanes of every candidate
 
 A place is the share of the core length, from the west edge of the core, at which the station's column stands. The register counts are those of the netlist built with 11 candidates.
 

@@ -252,8 +252,8 @@ module rce_estimator #(
 
   for (genvar j = 0; j < CANDIDATES; j++) begin : g_candidate
     logic [1:0][14:0] q_lane;
-    logic [1:0][5:0]  length;
-    logic [1:0][3:0]  extra;
+    logic [1:0][5:0]  length_code;
+    logic [1:0][3:0]  length_extra;
 
     assign q_lane = {q_h[j], q_l[j]};
 
@@ -336,16 +336,16 @@ module rce_estimator #(
       // A zero in_group a group of zeros costs nothing yet. The group's first
       // nonzero pays one bit for each zero before it, and an opening adds the flag.
       always_ff @(posedge gclk) begin
-        length[side] <= (all_zero && q_zero) ? 6'd0 : len;
-        extra[side]  <= opening ? 4'd1 : (all_zero && !q_zero) ? group_index : 4'd0;
+        length_code[side]  <= (all_zero && q_zero) ? 6'd0 : len;
+        length_extra[side] <= opening ? 4'd1 : (all_zero && !q_zero) ? group_index : 4'd0;
       end
     end
 
     // lane sum and precinct accumulation
     always_ff @(posedge gclk) begin
       if (valid_3) begin
-        bits[j] <= (tag_3.first ? 19'd127 : bits[j]) + 19'(length[0]) + 19'(extra[0])
-                 + 19'(length[1]) + 19'(extra[1]);
+        bits[j] <= (tag_3.first ? 19'd127 : bits[j]) + 19'(length_code[0]) + 19'(length_extra[0])
+                 + 19'(length_code[1]) + 19'(length_extra[1]);
       end
     end
 
