@@ -36,6 +36,7 @@ endef
 include flow/flow.mk
 include flow/route.mk
 include tools/tools.mk
+include flow/handoff.mk
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -95,8 +96,9 @@ early: $(PLACED_DEF)
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
 
-# The whole sign-off, then the project's own checks of what it does not measure. Every check runs,
-# and the target fails if any of them does.
+# The hand-off views, which the sign-off compares with the committed ones, then the whole sign-off, the
+# project's own checks of what it does not measure, and the checks of the views, which read the sign-off's
+# results. Every check runs, and the target fails if any of them does.
 OWN_CHECKS := supply-points-check supply-points-check-test floorplan-check floorplan-check-final floorplan-check-test \
   bus-plan-check-routed bus-plan-check-test clock-ends-check clock-ends-check-test \
   scan-flush scan-flush-test reset-check reset-check-test
@@ -109,8 +111,10 @@ own-checks:
 	echo "own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 signoff:
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	status=0; $(MAKE) --no-print-directory handoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-checks || status=1; exit $$status
 
 # continuous integration
 # Each step runs on its own, so one failure does not hide the others. A step whose input another step

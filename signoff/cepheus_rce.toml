@@ -50,3 +50,16 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "scan mode holds both synchronizers' outputs released, so the resets reach only the synchronizers' own clears in shift"
+
+# hand-off views, committed from the signed-off layout and written again by make handoff
+[[rebuilt]]
+committed = "handoff/cepheus_rce.lef"
+built = "build/handoff/cepheus_rce.lef"
+
+[[rebuilt]]
+committed = "handoff/cepheus_rce.*.lib"
+built = "build/handoff/cepheus_rce.*.lib"
+
+[[rebuilt]]
+committed = "handoff/cepheus_rce.pins.txt"
+built = "build/handoff/cepheus_rce.pins.txt"
