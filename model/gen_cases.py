@@ -105,6 +105,7 @@ def case_list():
         "flat": [
             (flat(0), default_settings(target=generous)),
             (flat(2048), default_settings(target=generous)),
+            (sparse(1301), default_settings(height=8, target=800)),
         ],
         "noise": [
             (flat(0), default_settings(target=four_bits)),
@@ -124,7 +125,6 @@ def case_list():
         "gaps": [(natural(1001), default_settings())],
         "ring": [(natural(1101), default_settings()), (natural(1102), default_settings())],
         "escape": [(mixed(1201), default_settings(target=1400))],
-        "runs": [(sparse(1301), default_settings(height=8, target=800))],
     }
 
 

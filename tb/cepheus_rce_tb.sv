@@ -425,39 +425,67 @@ module cepheus_rce_tb;
     return value;
   endfunction
 
-  // Walk the codewords of lane positions 0 to 4,095 with their band states, then compare lengths.
+  // Walk the flags and codewords of lane positions 0 to 4,095 with their band states, then compare lengths.
+  // A band's group state is 0 with no group open, 1 in a zero group and 2 in a coded group. A coded group of zeros
+  // still decodes, but the coder always writes such a group as a zero group, so we count it as an error.
   task automatic decode_body(input int frame, input int precinct);
     int rice [2][2][5];
+    int order [2][2][5];
+    int group [2][2][5];
+    int band_index [2][2][5];
+    bit seen_nonzero [2][2][5];
     int level_of_slot [16] = '{4, 0, 1, 0, 2, 0, 1, 0, 3, 0, 1, 0, 2, 0, 1, 0};
+    int largest_order [5] = '{4, 3, 2, 1, 1};
+    string band_name [5] = '{"H1", "H2", "H3", "H4", "L4"};
+    string plane_name [4] = '{"R", "Gr", "Gb", "B"};
+    int empty_groups = 0;
+    string first_empty = "";
     int needed;
     body_position = 0;
     body_overrun = 1'b0;
-    for (int index = 0; index < 4096; index++) begin
-      int column = index % 2048;
+    for (int position = 0; position < 4096; position++) begin
+      int column = position % 2048;
       int odd = column % 2;
       int level = level_of_slot[(column / 2) % 16];
       if (column == 0) begin
-        foreach (rice[lane, parity, band]) rice[lane][parity][band] = 2;
+        foreach (rice[lane, parity, band]) begin
+          rice[lane][parity][band] = 2;
+          order[lane][parity][band] = 1;
+          group[lane][parity][band] = 0;
+          band_index[lane][parity][band] = 0;
+          seen_nonzero[lane][parity][band] = 1'b0;
+        end
       end
       for (int lane = 0; lane < 2; lane++) begin
         int k = rice[lane][odd][level];
-        int ones = 0;
-        int q;
+        int i = band_index[lane][odd][level];
+        int size = 1 << order[lane][odd][level];
+        int q = 0;
         int u;
-        while (ones < 11) begin
-          if (body_bits(1) == 0 || body_overrun) begin
-            break;
-          end
-          ones++;
+        if (group[lane][odd][level] == 0 && k == 0 && i % size == 0) begin
+          group[lane][odd][level] = (body_bits(1) != 0) ? 2 : 1;
+          seen_nonzero[lane][odd][level] = 1'b0;
         end
-        if (ones == 11) begin
-          q = body_bits(15);
-          void'(body_bits(1));
-        end else begin
-          q = (ones << k) | body_bits(k);
-          if (q != 0) begin
-            void'(body_bits(1));
+        if (group[lane][odd][level] != 1) begin
+          int ones = 0;
+          while (ones < 11) begin
+            if (body_bits(1) == 0 || body_overrun) begin
+              break;
+            end
+            ones++;
           end
+          if (ones == 11) begin
+            q = body_bits(15);
+            void'(body_bits(1));
+          end else begin
+            q = (ones << k) | body_bits(k);
+            if (q != 0) begin
+              void'(body_bits(1));
+            end
+          end
+        end
+        if (q != 0) begin
+          seen_nonzero[lane][odd][level] = 1'b1;
         end
         u = q >> k;
         if (u >= 2) begin
@@ -466,15 +494,45 @@ module cepheus_rce_tb;
           k = k - 1;
         end
         rice[lane][odd][level] = k;
+        if (group[lane][odd][level] != 0 && i % size == size - 1) begin
+          if (group[lane][odd][level] == 1) begin
+            order[lane][odd][level] = (order[lane][odd][level] < largest_order[level]) ? order[lane][odd][level] + 1
+                                                                                          : largest_order[level];
+          end else begin
+            order[lane][odd][level] = (order[lane][odd][level] > 1) ? order[lane][odd][level] - 1 : 1;
+            if (!seen_nonzero[lane][odd][level]) begin
+              if (empty_groups == 0) begin
+                first_empty = $sformatf("lane %s, plane %s, band %s, indices %0d to %0d", (lane == 1) ? "H" : "L",
+                                        plane_name[2 * (position / 2048) + odd], band_name[level], i - size + 1, i);
+              end
+              empty_groups++;
+            end
+          end
+          group[lane][odd][level] = 0;
+        end
+        band_index[lane][odd][level] = i + 1;
       end
     end
     needed = (body_position + 63) / 64;
     bodies_decoded++;
-    if (body_overrun || needed != body_store.size()) begin
-      fail($sformatf("frame %0d precinct %0d: header gives %0d body words, the code in them needs %0d%s", frame, precinct,
-                     body_store.size(), needed, body_overrun ? " or more" : ""));
-    end else if (body_position < needed * 64 && body_bits(needed * 64 - body_position) != 0) begin
-      fail($sformatf("frame %0d precinct %0d: padding after the last codeword is not zero", frame, precinct));
+    if (body_overrun) begin
+      fail($sformatf("frame %0d precinct %0d: header gives %0d body words, the code in them needs %0d or more", frame,
+                     precinct, body_store.size(), needed));
+    end else if (needed != body_store.size()) begin
+      fail($sformatf("frame %0d precinct %0d: header gives %0d body words, the code in them needs %0d", frame, precinct,
+                     body_store.size(), needed));
+    end else begin
+      bit padding_set = 1'b0;
+      while (body_position < needed * 64) begin
+        padding_set |= (body_bits(1) != 0);
+      end
+      if (padding_set) begin
+        fail($sformatf("frame %0d precinct %0d: padding after the last codeword is not zero", frame, precinct));
+      end
+    end
+    if (empty_groups > 0) begin
+      fail($sformatf("frame %0d precinct %0d: %0d coded groups hold only zeros, the first at %s", frame, precinct,
+                     empty_groups, first_empty));
     end
   endtask
 
