@@ -13,6 +13,9 @@ LAYOUT_ENV += LAYOUT_HOOKS=tools/layout_hooks.tcl
 
 TOOL_THREADS ?= 4
 
+# four-state runs of a netlist testbench (scan flush, reset check)
+NETLIST_SIMULATION ?= tools/simulate_netlist.sh
+
 # slow-corner libraries
 # The standard cells come before the SRAM, whose nanosecond unit must not set the run's time unit.
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
