@@ -56,11 +56,19 @@ $(LAYOUT_DIR)/6_final.png: $(FINAL_DEF)
 	  timeout 300 $(PICTURE_TOOL) -no_init -exit flow/picture.tcl >$(LAYOUT_DIR)/6_final.picture.log 2>&1 \
 	  || { tail -5 $(LAYOUT_DIR)/6_final.picture.log; exit 1; }
 
+# overview picture for the README: density, macros, stations, pins and the long M4 and M6 runs
+OVERVIEW_PYTHON ?= $(PYTHON_EXE)
+
+$(LAYOUT_DIR)/6_final.overview.png: $(FINAL_DEF) $(MACRO_VIEW) flow/overview.py
+	PLATFORM_DIR=$(LAYOUT_PLATFORM) timeout 300 $(OVERVIEW_PYTHON) flow/overview.py $(FINAL_DEF) $(LAYOUT_DIR) $@ \
+	  >$(LAYOUT_DIR)/6_final.overview.log 2>&1 || { tail -5 $(LAYOUT_DIR)/6_final.overview.log; rm -f $@; exit 1; }
+	tail -1 $(LAYOUT_DIR)/6_final.overview.log
+
 cts: $(LAYOUT_DIR)/4_cts.def
 
 route: $(LAYOUT_DIR)/5_route.def
 
-final: $(FINAL_DEF) $(FINAL_GDS) $(LAYOUT_DIR)/6_final.png
+final: $(FINAL_DEF) $(FINAL_GDS) $(LAYOUT_DIR)/6_final.png $(LAYOUT_DIR)/6_final.overview.png
 
 # The top Makefile's recipe runs the sign-off; this only makes sure the layout it reads is current.
 signoff: $(FINAL_DEF) $(FINAL_GDS)
@@ -69,10 +77,9 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 
 # own checks of the final netlist
 # Each runs once more on a netlist broken on purpose and must fail there: the scan flush with the
-# SI pin of the 5,000th scan flip-flop tied low, the reset check with the core reset synchronizer's
-# clears tied off.
+# SI pin of the 5,000th scan flip-flop tied low, the reset check on each of the cases below.
 CHECK_DIR := $(LAYOUT_DIR)/checks
-CHECK_ENV = SIMULATOR=$(SIMULATOR) PLATFORM_DIR=$(LAYOUT_PLATFORM)
+CHECK_ENV = NETLIST_SIMULATION=$(NETLIST_SIMULATION) SIMULATOR=$(SIMULATOR) PLATFORM_DIR=$(LAYOUT_PLATFORM)
 
 scan-flush: $(FINAL_NETLIST)
 	$(CHECK_ENV) scripts/scan_flush.sh $(FINAL_NETLIST) $(CHECK_DIR)/scan_flush
@@ -86,11 +93,38 @@ scan-flush-test: $(FINAL_NETLIST)
 	  $(FINAL_NETLIST) >$(CHECK_DIR)/scan_flush_broken/netlist.v
 	! $(CHECK_ENV) scripts/scan_flush.sh $(CHECK_DIR)/scan_flush_broken/netlist.v $(CHECK_DIR)/scan_flush_broken
 
+# $(1): folder of the broken netlist, $(2): pattern of the error that the check must report there
+define reset_check_must_fail
+	! $(CHECK_ENV) scripts/reset_check.sh $(1)/netlist.v $(1)
+	grep -m 1 -E '^reset_check: ERROR.*$(2)' $(1)/reset_check.log
+endef
+
+# Broken cases of the reset check, each a copy of the final netlist with one reset lost:
+#   synchronizer  the core reset synchronizer's clears tied off, so that no core register resets
+#   station_1     the first feedthrough station's valid fed straight from ft_in_valid
+#   station_4     the last station's valid fed from an inverter on the third station's QN
+#   ring_node     the ring node's output valid fed straight from ring_in_valid
+# These valid flip-flops reset through an AND or NOR gate in front of D, and each edit is that gate
+# with its reset term tied off. A lost reset in the second or third station is hidden at the ports
+# by the stations on either side, so it has no case.
+RESET_CHECK_TEST := $(CHECK_DIR)/reset_check_broken
+
 reset-check-test: $(FINAL_NETLIST)
-	mkdir -p $(CHECK_DIR)/reset_check_broken
+	mkdir -p $(addprefix $(RESET_CHECK_TEST)/,synchronizer station_1 station_4 ring_node)
 	perl -pe 'if (/\\u_core_reset\.stage\[/) { $$inside = 1 } if ($$inside && s/\.RESETN\([^()]*\)/.RESETN(1'"'"'b1)/) { $$inside = 0 }' \
-	  $(FINAL_NETLIST) >$(CHECK_DIR)/reset_check_broken/netlist.v
-	! $(CHECK_ENV) scripts/reset_check.sh $(CHECK_DIR)/reset_check_broken/netlist.v $(CHECK_DIR)/reset_check_broken
+	  $(FINAL_NETLIST) >$(RESET_CHECK_TEST)/synchronizer/netlist.v
+	$(call reset_check_must_fail,$(RESET_CHECK_TEST)/synchronizer,clk edge 1 of the core reset.*out_valid x)
+	perl -0777 -pe 's/(\\u_feedthrough\.valid\[1\]\$$_DFF_P_\s*\([^;]*?\.D\()[^()]*\)/$$1ft_in_valid)/ or die "no valid[1] flip-flop\n"' \
+	  $(FINAL_NETLIST) >$(RESET_CHECK_TEST)/station_1/netlist.v
+	$(call reset_check_must_fail,$(RESET_CHECK_TEST)/station_1,after the core reset.s release.*ft_out_valid x)
+	perl -0777 -p -e '/\\u_feedthrough\.valid\[3\]\$$_DFF_P_\s*\([^;]*?\.QN\(\s*([^()]*?)\s*\)/ or die "no valid[3] flip-flop\n"; $$qn = $$1;' \
+	  -e 's/(\\u_feedthrough\.valid\[4\]\$$_DFF_P_\s*\([^;]*?\.D\()[^()]*\)/$$1reset_check_valid_4)/ or die "no valid[4] flip-flop\n";' \
+	  -e 's/\nendmodule\b/\n wire reset_check_valid_4;\n INVx1_ASAP7_75t_R reset_check_inverter (.A($$qn ), .Y(reset_check_valid_4));\nendmodule/ or die "no end of module\n"' \
+	  $(FINAL_NETLIST) >$(RESET_CHECK_TEST)/station_4/netlist.v
+	$(call reset_check_must_fail,$(RESET_CHECK_TEST)/station_4,clk edge 1 of the core reset.*ft_out_valid 1)
+	perl -0777 -pe 's/(\\u_ring_node\.ring_out_valid\$$_DFF_P_\s*\([^;]*?\.D\()[^()]*\)/$$1ring_in_valid)/ or die "no ring_out_valid flip-flop\n"' \
+	  $(FINAL_NETLIST) >$(RESET_CHECK_TEST)/ring_node/netlist.v
+	$(call reset_check_must_fail,$(RESET_CHECK_TEST)/ring_node,ring_clk edge 1 of the ring reset.*ring_out_valid x)
 
 .PHONY: scan-flush reset-check scan-flush-test reset-check-test
 

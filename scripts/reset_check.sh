@@ -4,7 +4,7 @@ set -euo pipefail
 
 netlist=$1
 work=$2
-simulator=${SIMULATOR:?the simulator command}
+simulate=${NETLIST_SIMULATION:?the command that simulates a netlist}
 cells=${PLATFORM_DIR:?the platform folder}/verilog/stdcell
 mkdir -p "$work"
 
@@ -15,7 +15,7 @@ for flavor in R L SL; do
 done >"$work/cells.v"
 
 # Every register starts unknown, so only the resets can make the outputs known.
-timeout 1200 "$simulator" sim --cache "$work/cache" -nospecify --top reset_check_tb \
+timeout 1200 "$simulate" "$work/cache" reset_check_tb \
   "$work/cells.v" tb/models/fakeram_256x64.sv "$netlist" scripts/reset_check.sv >"$work/reset_check.log" 2>&1 || true
 grep -i -E '^reset_check|error' "$work/reset_check.log" | head -20
 grep -q '^reset_check: PASS' "$work/reset_check.log"

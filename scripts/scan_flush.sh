@@ -4,7 +4,7 @@ set -euo pipefail
 
 netlist=$1
 work=$2
-simulator=${SIMULATOR:?the simulator command}
+simulate=${NETLIST_SIMULATION:?the command that simulates a netlist}
 cells=${PLATFORM_DIR:?the platform folder}/verilog/stdcell
 mkdir -p "$work"
 
@@ -18,7 +18,7 @@ for flavor in R L SL; do
 done >"$work/cells.v"
 
 scan_flops=$(grep -c -E '^\s*SDFH' "$netlist")
-timeout 1200 "$simulator" sim --cache "$work/cache" -nospecify --top scan_flush_tb +scan_flops="$scan_flops" \
+timeout 1200 "$simulate" "$work/cache" scan_flush_tb +scan_flops="$scan_flops" \
   "$work/cells.v" tb/models/fakeram_256x64.sv "$netlist" scripts/scan_flush.sv >"$work/scan_flush.log" 2>&1 || true
 grep -i -E '^scan_flush|error' "$work/scan_flush.log" | head -40
 grep -q '^scan_flush: PASS' "$work/scan_flush.log"
