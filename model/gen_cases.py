@@ -114,7 +114,7 @@ def case_list():
         "smalltarget": [
             (natural(606), default_settings(target=precincts)),
             (natural(607), default_settings()),
-            (natural(1, 12), default_settings(height=12, target=559, delta=6, base=60)),
+            (natural(1, 12), default_settings(height=12, target=260, delta=6, base=60)),
             (natural(1, 12), default_settings(height=12, target=570, delta=8, base=60)),
         ],
         "markers": [(natural(701), default_settings())],
