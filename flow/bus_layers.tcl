@@ -283,6 +283,32 @@ foreach inst [$block getInsts] {
     set net [[[$driver getInst] findITerm A] getNet]
   }
 }
+
+# A functional net whose SI pin stands more than a station column away, east or west, from all its
+# other pins carries a scan leg of its own across a gap between flip-flops, and the router put such
+# legs on M6. The net takes the scan chains' range, unless a bus below gives it the bus's.
+set scan_reach [expr {round($station_width * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL" || [set net [$si getNet]] eq "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] <= 2 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set si_x [lindex [$inst getLocation] 0]
+  set near 0
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {[$other getName] ne [$inst getName] && abs([lindex [$other getLocation] 0] - $si_x) <= $scan_reach} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    lappend hop_nets $net
+  }
+}
 add_bus_nets scan_hops $scan_layers $hop_nets
 
 # feedthrough, ring, candidate lengths and ladder

@@ -93,6 +93,17 @@ set scan_enable_port scan_en
 set scan_fanout 8
 set scan_buffer_master BUFx4_ASAP7_75t_R
 set scan_no_chain_end {*meta*}
+# A scan hop from a register on a bus keeps to the bus's layers, so it must reach its next flop
+# within 6 um, well inside the 8.64 um under which the bus plan sets no layer rule. Stations are
+# found by their groups; these sources of the upper-layer buses stand outside any station. A
+# register whose loads span more than 20 um is held to the same reach.
+set scan_bus_reach 6.0
+set scan_bus_registers {
+  u_regs.config_copy* u_pixel_in.frame_cfg* u_rate_ctrl.cfg* u_rate_ctrl.ladder_[bd]*
+  u_coef_store.rd_data_* u_coder.current_* u_ring_node.ring_out_*
+}
+set scan_long_net 20.0
+set scan_untangle_window 40
 set reset_sync_flop_limit 4
 
 # feedthrough stations, as shares of the core width, found by tracing from the pins

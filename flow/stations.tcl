@@ -8,13 +8,18 @@ set core [$block getCoreArea]
 set station_bottom [expr {[$core yMin] + round(($macro_depth + $macro_channel_halo + 0.5) * $dbu)}]
 set station_top [expr {[$core yMax] - round(($macro_depth + $macro_channel_halo + 0.5) * $dbu)}]
 
-proc station_region {name fraction insts} {
+# The first feedthrough station keeps to the west half of its column, next to the pin column,
+# whose flops are the only ones near enough for the scan hop that leaves the station.
+proc station_region {name fraction insts {part whole}} {
   global block dbu core station_bottom station_top station_width
   set half [expr {round($station_width * $dbu / 2.0)}]
   set centre [expr {[$core xMin] + round($fraction * ([$core xMax] - [$core xMin]))}]
   set left [expr {max([$core xMin], $centre - $half)}]
   set right [expr {min([$core xMax], $left + 2 * $half)}]
   set left [expr {$right - 2 * $half}]
+  if {$part eq "west"} {
+    set right [expr {$left + $half}]
+  }
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region $left $station_bottom $right $station_top
   set group [odb::dbGroup_create $region $name]
@@ -42,7 +47,7 @@ foreach registers $stages fraction $feedthrough_station_x {
     }
   }
   lappend members {*}[dict values $gates]
-  station_region feedthrough_$stage_index $fraction $members
+  station_region feedthrough_$stage_index $fraction $members [expr {$stage_index == 0 ? "west" : "whole"}]
   incr stage_index
 }
 
