@@ -379,8 +379,9 @@ module rce_coder (
   // Each quantized position pushes one entry in and the head falls out to the
   // Rice stage, so the head is coded with the 60 positions after it in view.
   logic [AHEAD-1:0]   ahead_real;
-  logic [14:0]        ahead_q [2][AHEAD];
-  logic               ahead_neg [2][AHEAD];
+  // Packed, so that every bit is a register of its own name and no memory is inferred.
+  logic [1:0][AHEAD-1:0][14:0] ahead_q;
+  logic [1:0][AHEAD-1:0]       ahead_neg;
   logic [1:0][14:0]   q_in;
   logic [1:0]         neg_in;
 
