@@ -40,7 +40,7 @@ A long bus is one that spans more than a third of the strip. The core is 462.294
      - 128 (2 x 64)
      - coefficient macros to the coder
      - 1, the coder's read register
-     - M4-M5
+     - M4-M7
      - fixed by the coder's pipeline
    * - ring
      - 17
@@ -61,7 +61,7 @@ A long bus is one that spans more than a third of the strip. The core is 462.294
      - M2-M4
      - shift only
 
-The layers column gives the range of routing layers that a bus's nets may use. The horizontal layers of the range (M2, M4 and M6) carry the east-west runs, and M5 and M7, where the range holds them, carry the drops. So the feedthrough runs on M6 and drops on M5 and M7, the lane runs on M4 and M6, the store read runs on M4 and drops only on M5, and the scan chains run on M2 and M4 and never drop from above M4.
+The layers column gives the range of routing layers that a bus's nets may use. The horizontal layers of the range (M2, M4 and M6) carry the east-west runs, and M5 and M7, where the range holds them, carry the drops. So the feedthrough runs on M6 and drops on M5 and M7, the lane and the store read run on M4 and M6, and the scan chains run on M2 and M4 and never drop from above M4.
 
 .. list-table:: Stations
    :header-rows: 1
@@ -130,7 +130,7 @@ The ladder station holds one base index for each candidate, computed from the co
 Layers in the flow
 ------------------
 
-The router picks layers by congestion alone. Left to itself in the fifth full pass, it put 63% of the feedthrough's long runs on M2 and M4, 45% of the ring's and 54% of the store read's on M6 (figures below). The route stage (``flow/bus_layers.tcl``) therefore gives every bus net the range in the layers column of its row before global routing. It reads the ranges from the long-bus table of this document, so a change of the table changes the flow's layers and the check together. The stage stops if a row that it needs is missing or its layers cell is not a range such as ``M5-M7``.
+The router picks layers by congestion alone. Left to itself in the fifth full pass, it put 63% of the feedthrough's long runs on M2 and M4, 45% of the ring's and 54% of the store read's on M6 (figures below). The route stage (``flow/bus_layers.tcl``) therefore gives every bus net the range in the layers column of its row before global routing. It reads the ranges from the long-bus table of this document, so a change of the table changes the flow's layers and the check together. The store read had M4 and M5 alone until the run mode of the code. With the larger netlist, M4 in front of the north coefficient macros' pin edges then exceeded its global-route capacity by one track in two passes out of three (the twenty-first and twenty-second), where the store read's M4 runs leave the macros, so the store read now also takes M6 and M7. The stage stops if a row that it needs is missing or its layers cell is not a range such as ``M5-M7``.
 
 A bus net is found as the check finds it, from its station registers, pins or macro pins through every kind of repeater (repair also uses clock inverters as signal repeaters). Nets that repair splits with slew buffers come out without a range, and a routed DEF carries none, so the ranges are given again after the repair on global routes and at the start of the ECO stage. The nets between the scan pins and their chains take the scan chains' range, and so do nets that carry nothing but the way to one SI pin (a chain of slew or hold buffers on a scan hop). A net that a bus also reaches keeps the bus's range. The feedthrough and ring pins stand on M6 for the same reason.
 
