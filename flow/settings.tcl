@@ -110,6 +110,8 @@ set reset_sync_flop_limit 4
 set feedthrough_ports {ft_in_data ft_in_valid}
 set feedthrough_station_x {0.02 0.333 0.667 0.98}
 set station_width 8.640
+# rows kept free between a station column and the macro keep-outs, 10 rows
+set station_pin_edge_gap 2.700
 
 # stations of the lane bus, candidate ladder and candidate lengths, by register name
 set named_stations {

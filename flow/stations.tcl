@@ -5,8 +5,11 @@ source [file dirname [info script]]/trace.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set station_bottom [expr {[$core yMin] + round(($macro_depth + $macro_channel_halo + 0.5) * $dbu)}]
-set station_top [expr {[$core yMax] - round(($macro_depth + $macro_channel_halo + 0.5) * $dbu)}]
+# The columns stop ten rows short of the macro keep-outs. The gcells in front of a pin edge carry
+# the macros' own nets, and a full column of station registers reaching up to them left those gcells
+# one track over the global-route capacity (twenty-third full pass, lengths station).
+set station_bottom [expr {[$core yMin] + round(($macro_depth + $macro_channel_halo + $station_pin_edge_gap) * $dbu)}]
+set station_top [expr {[$core yMax] - round(($macro_depth + $macro_channel_halo + $station_pin_edge_gap) * $dbu)}]
 
 # The first feedthrough station keeps to the west half of its column, next to the pin column,
 # whose flops are the only ones near enough for the scan hop that leaves the station.
