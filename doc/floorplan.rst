@@ -109,7 +109,9 @@ Scan
 
 Right after the floorplan is set, ``flow/scan_swap.tcl`` replaces every ``DFFHQN`` flip-flop by the ``SDFH`` cell of the same drive and threshold and ties its SE pin to ``scan_en``. The instance keeps the name that synthesis gave it. Both cells have only a QN output, so the polarity does not change. A flip-flop with a Q output would get an inverter behind its QN, but synthesis maps none. The four ``DFFASRHQN`` flip-flops of the two reset synchronizers have no scan twin and stay as they are. The flow stops if any other register has no twin.
 
-After a first global placement, ``flow/scan_stitch.tcl`` builds 16 chains by location. The ``clk`` flip-flops are sorted by height and cut into 15 bands of equal count, and each band becomes one chain from its ``scan_in`` pin on the west edge to its ``scan_out`` pin on the east edge, ordered west to east. Chain 15 takes the ``ring_clk`` flip-flops, also west to east. Each flip-flop's QN drives the next SI, so every chain inverts at every flip-flop. No chain ends on the first stage of a synchronizer. ``scan_en`` then reaches the SE pins and the clock gates' test enables through a buffer tree of ``BUFx4`` cells with a fanout of 8, built from the same placement. Flip-flops move in the timing-driven placement that follows, so the chains are stitched again, in the same way, once it is done.
+After a first global placement, ``flow/scan_stitch.tcl`` builds 16 chains by location. The ``clk`` flip-flops are sorted by height and cut into 15 bands of nearly equal count, and each band becomes one chain from its ``scan_in`` pin on the west edge to its ``scan_out`` pin on the east edge, mostly west to east. Chain 15 takes the ``ring_clk`` flip-flops, in columns 8.64 um wide. Each flip-flop's QN drives the next SI, so every chain inverts at every flip-flop. No chain ends on the first stage of a synchronizer. ``scan_en`` then reaches the SE pins and the clock gates' test enables through a buffer tree of ``BUFx4`` cells with a fanout of 8, built from the same placement. Flip-flops move in the timing-driven placement that follows, so the chains are stitched again, in the same way, once it is done.
+
+A scan hop that leaves a register on a long bus rides that bus's net, which the bus plan keeps to M5 to M7, so the hop itself must stay short. Ordered plainly west to east, every band that crossed the first feedthrough station left the station's last register for the vertical lifting, 48 um further east, on M6. The stitch therefore orders each band by a cost of its hops, in which a hop from a bus register (a station register, a bus source, or a register whose loads span more than 20 um) costs 50 times its length beyond 6 um, and any other hop beyond 8.64 um costs extra. Each feedthrough station leaves the bands and is stitched as one run up its column on every other register and back down on the rest, so that the run is entered and left at the same end and no hop leaves a station register for a far flip-flop. The run joins its chain where its entry and exit hops are cheapest, and the bands are cut again so that the chains keep equal counts. Where a long hop remains, a stretch of up to 40 flip-flops beside it is reversed if that lowers the cost. ``scan_chains.txt`` in the layout folder lists each chain's stations and every remaining long hop from a bus register. The route stage gives the scan chains' layers (M2 to M4) to every net that carries only a hop and, since a scan leg of its own decides the layers of a functional net whose SI pin stands a column away from its other pins, to such a net too.
 
 ======  ========  ========================
 chain   clock     flip-flops (placement)
@@ -123,20 +125,21 @@ Stations
 
 The bus plan (the bus plan) fixes where the registers on the long buses stand. ``flow/stations.tcl`` holds each station in a column 8.64 um wide across the channel, as a placement region that only its own registers must stay in. The feedthrough stations are found by connectivity: the registers behind the ``ft_in`` pins are the first station, the registers behind those the second, and so on, together with the clock gate of each station. The other stations are found by register name.
 
-==================  =====================================  =========  ==========  =========
-station             registers                              count      x (share)   x (um)
-==================  =====================================  =========  ==========  =========
-feedthrough 0       first registers behind ``ft_in_*``     73 + gate  0.02        10.2
-feedthrough 1       next stage                             73 + gate  0.333       153.0
-feedthrough 2       next stage                             73 + gate  0.667       305.4
-feedthrough 3       stage that drives ``ft_out_*``         73 + gate  0.98        448.1
-lane 0              ``u_hlift.lane_*``                     42         0.31        142.5
-lane 1              ``u_coef_store.lane_*``                35         0.45        206.4
-ladder              ``u_estimator.base_ladder``            56         0.55        252.0
-lengths             ``u_estimator.g_candidate*.length_*``  96         0.62        283.9
-==================  =====================================  =========  ==========  =========
+=============  ====================================  =========  =========  ===========
+station        registers                             count      x (share)  x (um)
+=============  ====================================  =========  =========  ===========
+feedthrough 0  first registers behind ``ft_in_*``    73 + gate  0.02       6.0 to 10.3
+feedthrough 1  next stage                            73 + gate  0.333      155.0
+feedthrough 2  next stage                            73 + gate  0.667      309.4
+feedthrough 3  stage that drives ``ft_out_*``        73 + gate  0.98       454.1
+lane 0         ``u_hlift.lane_*``                    42         0.31       144.4
+lane 2         ``lane_station*`` (top level)         42         0.42       195.2
+lane 1         ``u_coef_store.lane_*``               35         0.45       209.1
+ladder         ``u_estimator.base_ladder``           77         0.55       255.3
+lengths        ``u_estimator.g_candidate*length_*``  220        0.62       287.7
+=============  ====================================  =========  =========  ===========
 
-The first and last feedthrough stations stand 2% in from the ends, next to the pins rather than on them, so that the pin column stays free for the input and output registers of the other ports.
+The x column gives the centre of each 8.64 um column, counted from the die's west edge. The first and last feedthrough stations stand 2% in from the ends, next to the pins rather than on them, so that the pin column stays free for the input and output registers of the other ports. The first station keeps to the west half of its column (6.0 to 10.3 um), beside the pin column, because the chain heads that the scan stitch draws there are the only flip-flops near enough for the scan hop that leaves the station (section "Scan"). The routed bus-plan check places it at 0.017 of the length, inside its 3% tolerance of the plan's 0.02.
 
 Clock tree
 ----------
