@@ -218,7 +218,7 @@ The check writes the figures of every bus net to ``check_bus_plan.nets.txt`` in 
 Results
 ~~~~~~~
 
-``make bus-plan-check-routed`` gives the figures below on the final DEF of the fifth full pass, where the router chose every layer itself, and of the nineteenth, which has the layer ranges, the scan-hop handling and the clock trunk described above (``make signoff`` from a clean clone of commit e550129). Every net was found and routed in both, and no station of the plan is bypassed.
+``make bus-plan-check-routed`` gives the figures below on the final DEF of the fifth full pass, where the router chose every layer itself, of the nineteenth, which has the layer ranges, the scan-hop handling and the clock trunk described above (``make signoff`` from a clean clone of commit e550129), and of the twenty-fourth, with the run mode of the code, the store read on M4 to M7 and the third way of stitching the scan chains (commit afd5455). Every net was found and routed in all three, and no station of the plan is bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -226,42 +226,60 @@ Results
    * - bus
      - fifth pass: long east-west runs on the planned layers
      - nineteenth pass: on the planned layers
-     - nineteenth pass: longest drop, widest net (allowed)
+     - twenty-fourth pass: on the planned layers
+     - twenty-fourth pass: longest drop, widest net (allowed)
    * - feedthrough
      - 37.1% of 24,615 um (602 of 1,451 nets under 90%)
      - 100.0% of 30,832 um
-     - 23.6 um, 112.8 um (166.2)
+     - 100.0% of 30,389 um
+     - 7.1 um, 70.8 um (171.1)
    * - lane L
      - 87.2% of 3,839 um (30 of 248)
      - 100.0% of 4,089 um
-     - 19.4 um, 117.3 um (154.1)
+     - 100.0% of 2,993 um
+     - 17.1 um, 103.2 um (154.1)
    * - lane H
      - 84.6% of 3,669 um (33 of 227)
      - 100.0% of 3,644 um
-     - 14.3 um, 95.4 um (154.1)
+     - 100.0% of 3,006 um
+     - 13.2 um, 103.2 um (154.1)
    * - candidate lengths
      - 70.3% of 2,649 um (45 of 402)
      - 100.0% of 2,630 um
-     - 23.4 um, 51.8 um (154.1)
+     - 100.0% of 2,304 um
+     - 20.5 um, 31.2 um (154.1)
    * - candidate ladder
      - 53.7% of 670 um (22 of 121)
      - 100.0% of 1,499 um
-     - 3.6 um, 87.0 um (154.1)
+     - 100.0% of 1,047 um
+     - 6.0 um, 106.9 um (154.1)
    * - store read
      - 30.8% of 7,060 um (215 of 1,153)
-     - 100.0% of 4,081 um
-     - 7.2 um on M5, 49.4 um (154.1)
+     - 100.0% of 4,081 um (M4 only)
+     - 100.0% of 7,077 um (M4 and M6)
+     - 7.2 um, 59.2 um (154.1)
    * - ring
      - 55.2% of 6,416 um (89 of 212)
      - 100.0% of 7,190 um
-     - 14.1 um, 131.7 um (391.3)
+     - 100.0% of 7,443 um
+     - 16.4 um, 113.5 um (380.5)
    * - configuration
      - 96.3% of 244 um (1 of 517)
      - 100.0% of 134 um
-     - 13.5 um, 55.6 um (not held)
+     - 100.0% of 114 um
+     - 9.7 um, 69.5 um (not held)
    * - scan chains
      - 66.9% of 5,904 um (71 of 13,913); 52 hops over their span
      - 80.5% of 2,597 um (17 of 13,776 under 90%); no hop over its span
-     - 23.6 um on M7 (limit 8.64 um), 149.1 um (361.3)
+     - 98.0% of 2,338 um (2 of 17,453 under 90%); no hop over its span
+     - 15.8 um on M5 (limit 8.64 um), 100.5 um (139.4)
 
-On the nineteenth pass the eight functional buses pass every item, and the scan chains fail the layers and drops items. Ten of the 17 scan hops under 90% hang on the feedthrough's nets, which keep to M5 to M7, and run on M6 where they cross a gap between flip-flops, mostly the 48 um between the first feedthrough station and the vertical lifting. Two hang on nets of the ladder and two on nets of the configuration, which keep to their own ranges, and three on nets of the estimator and the coder that belong to no bus. These seven were not traced further. The one drop is the last hop of a chain that ends on a feedthrough station register, whose net takes the hop to the ``scan_out`` buffer down M7. Moving other flip-flops to the chains' ends was tried and made things worse (Fourteenth to nineteenth full passes, the run record). The scan chains' row is therefore open.
+On the twenty-fourth pass the eight functional buses pass every item, and the scan chains still fail the layers and drops items, though by far less. The row stays open (``signoff/pending``).
+
+Three attempts were made at the scan chains' row, each after a pass that had failed it:
+
+1. A scan buffer on every bus net (ninth pass), so that a hop would leave the bus net at once. The buffer extended each bus net by its own wire, and every bus then failed its layers item. Taken back.
+2. A chain order that never ends on a feedthrough station (eighteenth pass), against the 23.6 um drop of the last hop to a ``scan_out`` buffer. More hops failed than before. Taken back.
+3. Stitching by hop cost (twenty-first pass on, kept). The cause of the failing hops was the order of the chains: each chain was a horizontal band ordered west to east, so every band that crossed the first feedthrough station left that station's last register straight across the 48 um of empty ground to the vertical lifting, on the feedthrough's own net, which keeps to M6. Each feedthrough station is now stitched as one run up and down its column, entered and left at the same end, and the bands are ordered by a cost that keeps every hop from a bus register short (floorplan notes, "Scan"). A functional net whose SI pin stands a column away from its other pins takes the scan range too. On the nineteenth pass's netlist this took the failing hops from 17 to 4 and passed the drops item. On the run-mode netlist it gave 2 hops under 90% and drops of 9.1 to 15.8 um on M5.
+
+What limits the result now is no longer the bus nets. The two hops under 90% are short legs of repair nets (the worst is 31.6 um on M6, from ``_1329_`` to ``rebuffer216``), and the longest drop is on the net into a hold buffer (``net9838`` to ``hold10336``, 15.8 um on M5), which the route stage's scan ranges did not reach. These were not traced further.

@@ -113,12 +113,12 @@ After a first global placement, ``flow/scan_stitch.tcl`` builds 16 chains by loc
 
 A scan hop that leaves a register on a long bus rides that bus's net, which the bus plan keeps to M5 to M7, so the hop itself must stay short. Ordered plainly west to east, every band that crossed the first feedthrough station left the station's last register for the vertical lifting, 48 um further east, on M6. The stitch therefore orders each band by a cost of its hops, in which a hop from a bus register (a station register, a bus source, or a register whose loads span more than 20 um) costs 50 times its length beyond 6 um, and any other hop beyond 8.64 um costs extra. Each feedthrough station leaves the bands and is stitched as one run up its column on every other register and back down on the rest, so that the run is entered and left at the same end and no hop leaves a station register for a far flip-flop. The run joins its chain where its entry and exit hops are cheapest, and the bands are cut again so that the chains keep equal counts. Where a long hop remains, a stretch of up to 40 flip-flops beside it is reversed if that lowers the cost. ``scan_chains.txt`` in the layout folder lists each chain's stations and every remaining long hop from a bus register. The route stage gives the scan chains' layers (M2 to M4) to every net that carries only a hop and, since a scan leg of its own decides the layers of a functional net whose SI pin stands a column away from its other pins, to such a net too.
 
-======  ========  ========================
-chain   clock     flip-flops (placement)
-======  ========  ========================
-0-14    ``clk``   799 or 800 each, 11,994
-15      ring_clk  329
-======  ========  ========================
+======  ============  ================================
+chain   clock         flip-flops (twenty-fourth pass)
+======  ============  ================================
+0-14    ``clk``       1,009 or 1,010 each, 15,138
+15      ``ring_clk``  329
+======  ============  ================================
 
 Stations
 --------
@@ -150,15 +150,15 @@ The taps still differ after that, because some of them carry a large gated branc
 
 The tree builder's own balanced tree, which the flow used up to the tenth pass, gave a smaller spread at the fast corner (10 ps against 24 ps in trial runs from the fifth pass's placement), but 65 ps of clock slew at the SRAM pins against 27 ps for the trunk. The trunk costs about 600 more hold buffers (3,862 against 3,281 in the eleventh and tenth passes).
 
-``make clock-ends-check`` (``scripts/check_clock_ends.tcl``) holds the routed tree to that aim, on the final database and its extracted parasitics with one corner loaded in each session. It takes the port registers of each clock, that is the first register behind each input and the last in front of each output, through buffers and inverters (and, for the three valid inputs, the AND gate of their synchronous reset), and sorts them by the edge of their port. Arrivals are taken midway between early and late, as for the port budgets. At each corner the west and east means must lie within 30 ps of each other, and the registers of one edge within 30 ps of one another. That is the smaller of the port skew allowance's two figures (5% of 888 ps is 44.4 ps). A registered port of the interface without its register fails the check, as does a port that the interface lacks. The insertion delay itself has no limit in the specification and is only printed. Note that the west side of ``ring_clk`` has just two registers, and one of them (behind ``ring_in_valid``) also drives ``ring_out_valid`` and counts at both ends, so a late east end of the ring shows only in part. ``make clock-ends-check-test`` puts three ``BUFx4`` cells, in memory only, ahead of the east port registers' clock pins, and the check must then fail on the means (+92.6 ps at SS on the nineteenth full pass). On the layout of the nineteenth full pass, with the trunk, it gave:
+``make clock-ends-check`` (``scripts/check_clock_ends.tcl``) holds the routed tree to that aim, on the final database and its extracted parasitics with one corner loaded in each session. It takes the port registers of each clock, that is the first register behind each input and the last in front of each output, through buffers and inverters (and, for the three valid inputs, the AND gate of their synchronous reset), and sorts them by the edge of their port. Arrivals are taken midway between early and late, as for the port budgets. At each corner the west and east means must lie within 30 ps of each other, and the registers of one edge within 30 ps of one another. That is the smaller of the port skew allowance's two figures (5% of 888 ps is 44.4 ps). A registered port of the interface without its register fails the check, as does a port that the interface lacks. The insertion delay itself has no limit in the specification and is only printed. Note that the west side of ``ring_clk`` has just two registers, and one of them (behind ``ring_in_valid``) also drives ``ring_out_valid`` and counts at both ends, so a late east end of the ring shows only in part. ``make clock-ends-check-test`` puts three ``BUFx4`` cells, in memory only, ahead of the east port registers' clock pins, and the check must then fail on the means (+93.3 ps at SS on the twenty-fourth full pass). On the layout of the twenty-fourth full pass, with the trunk, it gave:
 
 ============  ======  ====================  ==============  ==============  ====================  ===================
 clock         corner  registers west, east  west mean (ps)  east mean (ps)  east minus west (ps)  largest spread (ps)
 ============  ======  ====================  ==============  ==============  ====================  ===================
-``clk``       SS      96, 142               393.8           387.0           -6.9                  16.9
-``clk``       FF      96, 142               247.7           240.7           -6.9                  16.6
-``ring_clk``  SS      2, 18                 240.7           241.0           +0.3                  1.3
-``ring_clk``  FF      2, 18                 148.5           148.4           -0.2                  1.2
+``clk``       SS      102, 148              390.0           382.3           -7.7                  14.1
+``clk``       FF      102, 148              241.9           236.4           -5.5                  19.5
+``ring_clk``  SS      2, 18                 221.3           222.9           +1.6                  2.5
+``ring_clk``  FF      2, 18                 137.3           137.5           +0.2                  0.7
 ============  ======  ====================  ==============  ==============  ====================  ===================
 
 Placement

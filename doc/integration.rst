@@ -36,15 +36,15 @@ Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF in the constr
 Clock at each edge
 ------------------
 
-``clk`` runs at 1.125 GHz (888 ps) and ``ring_clk`` at 200 MHz, asynchronous to it. Inside the block the clock enters on the west edge and runs east in a trunk with balanced taps, so that the port registers of both short edges see the same mean arrival. Every port budget counts from that mean arrival, which is the insertion delay that the SoC's tree must allow for at each copy. The figures are from the routed layout of the nineteenth full pass, with extracted parasitics and one corner a session (``make clock-ends-check``):
+``clk`` runs at 1.125 GHz (888 ps) and ``ring_clk`` at 200 MHz, asynchronous to it. Inside the block the clock enters on the west edge and runs east in a trunk with balanced taps, so that the port registers of both short edges see the same mean arrival. Every port budget counts from that mean arrival, which is the insertion delay that the SoC's tree must allow for at each copy. The figures are from the routed layout of the twenty-fourth full pass, with extracted parasitics and one corner a session (``make clock-ends-check``):
 
 ============  ======  ==================  ==================  ========================
 clock         corner  west mean (ps)      east mean (ps)      largest spread at an edge
 ============  ======  ==================  ==================  ========================
-``clk``       SS      393.8               387.0               16.9 ps
-``clk``       FF      247.7               240.7               16.6 ps
-``ring_clk``  SS      240.7               241.0               1.3 ps
-``ring_clk``  FF      148.5               148.4               1.2 ps
+``clk``       SS      390.0               382.3               14.1 ps
+``clk``       FF      241.9               236.4               19.5 ps
+``ring_clk``  SS      221.3               222.9               2.5 ps
+``ring_clk``  FF      137.3               137.5               0.7 ps
 ============  ======  ==================  ==================  ========================
 
 Deliver ``clk`` to the four copies with matched insertion delay, so that the chained feedthrough and ring see the same clock at both sides of each abutment. A copy whose clock arrives late by ``t`` takes ``t`` from the budget of the copy west of it.
@@ -65,7 +65,7 @@ Releasing ``rst_n`` first also works: the core then waits for the next settings 
 Scan
 ----
 
-The block has 16 chains, from ``scan_in[15:0]`` on the west edge to ``scan_out[15:0]`` on the east edge. In ``shift`` both clocks run at 100 MHz, and ``scan_mode`` and ``scan_en`` are held at 1. Chains 0 to 14 are clocked by ``clk`` and chain 15, which holds every ``ring_clk`` flip-flop, by ``ring_clk``. The reset synchronizers are in no chain, and ``scan_mode`` holds their outputs released. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at each flip-flop, and the scan flush (``make scan-flush``) shifts through every chain with that in mind. In the nineteenth full pass the chains held:
+The block has 16 chains, from ``scan_in[15:0]`` on the west edge to ``scan_out[15:0]`` on the east edge. In ``shift`` both clocks run at 100 MHz, and ``scan_mode`` and ``scan_en`` are held at 1. Chains 0 to 14 are clocked by ``clk`` and chain 15, which holds every ``ring_clk`` flip-flop, by ``ring_clk``. The reset synchronizers are in no chain, and ``scan_mode`` holds their outputs released. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at each flip-flop, and the scan flush (``make scan-flush``) shifts through every chain with that in mind. In the twenty-fourth full pass the chains held:
 
 =======  ============  ==================
 chains   clock         flip-flops a chain
@@ -74,7 +74,7 @@ chains   clock         flip-flops a chain
 15       ``ring_clk``  329
 =======  ============  ==================
 
-If the four copies are chained through the abutments, chain ``i`` of the row is chain ``i`` of each copy in turn, about 3,200 flip-flops (1,316 for chain 15), and chain 15 stays on ``ring_clk`` throughout.
+If the four copies are chained through the abutments, chain ``i`` of the row is chain ``i`` of each copy in turn, about 4,040 flip-flops (1,316 for chain 15), and chain 15 stays on ``ring_clk`` throughout.
 
 Power
 -----
