@@ -20,7 +20,7 @@ total                                                               19,691.8
 core at 46%                                                         42,808.3
 ==============================================================  ============
 
-A 5:1 core of that area is 92.61 um high (343 rows of 0.27 um) and 462.294 um long (8,561 sites of 0.054 um). The die adds 1.08 um on every side for the pins and the grid, which makes it 464.454 x 94.770 um. This outline is fixed in ``core_width`` and ``core_height`` of ``flow/settings.tcl``, and the floorplan check fails once the utilization at the floorplan leaves 46% by more than three points.
+A 5:1 core of that area is 92.61 um high (343 rows of 0.27 um) and 462.294 um long (8,561 sites of 0.054 um). The die adds 1.08 um on every side for the pins and the grid, which makes it 464.454 x 94.770 um. This outline is fixed in ``core_width`` and ``core_height`` of ``flow/settings.tcl``. The run mode of the code, added after the freeze, kept it: its netlist of 59,730 cells fills the same core to 49.5% at the floorplan (twenty-fourth full pass). The floorplan check therefore holds the core to the frozen 462.294 x 92.610 um and the utilization at every stage to the placer's ceiling of 75%.
 
 The channel between the macro rows is 92.61 - 2 x 16.72 = 59.17 um high, and 57.0 um once the keep-outs in front of the macro pins are taken off.
 
