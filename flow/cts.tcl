@@ -35,6 +35,17 @@ proc pin_location {iterm} {
 # straight to logic (out_ready, the scan inputs).
 buffer_ports -inputs -outputs
 
+# The resets reach only the synchronizers' asynchronous clears, which buffer_ports leaves alone, and
+# a repair buffer stood behind them only by chance (none behind ring_rst_n in the twenty-fourth pass).
+foreach port {rst_n ring_rst_n} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    stop_flow "no net on port $port"
+  }
+  insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] -buffer_name ${port}_buffer \
+    -net_name ${port}_buffered
+}
+
 # The feedthrough's output buffers stand beside the last station rather than at the pins, so that
 # the run to the east edge lies on the port's net, which keeps to M6, and not on the way into a
 # buffer's pin, which may leave its layers.

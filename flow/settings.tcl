@@ -92,6 +92,8 @@ set scan_enable_port scan_en
 # nets reached 395 ps of slew at SS after extraction, against the limit of 320 ps.
 set scan_fanout 8
 set scan_buffer_master BUFx4_ASAP7_75t_R
+# buffer behind each reset port, as the constraints drive every port with BUFx4
+set port_buffer_cell BUFx4_ASAP7_75t_R
 set scan_no_chain_end {*meta*}
 # A scan hop from a register on a bus keeps to the bus's layers, so it must reach its next flop
 # within 6 um, well inside the 8.64 um under which the bus plan sets no layer rule. Stations are
