@@ -45,6 +45,8 @@ foreach port {rst_n ring_rst_n} {
   insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] -buffer_name ${port}_buffer \
     -net_name ${port}_buffered
 }
+# Timing repair removes buffers that no path needs, and these two stand on no timed path.
+set_dont_touch [get_cells {rst_n_buffer* ring_rst_n_buffer*}]
 
 # The feedthrough's output buffers stand beside the last station rather than at the pins, so that
 # the run to the east edge lies on the port's net, which keeps to M6, and not on the way into a
