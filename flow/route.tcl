@@ -26,13 +26,10 @@ source $flow_dir/bus_layers.tcl
 
 # global route
 # M2 and M3 carry the pin access of every cell in the channel, so they keep more room back than
-# the layers above. Judged on the congestion report of each run. Every overflow of the twentieth
-# to twenty-fifth passes was one track over the adjusted capacity of an M4 or M6 edge of 11 to 21
-# tracks that still had free tracks, and detailed routing ended clean each time, so the layers
-# above M3 keep back 15% rather than 20%, which returns that one track.
+# the layers above. Judged on the congestion report of each run.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
 global_route -congestion_report_file $layout_dir/5_1_congestion.rpt -congestion_iterations 100 -verbose
 write_stage 5_1_global_route
 
