@@ -70,16 +70,4 @@ foreach inst $macros {
     set keepout [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo}]]
   }
   odb::dbBlockage_create $block {*}$keepout
-
-  # Beyond the keep-out, a band held to a lower cell density. In every pass from the twentieth on,
-  # the few gcell edges that global routing left over their capacity lay within 3 um of a pin edge's
-  # keep-out, where the macros' own nets meet the channel's traffic.
-  lassign $keepout left bottom right top
-  set band [expr {round($pin_edge_band * $dbu)}]
-  if {$bottom < [$box yMin]} {
-    set relief [odb::dbBlockage_create $block $left [expr {$bottom - $band}] $right $bottom]
-  } else {
-    set relief [odb::dbBlockage_create $block $left $top $right [expr {$top + $band}]]
-  }
-  $relief setMaxDensity $pin_edge_band_density
 }

@@ -31,7 +31,7 @@ source $flow_dir/bus_layers.tcl
 # track over their adjusted capacity, each with free tracks, and 15% gave the best setup slack.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 global_route -congestion_report_file $layout_dir/5_1_congestion.rpt -congestion_iterations 100 -verbose
 write_stage 5_1_global_route
 

@@ -38,9 +38,6 @@ set macro_gap 0.288
 set line_store_x 0.000
 set coef_store_x [expr {4 * ($macro_length + $macro_gap)}]
 set macro_channel_halo 1.080
-# band in front of each keep-out held to a lower placement density, in um and percent
-set pin_edge_band 2.700
-set pin_edge_band_density 50
 set macro_north_orient R90
 set macro_south_orient R270
 
