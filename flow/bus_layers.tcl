@@ -318,6 +318,18 @@ foreach stage $feedthrough_stages {
   lappend sources {*}[register_outputs $stage]
 }
 add_bus_nets feedthrough [plan_range feedthrough] [repeater_nets_forward $sources]
+# The valid bit passes its reset gate on the way to the next station, where the forward trace
+# ends, so the nets back from every station register through buffers and inverters join too.
+set inputs {}
+foreach stage $feedthrough_stages {
+  foreach inst $stage {
+    set d_pin [$inst findITerm D]
+    if {$d_pin ne "NULL"} {
+      lappend inputs [$d_pin getNet]
+    }
+  }
+}
+add_bus_nets feedthrough [plan_range feedthrough] [repeater_nets_backward $inputs]
 
 set sources [port_nets $block ring_in_*]
 lappend sources {*}[register_outputs [registers_named $block u_ring_node.ring_out_*]]

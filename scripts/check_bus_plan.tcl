@@ -785,8 +785,22 @@ proc station_hop {bus sources station {span 0}} {
       set fault "$name: more than 16 buffers in a row"
     }
     set limit [expr {$span > 0 ? $span : max($far, 0.0) + $station_margin}]
-    foreach net $nets {
-      add_unit $bus [$net getName] [net_wire $net] $limit $fault
+    # A hop that passes a gate (the feedthrough's valid bit passes its reset gate) goes on past
+    # the end of the forward trace, so the nets back from each station register it reaches, through
+    # buffers and inverters, belong to the hop too.
+    set hop_nets [dict create]
+    foreach forward $nets {
+      dict set hop_nets [$forward getName] $forward
+    }
+    foreach inst [registers_ahead $net] {
+      if {[dict exists $members [$inst getName]]} {
+        foreach back [trace_backward [[$inst findITerm D] getNet]] {
+          dict set hop_nets [$back getName] $back
+        }
+      }
+    }
+    dict for {net_name hop_net} $hop_nets {
+      add_unit $bus $net_name [net_wire $hop_net] $limit $fault
     }
   }
   return [dict values $reached_all]
