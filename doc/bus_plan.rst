@@ -218,7 +218,7 @@ The check writes the figures of every bus net to ``check_bus_plan.nets.txt`` in 
 Results
 ~~~~~~~
 
-``make bus-plan-check-routed`` gives the figures below on the final DEF of the fifth full pass, where the router chose every layer itself, of the nineteenth, which has the layer ranges, the scan-hop handling and the clock trunk described above (``make signoff`` from a clean clone of commit e550129), and of the twenty-fourth, with the run mode of the code, the store read on M4 to M7 and the third way of stitching the scan chains (commit afd5455). Every net was found and routed in all three, and no station of the plan is bypassed.
+``make bus-plan-check-routed`` gives the figures below on the final DEF of the fifth full pass, where the router chose every layer itself, of the nineteenth, which has the layer ranges, the scan-hop handling and the clock trunk described above (``make signoff`` from a clean clone of commit e550129), and of the thirty-first, with the run mode of the code, the store read on M4 to M7, the third way of stitching the scan chains and the feedthrough's valid nets held past their reset gates (commit cf756b7). Every net was found and routed in all three, and no station of the plan is bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -226,60 +226,62 @@ Results
    * - bus
      - fifth pass: long east-west runs on the planned layers
      - nineteenth pass: on the planned layers
-     - twenty-fourth pass: on the planned layers
-     - twenty-fourth pass: longest drop, widest net (allowed)
+     - thirty-first pass: on the planned layers
+     - thirty-first pass: longest drop, widest net (allowed)
    * - feedthrough
      - 37.1% of 24,615 um (602 of 1,451 nets under 90%)
      - 100.0% of 30,832 um
-     - 100.0% of 30,389 um
-     - 7.1 um, 70.8 um (171.1)
+     - 100.0% of 30,920 um
+     - 7.6 um, 87.6 um (153.4)
    * - lane L
      - 87.2% of 3,839 um (30 of 248)
      - 100.0% of 4,089 um
-     - 100.0% of 2,993 um
-     - 17.1 um, 103.2 um (154.1)
+     - 100.0% of 2,938 um
+     - 19.5 um, 102.9 um (154.1)
    * - lane H
      - 84.6% of 3,669 um (33 of 227)
      - 100.0% of 3,644 um
-     - 100.0% of 3,006 um
-     - 13.2 um, 103.2 um (154.1)
+     - 100.0% of 3,055 um
+     - 13.4 um, 102.9 um (154.1)
    * - candidate lengths
      - 70.3% of 2,649 um (45 of 402)
      - 100.0% of 2,630 um
-     - 100.0% of 2,304 um
-     - 20.5 um, 31.2 um (154.1)
+     - 100.0% of 2,368 um
+     - 18.7 um, 31.4 um (154.1)
    * - candidate ladder
      - 53.7% of 670 um (22 of 121)
      - 100.0% of 1,499 um
-     - 100.0% of 1,047 um
-     - 6.0 um, 106.9 um (154.1)
+     - 100.0% of 1,011 um
+     - 6.7 um, 106.7 um (154.1)
    * - store read
      - 30.8% of 7,060 um (215 of 1,153)
      - 100.0% of 4,081 um (M4 only)
-     - 100.0% of 7,077 um (M4 and M6)
-     - 7.2 um, 59.2 um (154.1)
+     - 100.0% of 7,290 um (M4 and M6)
+     - 5.8 um, 59.2 um (154.1)
    * - ring
      - 55.2% of 6,416 um (89 of 212)
      - 100.0% of 7,190 um
-     - 100.0% of 7,443 um
+     - 100.0% of 7,436 um
      - 16.4 um, 113.5 um (380.5)
    * - configuration
      - 96.3% of 244 um (1 of 517)
      - 100.0% of 134 um
-     - 100.0% of 114 um
-     - 9.7 um, 69.5 um (not held)
+     - 100.0% of 102 um
+     - 11.2 um, 69.2 um (not held)
    * - scan chains
      - 66.9% of 5,904 um (71 of 13,913); 52 hops over their span
      - 80.5% of 2,597 um (17 of 13,776 under 90%); no hop over its span
-     - 98.0% of 2,338 um (2 of 17,453 under 90%); no hop over its span
-     - 15.8 um on M5 (limit 8.64 um), 100.5 um (139.4)
+     - 97.4% of 2,369 um (3 of 17,504 under 90%); no hop over its span
+     - 7.6 um on M5 (limit 8.64 um), 100.5 um (139.4)
 
-On the twenty-fourth pass the eight functional buses pass every item, and the scan chains still fail the layers and drops items, though by far less. The row stays open (``signoff/pending``).
+On the thirty-first pass the eight functional buses pass every item, and the scan chains pass the drops and span items but still fail the layers item, though by far less than before. The row stays open (``signoff/pending``).
 
 Three attempts were made at the scan chains' row, each after a pass that had failed it:
 
 1. A scan buffer on every bus net (ninth pass), so that a hop would leave the bus net at once. The buffer extended each bus net by its own wire, and every bus then failed its layers item. Taken back.
 2. A chain order that never ends on a feedthrough station (eighteenth pass), against the 23.6 um drop of the last hop to a ``scan_out`` buffer. More hops failed than before. Taken back.
-3. Stitching by hop cost (twenty-first pass on, kept). The cause of the failing hops was the order of the chains: each chain was a horizontal band ordered west to east, so every band that crossed the first feedthrough station left that station's last register straight across the 48 um of empty ground to the vertical lifting, on the feedthrough's own net, which keeps to M6. Each feedthrough station is now stitched as one run up and down its column, entered and left at the same end, and the bands are ordered by a cost that keeps every hop from a bus register short (floorplan notes, "Scan"). A functional net whose SI pin stands a column away from its other pins takes the scan range too. On the nineteenth pass's netlist this took the failing hops from 17 to 4 and passed the drops item. On the run-mode netlist it gave 2 hops under 90% and drops of 9.1 to 15.8 um on M5.
+3. Stitching by hop cost (twenty-first pass on, kept). The cause of the failing hops was the order of the chains: each chain was a horizontal band ordered west to east, so every band that crossed the first feedthrough station left that station's last register straight across the 48 um of empty ground to the vertical lifting, on the feedthrough's own net, which keeps to M6. Each feedthrough station is now stitched as one run up and down its column, entered and left at the same end, and the bands are ordered by a cost that keeps every hop from a bus register short (floorplan notes, "Scan"). A functional net whose SI pin stands a column away from its other pins takes the scan range too. On the nineteenth pass's netlist this took the failing hops from 17 to 4 and passed the drops item. On the run-mode netlist it gave 2 to 5 hops under 90%, and drops between 7.6 um (within the limit, thirtieth and thirty-first passes) and 15.8 um on M5 (twenty-first to thirty-first passes).
 
-What limits the result now is no longer the bus nets. The two hops under 90% are short legs of repair nets (the worst is 31.6 um on M6, from ``_1329_`` to ``rebuffer216``), and the longest drop is on the net into a hold buffer (``net9838`` to ``hold10336``, 15.8 um on M5), which the route stage's scan ranges did not reach. These were not traced further.
+What limits the result now is no longer the bus nets. The 3 hops under 90% on the thirty-first pass are short legs of repair and hold-buffer nets (the worst is 35.0 um on M6, from ``_1329_`` to ``rebuffer216``), which the route stage's scan ranges did not reach. These were not traced further.
+
+Until the thirtieth pass the check and the route stage traced a station hop forward through buffers and inverters only. The feedthrough's valid bit passes a reset gate on its way to the next station, so the nets behind that gate were neither measured nor given the feedthrough's layers. The check's own bad-input test picked such a net on the thirtieth pass, whose longest M6 run it had moved to M2, and the check did not see it. Both now also trace back from each station register through buffers and inverters. On the thirtieth pass the check then found 4 of the feedthrough's nets under 90% (52.8 um on M4), and on the thirty-first, with the route stage giving them their range, none.

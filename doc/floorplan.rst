@@ -20,7 +20,7 @@ total                                                               19,691.8
 core at 46%                                                         42,808.3
 ==============================================================  ============
 
-A 5:1 core of that area is 92.61 um high (343 rows of 0.27 um) and 462.294 um long (8,561 sites of 0.054 um). The die adds 1.08 um on every side for the pins and the grid, which makes it 464.454 x 94.770 um. This outline is fixed in ``core_width`` and ``core_height`` of ``flow/settings.tcl``. The run mode of the code, added after the freeze, kept it: its netlist of 59,730 cells fills the same core to 49.5% at the floorplan (twenty-fourth full pass). The floorplan check therefore holds the core to the frozen 462.294 x 92.610 um and the utilization at every stage to the placer's ceiling of 75%.
+A 5:1 core of that area is 92.61 um high (343 rows of 0.27 um) and 462.294 um long (8,561 sites of 0.054 um). The die adds 1.08 um on every side for the pins and the grid, which makes it 464.454 x 94.770 um. This outline is fixed in ``core_width`` and ``core_height`` of ``flow/settings.tcl``. The run mode of the code, added after the freeze, kept it: its netlist of 59,770 cells fills the same core to 49.5% at the floorplan (twenty-fourth to thirty-first full passes). The floorplan check therefore holds the core to the frozen 462.294 x 92.610 um and the utilization at every stage to the placer's ceiling of 75%.
 
 The channel between the macro rows is 92.61 - 2 x 16.72 = 59.17 um high, and 57.0 um once the keep-outs in front of the macro pins are taken off.
 
@@ -114,7 +114,7 @@ After a first global placement, ``flow/scan_stitch.tcl`` builds 16 chains by loc
 A scan hop that leaves a register on a long bus rides that bus's net, which the bus plan keeps to M5 to M7, so the hop itself must stay short. Ordered plainly west to east, every band that crossed the first feedthrough station left the station's last register for the vertical lifting, 48 um further east, on M6. The stitch therefore orders each band by a cost of its hops, in which a hop from a bus register (a station register, a bus source, or a register whose loads span more than 20 um) costs 50 times its length beyond 6 um, and any other hop beyond 8.64 um costs extra. Each feedthrough station leaves the bands and is stitched as one run up its column on every other register and back down on the rest, so that the run is entered and left at the same end and no hop leaves a station register for a far flip-flop. The run joins its chain where its entry and exit hops are cheapest, and the bands are cut again so that the chains keep equal counts. Where a long hop remains, a stretch of up to 40 flip-flops beside it is reversed if that lowers the cost. ``scan_chains.txt`` in the layout folder lists each chain's stations and every remaining long hop from a bus register. The route stage gives the scan chains' layers (M2 to M4) to every net that carries only a hop and, since a scan leg of its own decides the layers of a functional net whose SI pin stands a column away from its other pins, to such a net too.
 
 ======  ============  ================================
-chain   clock         flip-flops (twenty-fourth pass)
+chain   clock         flip-flops (thirty-first pass)
 ======  ============  ================================
 0-14    ``clk``       1,009 or 1,010 each, 15,138
 15      ``ring_clk``  329
@@ -150,15 +150,15 @@ The taps still differ after that, because some of them carry a large gated branc
 
 The tree builder's own balanced tree, which the flow used up to the tenth pass, gave a smaller spread at the fast corner (10 ps against 24 ps in trial runs from the fifth pass's placement), but 65 ps of clock slew at the SRAM pins against 27 ps for the trunk. The trunk costs about 600 more hold buffers (3,862 against 3,281 in the eleventh and tenth passes).
 
-``make clock-ends-check`` (``scripts/check_clock_ends.tcl``) holds the routed tree to that aim, on the final database and its extracted parasitics with one corner loaded in each session. It takes the port registers of each clock, that is the first register behind each input and the last in front of each output, through buffers and inverters (and, for the three valid inputs, the AND gate of their synchronous reset), and sorts them by the edge of their port. Arrivals are taken midway between early and late, as for the port budgets. At each corner the west and east means must lie within 30 ps of each other, and the registers of one edge within 30 ps of one another. That is the smaller of the port skew allowance's two figures (5% of 888 ps is 44.4 ps). A registered port of the interface without its register fails the check, as does a port that the interface lacks. The insertion delay itself has no limit in the specification and is only printed. Note that the west side of ``ring_clk`` has just two registers, and one of them (behind ``ring_in_valid``) also drives ``ring_out_valid`` and counts at both ends, so a late east end of the ring shows only in part. ``make clock-ends-check-test`` puts three ``BUFx4`` cells, in memory only, ahead of the east port registers' clock pins, and the check must then fail on the means (+93.3 ps at SS on the twenty-fourth full pass). On the layout of the twenty-fourth full pass, with the trunk, it gave:
+``make clock-ends-check`` (``scripts/check_clock_ends.tcl``) holds the routed tree to that aim, on the final database and its extracted parasitics with one corner loaded in each session. It takes the port registers of each clock, that is the first register behind each input and the last in front of each output, through buffers and inverters (and, for the three valid inputs, the AND gate of their synchronous reset), and sorts them by the edge of their port. Arrivals are taken midway between early and late, as for the port budgets. At each corner the west and east means must lie within 30 ps of each other, and the registers of one edge within 30 ps of one another. That is the smaller of the port skew allowance's two figures (5% of 888 ps is 44.4 ps). A registered port of the interface without its register fails the check, as does a port that the interface lacks. The insertion delay itself has no limit in the specification and is only printed. Note that the west side of ``ring_clk`` has just two registers, and one of them (behind ``ring_in_valid``) also drives ``ring_out_valid`` and counts at both ends, so a late east end of the ring shows only in part. ``make clock-ends-check-test`` puts three ``BUFx4`` cells, in memory only, ahead of the east port registers' clock pins, and the check must then fail on the means (+93.3 ps at SS on the twenty-fourth full pass; the test runs on every layout). On the layout of the thirty-first full pass, with the trunk, it gave:
 
 ============  ======  ====================  ==============  ==============  ====================  ===================
 clock         corner  registers west, east  west mean (ps)  east mean (ps)  east minus west (ps)  largest spread (ps)
 ============  ======  ====================  ==============  ==============  ====================  ===================
-``clk``       SS      102, 148              390.0           382.3           -7.7                  14.1
-``clk``       FF      102, 148              241.9           236.4           -5.5                  19.5
-``ring_clk``  SS      2, 18                 221.3           222.9           +1.6                  2.5
-``ring_clk``  FF      2, 18                 137.3           137.5           +0.2                  0.7
+``clk``       SS      102, 148              390.8           382.1           -8.7                  12.4
+``clk``       FF      102, 148              244.1           236.4           -7.7                  19.8
+``ring_clk``  SS      2, 18                 222.6           223.8           +1.2                  1.9
+``ring_clk``  FF      2, 18                 138.1           137.9           -0.2                  0.8
 ============  ======  ====================  ==============  ==============  ====================  ===================
 
 Placement

@@ -84,3 +84,47 @@ nineteenth_full_pass,cts,final,-24.9,-24.9,8.1,,,,9080.2,60740
 nineteenth_full_pass,global_route,final,11.5,0.0,8.1,2,,,9193.7,61937
 nineteenth_full_pass,final,final,22.8,0.0,8.0,,0,,9193.7,61937
 nineteenth_full_pass,signoff,final,30.1,,7.8,,0,0,9110.4,59080
+twentieth_pass_first_try,place,cts,13.748,0.000,0.115,,,,10455.0,68247
+twentieth_pass_first_try,cts,cts,25.4,0.0,7.9,,,,10843.7,71444
+twentieth_full_pass,place,final,20.188,0.000,0.531,,,,10432.6,68135
+twentieth_full_pass,cts,final,21.2,0.0,7.9,,,,10830.9,71289
+twentieth_full_pass,global_route,final,22.2,0.0,8.5,0,,,10974.7,72891
+twentieth_full_pass,final,final,26.8,0.0,8.9,,0,,10998.4,73190
+twentieth_full_pass,signoff,final,32.7,,5.0,,0,0,10915.1,70333
+twenty_first_full_pass,place,final,8.715,0.000,0.399,,,,10441.0,68173
+twenty_first_full_pass,cts,final,22.1,0.0,8.3,,,,10918.7,72643
+twenty_first_full_pass,global_route,final,19.7,0.0,8.5,2,,,11065.8,74276
+twenty_first_full_pass,final,final,21.3,0.0,5.7,,0,,11101.0,74721
+twenty_second_full_pass,place,final,-103.459,-7847.770,0.465,,,,10468.0,68447
+twenty_second_full_pass,cts,final,18.4,0.0,7.1,,,,10855.1,71335
+twenty_second_full_pass,global_route,final,15.9,0.0,8.6,2,,,11000.3,72955
+twenty_second_full_pass,final,final,12.5,0.0,5.0,,0,,11017.6,73181
+twenty_third_full_pass,place,final,-103.459,-7847.770,0.465,,,,10468.0,68447
+twenty_third_full_pass,cts,final,18.4,0.0,7.1,,,,10855.1,71335
+twenty_third_full_pass,global_route,final,16.7,0.0,8.2,1,,,10980.7,72932
+twenty_third_full_pass,final,final,16.4,0.0,6.8,,0,,11005.0,73240
+twenty_fourth_full_pass,place,final,23.703,0.000,1.409,,,,10455.7,68247
+twenty_fourth_full_pass,cts,final,18.6,0.0,8.0,,,,10950.3,72114
+twenty_fourth_full_pass,global_route,final,28.8,0.0,8.3,0,,,11104.6,73883
+twenty_fourth_full_pass,final,final,27.1,0.0,7.6,,0,,11104.6,73883
+twenty_fourth_full_pass,signoff,final,32.1,,7.5,,0,0,11021.3,71026
+twenty_fifth_full_pass,place,final,23.703,0.000,1.409,,,,10455.7,68247
+twenty_fifth_full_pass,cts,final,22.1,0.0,7.7,,,,10948.2,72187
+twenty_fifth_full_pass,global_route,final,22.2,0.0,8.4,3,,,11088.7,73778
+twenty_fifth_full_pass,final,final,25.9,0.0,7.9,,0,,11112.7,74090
+twenty_sixth_full_pass,place,final,23.703,0.000,1.409,,,,10455.7,68247
+twenty_sixth_full_pass,cts,final,27.4,0.0,7.3,,,,10943.7,72201
+twenty_sixth_full_pass,global_route,final,28.9,0.0,8.6,2,,,11098.5,73805
+twenty_sixth_full_pass,final,final,36.2,0.0,7.4,,0,,11098.5,73805
+twenty_seventh_full_pass,place,final,23.703,0.000,1.409,,,,10455.7,68247
+twenty_seventh_full_pass,cts,final,27.4,0.0,7.3,,,,10943.7,72201
+twenty_seventh_full_pass,global_route,final,28.9,0.0,8.3,1,,,11102.3,73827
+twenty_seventh_full_pass,final,final,36.4,0.0,8.4,,0,,11129.5,74184
+thirtieth_full_pass,place,final,23.703,0.000,1.409,,,,10455.7,68247
+thirtieth_full_pass,cts,final,27.4,0.0,7.3,,,,10943.7,72201
+thirtieth_full_pass,global_route,final,28.9,0.0,8.6,2,,,11098.5,73805
+thirtieth_full_pass,final,final,36.2,0.0,7.4,,0,,11098.5,73805
+thirty_first_full_pass,place,final,23.703,0.000,1.409,,,,10455.7,68247
+thirty_first_full_pass,cts,final,27.4,0.0,7.3,,,,10943.7,72201
+thirty_first_full_pass,global_route,final,25.6,0.0,8.0,1,,,11096.1,73823
+thirty_first_full_pass,final,final,32.2,0.0,6.4,,0,,11096.1,73823
