@@ -1,49 +1,70 @@
 # Cepheus-RCE
 
-Cepheus-RCE is the raw Bayer wavelet encoder of a cinema camera SoC, one copy for each 2,048-column stripe of an 8K sensor. It takes one 12-bit pixel a cycle at 1.125 GHz, splits the four colour planes, runs one vertical and four horizontal levels of reversible 5/3 lifting on each, measures every precinct (two plane rows of all four planes) at eleven candidate base indices, picks the finest that fits the frame's size budget, and sends the coded precinct as 64-bit words with valid and ready. A 72-bit statistics stream crosses the block in four cycles, and a register ring on its own 200 MHz clock sets it up. The block is flat in ASAP7, about 50,000 cells and 16 SRAM macros, on a 5:1 strip with pins on its short edges only.
+Cepheus-RCE is the raw Bayer wavelet encoder of a cinema camera SoC, one copy for each 2,048-column stripe of an 8K sensor. It takes one 12-bit pixel a cycle at 1.125 GHz, splits the four colour planes, runs one vertical and four horizontal levels of reversible 5/3 lifting on each, measures every precinct (two plane rows of all four planes) at eleven candidate base indices with an adaptive run-length Rice code, picks the finest that fits the frame's size budget, and sends the coded precinct as 64-bit words with valid and ready. A 72-bit statistics stream crosses the block in four cycles, and a register ring on its own 200 MHz clock sets it up. The block is flat in ASAP7, about 60,000 synthesized cells and 16 SRAM macros, on a 5:1 strip with pins on its short edges only.
 
 ![layout](runs/layout.png)
 
-The routed layout of the nineteenth full pass (commit e550129), without M1, M2, M5 and M6: line store (west) and coefficient store (middle) in two turned rows along the long edges, the logic in the channel between them, the bus stations as columns across it, the coder at the east end.
+The routed layout of the thirty-first full pass (the release), drawn by `flow/overview.py` from the final DEF (die 464.454 x 94.770 um, west on the left). Grey is the standard-cell density (fill, decap and tap cells left out, darker is denser). The blue blocks are the 16 SRAM macros in two rows along the long edges, the line store in the west and the coefficient store in the middle. The coloured columns are the station regions of the bus plan: red for the four feedthrough stations, orange for the three lane stations, green for the ladder station and purple for the lengths station. The thin lines are wires longer than 20 um on M4 (tan) and M6 (teal). The ticks on both short edges are the pins, coloured by interface.
 
 ## Status
 
-The sign-off command passes. `make signoff`, run as one command in a fresh clone of commit e550129, rebuilt the design from synthesis to GDS and ended the whole sign-off with **SIGNOFF PASS** (29 checks passed, none failed: lock, function, timing in both modes at every corner, electrical, power, IR drop, equivalence with the RTL, crossings, placement, grid, macros, routing, DRC, LVS and the record of the main figures). The excerpt is in `runs/nineteenth_pass_signoff.txt`. `runs/signoff.csv` holds the figures recorded on the thirteenth full pass, which the nineteenth pass matched within the 2% of the record check.
+This is the release 1.0 candidate. Its layout is the thirty-first full pass, which `make signoff` rebuilds from a clean clone (the flow repeats exactly at a fixed thread count). The sign-off of the thirty-first pass on the checks that give the recorded figures (`signoff run --record` with bench, size, placement, electrical, slack, corners, power, routing, constraints, exceptions, clocks, goals and rebuilt) passed every one of them, and its figures are in `runs/signoff.csv`. The twenty-fourth pass, one step earlier, had the whole sign-off and passed every check but `electrical` (a reset port without a buffer, fixed since). The verdicts of `make signoff` in a fresh clone of this commit and of `signoff run --release` on the same build are recorded in `runs/release_signoff.txt` and in this README once those runs end.
 
-One item of the project's own checks stays open, listed in `signoff/pending` with its figures, so `make signoff` itself ends with an error after the sign-off's PASS:
+Two items of the project's own checks stay open, listed in `signoff/pending` with their figures, so the design is not fully signed off:
 
-- **Bus plan, scan chains' row.** The routed bus-plan check holds every bus of the plan to its layers, drops and spans. The eight functional buses pass every item. 17 of 13,776 scan hops have under 90% of their long east-west wire on M2 and M4, because they hang on bus nets that keep to M5 to M7 (ten on the feedthrough, crossing a gap between flip-flops on M6), and the last hop of one chain, from a feedthrough station register to its `scan_out` buffer, drops 23.6 um on M7. Every scan hop stays within its span. The causes and the runs are in `doc/bus_plan.rst` and the run records.
+- **Bus plan, scan chains' row.** 3 of 17,504 scan hops have under 90% of their long east-west wire on M2 and M4 (97.4% of all such wire is on plan). They are short legs of repair nets, the worst 35.0 um on M6. The drops and span items pass, and the eight functional buses pass every item. Three attempts at this row, and what limits it now, are in `doc/bus_plan.rst`.
+- **Global-route overflow.** Global routing ends with one gcell edge one track over its adjusted capacity, with free tracks, in front of the north macros' keep-outs, after the first route and again after repair. The router stops there, and detailed routing ends with no violation. The settings that were tried are in the run records (`runs/twentieth_to_thirty_first_passes.rst`).
 
-The other eleven own checks pass on the same layout: the committed supply points against the floorplan, the floorplan and scan targets at the floorplan, placement and final stages, the clock arrival at both ends (west and east port registers within 6.9 ps at both corners), scan flush through all 16 chains and the four-state reset check on the final netlist, and the bad-input test of every other check, the bus-plan check's included. The supply points' own bad-input test (`make supply-points-check-test`, one point dropped from a copy) was added after that run and was seen to fail the comparison on the same layout.
+The layout reads a view of the SRAM with a notch of room around each pin, written from the kit's view at every build (floorplan notes, "Pin access"). The macro that is finally used must leave the same room (integration notes).
 
-The layout reads a view of the SRAM with a notch of room around each pin, written from the kit's view at every build (floorplan notes, "Pin access"); the kit's view leaves no access to a turned macro's pins that the deck accepts. The macro that is finally used must leave the same room.
-
-Closed: the specification and interface, the reference model, the RTL of every unit at full size with eleven candidates (frozen; the outline below is derived from it), the testbench (twelve runs, all passing, coverage 99.5% of lines and 98.9% of branches, mutants caught 100% and 90%), the constraints of both modes, the flow from synthesis to GDS with the designed clock trunk and the bus layers, the scan chains, and CI.
+Closed: the specification and interface, with the run mode of the code and its review; the reference model; the RTL of every unit at full size with eleven candidates; the testbench (twelve runs, all passing); the constraints of both modes; the flow from synthesis to GDS with the designed clock trunk, the bus layers read from the bus plan and the scan stitching; the hand-off views with their checks; and CI.
 
 ## Targets
 
-Figures are from the sign-off and own checks of the nineteenth full pass (`make signoff` on commit e550129) unless the last column says otherwise.
+Figures are from the thirty-first full pass (its sign-off with `--record`, and its own checks) unless the last column says otherwise.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 888 ps, setup slack at least 0 | +30.1 ps worst setup slack, both modes, all corners | sign-off `slack` |
-| hold | at least 0, 10 ps uncertainty | +7.8 ps worst hold slack | sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C | 888 ps, setup slack at least 0 | +39.4 ps worst setup slack, both modes, all corners | sign-off `slack` |
+| hold | at least 0, 10 ps uncertainty | +5.8 ps worst hold slack | sign-off `slack` |
 | throughput | 1 pixel a cycle, sustained | 1.000 pixel a cycle | bench `workload` |
-| frame size | 98% to 100% of target | 98.80% | bench `workload` |
+| frame size | 98% to 100% of target | 99.12% | bench `workload` |
 | rate loop | at most 10 cycles | 8 cycles | bench `workload` (`LOOP_MAX`) |
 | feedthrough | at most 4 cycles | 4 cycles | bench `workload` |
-| cells | about 50,000 planned, 100,000 ceiling | 49,970 synthesized, 49,889 logic cells and 59,080 placed cells after layout | sign-off `size`, `placement` |
-| SLVT share | at most 35% of cells | 5.6% of 61,937 cells (taps included, fill apart) | `make floorplan-check-final` |
-| starting utilization | 46% | 45.7% at the floorplan, 47.7% final | `make floorplan-check`, sign-off `placement` |
-| outline | 5:1 strip, pins on the short edges | core 462.294 x 92.610 um, die 464.454 x 94.770 um | sign-off `placement`, floorplan check |
-| static IR drop | at most 3% a rail | 0.56% | sign-off `ir` |
-| power on the workload | (none) | 107 mW, SRAMs at 2 mW each, estimate | sign-off `power` |
+| cells | about 50,000 planned, 100,000 ceiling | 59,770 synthesized, 70,966 placed cells after layout | sign-off `size`, `placement` |
+| SLVT share | at most 35% of cells | 6.6% of 73,823 cells (taps included, fill apart) | `make floorplan-check-final` |
+| starting utilization | 46%, outline fixed at the RTL freeze | 45.7% at the freeze; 49.5% at the floorplan with the run mode, 52.2% final | floorplan notes, sign-off `placement` |
+| outline | 5:1 strip, pins on the short edges | core 462.294 x 92.610 um, die 464.454 x 94.770 um | sign-off `goals`, floorplan check |
+| static IR drop | at most 3% a rail | 0.63% (twenty-fourth pass) | sign-off `ir` |
+| power on the workload | (none) | 111 mW, SRAMs at 2 mW each, estimate | sign-off `power` |
 | routing layers | signals on M1 to M7 | M1 to M7, no router marker | sign-off `routing` |
-| port skew, clock slew | 5% of the period or 30 ps; 60 ps | 15.0 ps; 31.9 ps | sign-off `clocks` |
-| clock at both ends | same mean arrival at the west and east port registers | east minus west -6.9 ps at SS and at FF | `make clock-ends-check` |
-| bus plan | routed design held to the plan | 8 functional buses pass every item; scan chains fail layers and drops (open) | `make bus-plan-check-routed` |
+| port skew, clock slew | 5% of the period or 30 ps; 60 ps | 15.4 ps; 28.2 ps | sign-off `clocks` |
+| clock at both ends | same mean arrival at the west and east port registers | east minus west -8.7 ps at SS, -7.7 ps at FF | `make clock-ends-check` |
+| bus plan | routed design held to the plan | 8 functional buses pass every item; scan chains fail the layers item (open) | `make bus-plan-check-routed` |
 
 Figures that rest on the SRAM's typical-only view (paths through it, its power) are estimates.
+
+## The code
+
+Each band of each plane row is coded with its own Rice parameter, and aligned groups of coefficients whose length adapts per band are flagged with one bit, 0 when the whole group quantizes to zero (specification, section 4). A decoder can predict every flag position from what it has already decoded, so the bands still decode in lane order. The coder reads the flags from a 60-position look-ahead over the stored precinct, and the estimator counts the same bits causally at every candidate. The change was reviewed against the requirements by working concrete cases (design review, rows S9 to S15).
+
+| figure | plain Rice code | with the zero groups | from |
+|---|---|---|---|
+| words a precinct, workload scene at base index 20 / 40 | 327.4 / 165.5 | 338.6 / 74.4 | `model/model_runs.py --compare` |
+| words a precinct, smooth gradient at base index 20 / 40 | 164.9 / 151.2 | 60.6 / 46.6 | `model/model_runs.py --compare` |
+| words a precinct, flat frame at any base index | 131 | 25 | `model/model_runs.py --compare` |
+| synthesized cells, flip-flops | 49,970, 12,327 | 59,770, 15,471 | synthesis of the nineteenth and thirty-first passes |
+| SLVT share after layout | 5.6% | 6.6% | `make floorplan-check-final` |
+| rate loop, throughput | 8 cycles, 1 pixel a cycle | 8 cycles, 1 pixel a cycle | bench `workload` |
+| bits of both lanes at one position | at most 54, one 64-bit word | at most 56, one 64-bit word | specification 4.4 |
+
+A plain Rice code cannot bring a precinct below 131 words, so a flat or dark frame, or any target under about one bit a coefficient, used to be met only by escapes. With the zero groups a precinct of zeros costs 25 words. On detailed content the flags cost a little (the workload at base index 20 is 3.4% dearer), because a coded group carries its flag as overhead.
+
+## Hand-off
+
+`make handoff` writes the views that chip integration receives into `build/handoff/`, from the final database: the GDS as signed off, a LEF abstract (pins on their own layers, obstruction over the whole block on M1 to M7), Liberty models at SS, TT and FF in `func` (each written in a session of its own, without the clock port's driving cell), the final netlist with and without supply pins, the SPEF, one SDC for each mode that reads alone, the pin order of both short edges, and the bus plan of the routed design. The LEF, the Liberty models and the pin order are also committed in `handoff/` as release views, and the sign-off's `rebuilt` check compares them with the views just built. `handoff/README.rst` describes each view, and `doc/integration.rst` gives the abutment of the four copies, the budgets at each edge, the clock, resets, scan, power and the SRAM access that the layout assumes.
+
+`make handoff-checks` runs one check for each view, each with a test on a broken copy that must fail: the LEF against the final DEF, the Liberty pins against the LEF and the netlist, the Liberty setup, hold and clock-to-output against flat timing of the routed design at each corner (within tolerances derived in `handoff/README.rst`), each SDC read alone against the sign-off's slack and endpoints, the pin order against the LEF, and the copies against the layout.
 
 ## Documents
 
@@ -51,11 +72,12 @@ Figures that rest on the SRAM's typical-only view (paths through it, its power) 
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | what the block computes and how it is built: geometry, wavelet, slot order, quantizer, code, rate control, cadence, units, memories, clocks and resets, floorplan, budgets |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, the ring packet, the coded stream, resets and stall limits |
-| [doc/floorplan.rst](doc/floorplan.rst) | outline, macro rows, pins, power grid and supply points, stations |
-| [doc/bus_plan.rst](doc/bus_plan.rst) | every bus longer than a third of the strip, with its stations, layers and latency |
-| [doc/design_review.rst](doc/design_review.rst) | the faults found in the plan, their fixes and the tests that cover them |
+| [doc/floorplan.rst](doc/floorplan.rst) | outline, macro rows, pins, power grid and supply points, stations, clock trunk, scan |
+| [doc/bus_plan.rst](doc/bus_plan.rst) | every bus longer than a third of the strip, with its stations, layers and latency; the routed check reads its tables |
+| [doc/design_review.rst](doc/design_review.rst) | the faults found in the plan and in the run mode, their fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
-| [tb/README.rst](tb/README.rst) | the testbench's twelve runs |
+| [handoff/README.rst](handoff/README.rst) | the hand-off views and their checks |
+| [tb/README.rst](tb/README.rst) | the testbench's twelve runs, the unit benches, the mutants and the netlist checks |
 | [model/README.rst](model/README.rst) | the bit-exact reference model and its checks |
 | [runs/](runs/) | the run table and the records of the runs that decided something |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and which runs each step |
@@ -64,6 +86,6 @@ Figures that rest on the SRAM's typical-only view (paths through it, its power) 
 
 The test command is `bash .ci/run`, which runs `make ci`: the testbench with its coverage and mutants, synthesis, the layout through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed design and the floorplan check. It ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds the design from a clean checkout to GDS, runs the whole sign-off and then the project's own checks (`make own-checks`: supply points, floorplan at every stage, bus plan, clock ends, scan flush and reset check, each with its test on a bad input), and fails if any of them does. Other targets: `make synth`, `make place`, `make final` (routed layout and GDS), `make floorplan-check`, `make bus-plan-check`, `make bus-plan-check-routed`, `make clock-ends-check`, `make eq-synth`, `make eq-placed`, `make scan-flush`, `make reset-check`, `make outline`.
+`make signoff` rebuilds the design from a clean checkout to GDS, builds the hand-off views, runs the whole sign-off, then the project's own checks (`make own-checks`: supply points, floorplan at every stage, bus plan, clock ends, scan flush and reset check, each with its test on a bad input) and the checks of the views (`make handoff-checks`), and fails if any of them does. Other targets: `make synth`, `make place`, `make final` (routed layout, GDS and pictures), `make handoff`, `make floorplan-check`, `make bus-plan-check`, `make bus-plan-check-routed`, `make clock-ends-check`, `make eq-synth`, `make eq-placed`, `make scan-flush`, `make reset-check`, `make outline`.
 
-The build needs the ASAP7 platform of the installed OpenROAD flow scripts (`$FLOW_HOME`), KLayout, Verilator, Python 3 with NumPy, and the installed `signoff` command, which is this project's sign-off: only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools are named in `tools/`, which is the only place to change when a tool changes.
+The build needs the ASAP7 platform of the installed OpenROAD flow scripts (`$FLOW_HOME`), KLayout with its Python module, Verilator, Python 3 with NumPy, and the installed `signoff` command, which is this project's sign-off: only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools are named in `tools/`, which is the only place to change when a tool changes.
