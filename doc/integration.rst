@@ -108,4 +108,6 @@ What rests on estimates
 Open items
 ----------
 
-- Bus plan, scan chains' row: a few scan hops run on upper layers because they share bus nets that keep to M5 to M7, and the routed check fails that row (bus plan, "Results"). The chains shift correctly (scan flush) and meet timing in ``shift``.
+- Bus plan, scan chains' row: 3 of 17,504 scan hops have under 90% of their long east-west wire on M2 and M4 (bus plan, "Results"). They are legs of repair nets. The chains shift correctly (scan flush) and meet timing in ``shift``.
+- Global routing ends with one gcell edge one track over its adjusted capacity in front of the north macros' keep-outs. Detailed routing is clean, so the layout is not affected, but the flow's own criterion is not met (run records).
+- The testbench's known misses and the two surviving mutants, with the reasons why no legal stimulus shows them, are listed in the testbench notes.
