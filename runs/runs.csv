@@ -128,3 +128,4 @@ thirty_first_full_pass,place,final,23.703,0.000,1.409,,,,10455.7,68247
 thirty_first_full_pass,cts,final,27.4,0.0,7.3,,,,10943.7,72201
 thirty_first_full_pass,global_route,final,25.6,0.0,8.0,1,,,11096.1,73823
 thirty_first_full_pass,final,final,32.2,0.0,6.4,,0,,11096.1,73823
+thirty_first_full_pass,signoff,final,39.4,,5.8,,0,0,11012.8,70966

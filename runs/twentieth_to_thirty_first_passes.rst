@@ -75,10 +75,26 @@ figure                     value
 synthesized cells          59,770 (15,471 registers)
 placed cells               73,823 with taps
 utilization at floorplan   49.5%
-final utilization          @@P31UTIL@@
+final utilization          52.2%
 setup, hold (flow, final)  +32.2 ps, +6.4 ps
 global-route overflow      1, 1
 router markers             0
 =========================  =============================
 
 Its sign-off, run with ``--record`` in the same clone on the checks that give the recorded figures, wrote ``signoff.csv``. The twenty-fourth pass had the whole sign-off, which passed every check but ``electrical``: ``ring_rst_n`` reached its synchronizer with no buffer, since ``buffer_ports`` leaves ports alone that reach only asynchronous clears, and a repair buffer had stood there by chance before. The clock tree stage now puts a buffer behind each reset port and keeps it from repair (twenty-sixth pass on).
+
+Release build
+-------------
+
+``make signoff``, run as one command in a fresh clone of commit 29719cf, rebuilt the layout of the thirty-first pass byte for byte (the same final DEF) and ended the sign-off with SIGNOFF PASS (30 checks passed). ``signoff run --release`` on the same build ended SIGNOFF PASS as well. The own checks passed but the routed bus-plan check (scan chains' row), and the checks of the hand-off views all passed. The excerpts are in ``release_signoff.txt``.
+
+=========================  =============================
+figure                     release build
+=========================  =============================
+setup, hold (sign-off)     +39.4 ps, +5.8 ps
+placed cells (sign-off)    70,966, taps apart
+cell area                  11,012.8 um2
+static IR drop             0.60%
+power on the workload      111.2 mW
+port skew, clock slew      15.4 ps, 28.2 ps
+=========================  =============================

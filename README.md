@@ -8,20 +8,30 @@ The routed layout of the thirty-first full pass (the release), drawn by `flow/ov
 
 ## Status
 
-This is the release 1.0 candidate. Its layout is the thirty-first full pass, which `make signoff` rebuilds from a clean clone (the flow repeats exactly at a fixed thread count). The sign-off of the thirty-first pass on the checks that give the recorded figures (`signoff run --record` with bench, size, placement, electrical, slack, corners, power, routing, constraints, exceptions, clocks, goals and rebuilt) passed every one of them, and its figures are in `runs/signoff.csv`. The twenty-fourth pass, one step earlier, had the whole sign-off and passed every check but `electrical` (a reset port without a buffer, fixed since). The verdicts of `make signoff` in a fresh clone of this commit and of `signoff run --release` on the same build are recorded in `runs/release_signoff.txt` and in this README once those runs end.
+Release 1.0 is commit 29719cf (tag `v1.0`). On that commit, `make signoff`, run as one command in a fresh clone with the build folder under `/var/cache`, rebuilt the design from synthesis to GDS (the same layout as the thirty-first full pass, byte for byte), built the hand-off views, and ended the whole sign-off with **SIGNOFF PASS** (30 checks passed, none failed; frozen, antenna, levels and faults not applicable). `signoff run --release` on the same build ended **SIGNOFF PASS (30 passed)**. The excerpts are in `runs/release_signoff.txt`, and `runs/signoff.csv` holds the recorded figures of the thirty-first pass, which the release run matched. Commits after 29719cf change only documents and records.
 
-Two items of the project's own checks stay open, listed in `signoff/pending` with their figures, so the design is not fully signed off:
+The design is signed off by the sign-off command, but not fully, because two items of the project's own criteria stay open. Both are listed in `signoff/pending` with their figures, and `make signoff` therefore exits with an error after the sign-off's PASS (the routed bus-plan check fails):
 
 - **Bus plan, scan chains' row.** 3 of 17,504 scan hops have under 90% of their long east-west wire on M2 and M4 (97.4% of all such wire is on plan). They are short legs of repair nets, the worst 35.0 um on M6. The drops and span items pass, and the eight functional buses pass every item. Three attempts at this row, and what limits it now, are in `doc/bus_plan.rst`.
 - **Global-route overflow.** Global routing ends with one gcell edge one track over its adjusted capacity, with free tracks, in front of the north macros' keep-outs, after the first route and again after repair. The router stops there, and detailed routing ends with no violation. The settings that were tried are in the run records (`runs/twentieth_to_thirty_first_passes.rst`).
 
+The other own checks pass on the same build (12 of the 13 own checks passed, and the one that failed is the bus-plan check above), and so do the checks of the hand-off views (12 passed, 0 failed).
+
+The requirements' three exit criteria, on this build:
+
+| criterion | result |
+|---|---|
+| flat sign-off is clean against the targets | met: SIGNOFF PASS in `make signoff` and in `signoff run --release` |
+| the 32-row workload at one pixel a cycle, with the frame inside its size window | 1.000 pixel a cycle, 4,060 of 4,096 words (99.12%, window 98.4% to 100%), bench `workload` |
+| the routed design matches the bus plan | the eight functional buses match it in every item; the scan chains' row does not (above) |
+
 The layout reads a view of the SRAM with a notch of room around each pin, written from the kit's view at every build (floorplan notes, "Pin access"). The macro that is finally used must leave the same room (integration notes).
 
-Closed: the specification and interface, with the run mode of the code and its review; the reference model; the RTL of every unit at full size with eleven candidates; the testbench (twelve runs, all passing); the constraints of both modes; the flow from synthesis to GDS with the designed clock trunk, the bus layers read from the bus plan and the scan stitching; the hand-off views with their checks; and CI.
+Closed: the specification and interface, with the run mode of the code and its review; the reference model; the RTL of every unit at full size with eleven candidates; the testbench (twelve runs, all passing on the RTL and both netlists); the constraints of both modes; the flow from synthesis to GDS with the designed clock trunk, the bus layers read from the bus plan and the scan stitching; the hand-off views with their checks; and CI (`bash .ci/run` on a clean clone of 29719cf with an empty HOME: 6 passed, 0 failed).
 
 ## Targets
 
-Figures are from the thirty-first full pass (its sign-off with `--record`, and its own checks) unless the last column says otherwise.
+Figures are from the release build (`make signoff` on commit 29719cf, the layout of the thirty-first full pass) unless the last column says otherwise.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -35,7 +45,7 @@ Figures are from the thirty-first full pass (its sign-off with `--record`, and i
 | SLVT share | at most 35% of cells | 6.6% of 73,823 cells (taps included, fill apart) | `make floorplan-check-final` |
 | starting utilization | 46%, outline fixed at the RTL freeze | 45.7% at the freeze; 49.5% at the floorplan with the run mode, 52.2% final | floorplan notes, sign-off `placement` |
 | outline | 5:1 strip, pins on the short edges | core 462.294 x 92.610 um, die 464.454 x 94.770 um | sign-off `goals`, floorplan check |
-| static IR drop | at most 3% a rail | 0.63% (twenty-fourth pass) | sign-off `ir` |
+| static IR drop | at most 3% a rail | 0.60% (VDD 0.604%, VSS 0.597%) | sign-off `ir` |
 | power on the workload | (none) | 111 mW, SRAMs at 2 mW each, estimate | sign-off `power` |
 | routing layers | signals on M1 to M7 | M1 to M7, no router marker | sign-off `routing` |
 | port skew, clock slew | 5% of the period or 30 ps; 60 ps | 15.4 ps; 28.2 ps | sign-off `clocks` |
