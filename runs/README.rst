@@ -3,20 +3,20 @@ Run records
 
 ``runs.csv`` holds one row for each stage that a layout run reached, and one ``signoff`` row for each run that had the whole sign-off. The records beside it (``*.rst``) say what each group of runs changed and what it decided, with short excerpts of the sign-off reports in ``*_signoff.txt``.
 
-======================  =============================================================================================
-column                  contents
-======================  =============================================================================================
-``run``                 the run's name, as used in the records
-``stage``               ``place``, ``cts``, ``global_route``, ``final`` (the flow's own report of that stage), or ``signoff``
-``reached``             the last stage that the run reached
-``setup_wns_ps``        worst setup slack over both modes and the slow and fast corners, in ps
-``setup_tns_ps``        total negative setup slack, in ps (the sign-off does not report it)
-``hold_wns_ps``         worst hold slack, in ps
-``overflow``            global-route overflow taken into detailed routing, in tracks (global-route rows only)
-``router_markers``      the detailed router's own violation markers after the last routing pass
-``signoff_drc_markers`` markers of the sign-off's DRC deck in judged rules, in its sampled windows (``signoff`` rows only)
-``cell_area_um2``       standard-cell area, in um2
-``cells``               placed standard cells
-======================  =============================================================================================
+=======================  =============================================================================================
+column                   contents
+=======================  =============================================================================================
+``run``                  the run's name, as used in the records
+``stage``                ``place``, ``cts``, ``global_route``, ``final`` (the flow's own report of that stage), or ``signoff``
+``reached``              the last stage that the run reached
+``setup_wns_ps``         worst setup slack over both modes and the slow and fast corners, in ps
+``setup_tns_ps``         total negative setup slack, in ps (the sign-off does not report it)
+``hold_wns_ps``          worst hold slack, in ps
+``overflow``             global-route overflow taken into detailed routing, in tracks (global-route rows only; 0 where no congestion report was written)
+``router_markers``       the detailed router's own violation markers after the last routing pass
+``signoff_drc_markers``  markers of the sign-off's DRC deck in judged rules, in its sampled windows (``signoff`` rows only)
+``cell_area_um2``        standard-cell area, in um2
+``cells``                placed standard cells
+=======================  =============================================================================================
 
 An empty field means that the stage's report did not give the figure. The ``signoff`` rows take slack, area and cells from the sign-off's own report. Its cell count leaves out the tap cells, which the flow's rows include (59,080 against 61,937 on the nineteenth pass, which placed 2,857 taps). Neither counts filler or decap cells.
