@@ -12,7 +12,7 @@ column                   contents
 ``setup_wns_ps``         worst setup slack over both modes and the slow and fast corners, in ps
 ``setup_tns_ps``         total negative setup slack, in ps (the sign-off does not report it)
 ``hold_wns_ps``          worst hold slack, in ps
-``overflow``             global-route overflow taken into detailed routing, in tracks (global-route rows only; 0 where no congestion report was written)
+``overflow``             overflow at the end of the first global route, in tracks (global-route rows only; 0 where the route wrote no congestion report)
 ``router_markers``       the detailed router's own violation markers after the last routing pass
 ``signoff_drc_markers``  markers of the sign-off's DRC deck in judged rules, in its sampled windows (``signoff`` rows only)
 ``cell_area_um2``        standard-cell area, in um2
