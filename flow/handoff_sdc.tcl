@@ -26,12 +26,12 @@ set sdc_channel [open $sdc_file]
 set sdc_lines [split [string trimright [read $sdc_channel] "\n"] "\n"]
 close $sdc_channel
 
-set helper ""
+set arrival_script ""
 set port_clocks [dict create]
 set port_groups [dict create]
 foreach line $sdc_lines {
   if {[regexp {^\s*source\s+(\S+)\s*$} $line -> file]} {
-    set helper $file
+    set arrival_script $file
   } elseif {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {
     dict set port_clocks $name $clock
   } elseif {[regexp {^\s*set\s+(\w+)\s+(\[get_\w+\s.*\])\s*$} $line -> name query]} {
@@ -39,14 +39,14 @@ foreach line $sdc_lines {
   }
 }
 
-# The helper's reference pins are taken once the tree's latencies count.
+# The arrival script's reference pins are taken once the tree's latencies count.
 set ::clock_tree_built 1
 if {[dict size $port_clocks] > 0} {
-  if {$helper eq ""} {
-    stop_handoff "$sdc_file calls at_mean_arrival without sourcing its helper"
+  if {$arrival_script eq ""} {
+    stop_handoff "$sdc_file calls at_mean_arrival without sourcing its arrival script"
   }
-  require_files [list $helper]
-  source $helper
+  require_files [list $arrival_script]
+  source $arrival_script
 }
 
 # Each reference pin's distance from its clock's mean arrival at every corner goes to the work folder,
@@ -84,7 +84,7 @@ set replacements [concat {*}[lsort -decreasing -command {apply {{a b} {
   expr {[string length [lindex $a 0]] - [string length [lindex $b 0]]}
 }}} [lmap {key value} $replacements { list $key $value }]]]
 
-# The SDC's own lines go through with the variables written out. The helper's source line gives way
+# The SDC's own lines go through with the variables written out. The arrival script's source line gives way
 # to the propagated clocks that it sets behind a tree.
 set out [open $out_file w]
 puts $out "# Written by flow/handoff_sdc.tcl from the committed $mode constraints, with the reference pins of the final layout"

@@ -8,7 +8,7 @@ The routed layout of the thirty-first full pass (the release), drawn by `flow/ov
 
 ## Status
 
-Release 1.0 is commit 29719cf (tag `v1.0`). On that commit, `make signoff`, run as one command in a fresh clone with the build folder under `/var/cache`, rebuilt the design from synthesis to GDS (the same layout as the thirty-first full pass, byte for byte), built the hand-off views, and ended the whole sign-off with **SIGNOFF PASS** (30 checks passed, none failed; frozen, antenna, levels and faults not applicable). `signoff run --release` on the same build ended **SIGNOFF PASS (30 passed)**. The excerpts are in `runs/release_signoff.txt`, and `runs/signoff.csv` holds the recorded figures of the thirty-first pass, which the release run matched. Commits after 29719cf change only documents and records.
+Release 1.0 is commit 29719cf (tag `v1.0`). On that commit, `make signoff`, run as one command in a fresh clone with the build folder under `/var/cache`, rebuilt the design from synthesis to GDS (the same layout as the thirty-first full pass, byte for byte), built the hand-off views, and ended the whole sign-off with **SIGNOFF PASS** (30 checks passed, none failed; frozen, antenna, levels and faults not applicable). `signoff run --release` on the same build ended **SIGNOFF PASS (30 passed)**. The excerpts are in `runs/release_signoff.txt`, and `runs/signoff.csv` holds the recorded figures of the thirty-first pass, which the release run matched. Commits after 29719cf change only documents and records, and the name of one variable in the hand-off SDC writer (`flow/handoff_sdc.tcl`), whose SDC files stay byte for byte the same on the release build.
 
 The design is signed off by the sign-off command, but not fully, because two items of the project's own criteria stay open. Both are listed in `signoff/pending` with their figures, and `make signoff` therefore exits with an error after the sign-off's PASS (the routed bus-plan check fails):
 
