@@ -116,6 +116,10 @@ def case_list():
             (natural(607), default_settings()),
             (natural(1, 12), default_settings(height=12, target=260, delta=6, base=60)),
             (natural(1, 12), default_settings(height=12, target=570, delta=8, base=60)),
+            # Precinct 0 gets 286 words, one under candidate 1's cost of 287, and candidate 1's last
+            # position (4,095) adds bits that cross a word boundary: had candidate 1's cost left
+            # them out, it would fit and be picked for candidate 2 (test_model.py, "last position").
+            (natural(46, 8), default_settings(height=8, target=571)),
         ],
         "markers": [(natural(701), default_settings())],
         "toggle": [(natural(801), default_settings())],

@@ -193,13 +193,15 @@ def rice_step(q, k):
     return length, k_next
 
 
-def measure(lanes, bases, weights):
+def measure(lanes, bases, weights, last_position=False):
     """Body bits of each precinct at each base index, counted causally.
 
     lanes is (precincts, 2, 4096), bases (precincts, candidates). Returns the
     bits, the quantized magnitudes, the k before every coefficient and the size
     of the group that opens at it (0 where none opens), the last three in band
-    layout (precincts, candidates, lane, plane, level, 512).
+    layout (precincts, candidates, lane, plane, level, 512). With last_position,
+    it also returns the bits that both lanes' last position (4,095: plane 3,
+    level 0, index 511) adds, as (precincts, candidates).
     """
     magnitude = np.abs(lanes)[:, :, BAND_POSITION]
     steps = band_steps(weights, bases)
@@ -231,6 +233,8 @@ def measure(lanes, bases, weights):
         in_group = np.where(zeros_so_far, np.where(value == 0, 0, earlier + length), length)
         cost = np.where(inside, in_group, length) + opening
         bits += np.where(valid, cost, 0)
+        if t == 511:
+            last_bits = np.where(valid, cost, 0)[..., 3, 0].sum(axis=-1)
         zeros_so_far &= value == 0
         k = np.where(valid, k_next, k)
 
@@ -239,6 +243,8 @@ def measure(lanes, bases, weights):
         grown = np.where(zeros_so_far, np.minimum(order + 1, limit), np.maximum(order - 1, 1))
         order = np.where(closing, grown, order)
         inside &= ~closing
+    if last_position:
+        return bits.sum(axis=(2, 3, 4)), q, k_trace, group_trace, last_bits
     return bits.sum(axis=(2, 3, 4)), q, k_trace, group_trace
 
 

@@ -823,6 +823,42 @@ def test_cases():
     return f"largest k {largest}, {escapes} escape codewords, {groups[True]} zero and {groups[False]} coded groups"
 
 
+def last_position_choice(pixels, settings, candidates, cut):
+    """Precinct 0's candidate from its costs, and from the same costs with candidate cut's leaving out the
+    bits of the last position (4,095), as a cost register that missed the precinct's last addition gives."""
+    lanes = model.transform(pixels)
+    first = model.ladder_start(settings.base, candidates, settings.delta)
+    bases = np.array([[first + j * settings.delta for j in range(candidates)]])
+    bits, _, _, _, last = model.measure(lanes[:1], bases, settings.weights, last_position=True)
+    available = settings.target // settings.precincts + settings.target % settings.precincts
+    costs = 1 + (bits[0] + 63) // 64
+    short = costs.copy()
+    short[cut] = 1 + (bits[0, cut] - last[0, cut] + 63) // 64
+
+    def finest(values):
+        fits = np.nonzero(values <= available)[0]
+        return int(fits[0]) if fits.size else -1
+
+    return finest(costs), finest(short)
+
+
+def check_last_position(pixels, settings, cut):
+    chosen, short = last_position_choice(pixels, settings, gen_cases.BUILT_CANDIDATES, cut)
+    result = model.encode_frame(pixels, settings, gen_cases.BUILT_CANDIDATES)
+    if result.precincts[0].choice != chosen:
+        raise AssertionError(f"precinct 0 picks candidate {result.precincts[0].choice}, the costs give {chosen}")
+    if chosen == short:
+        raise AssertionError(f"precinct 0 picks candidate {chosen} with or without the last position's bits "
+                             f"in candidate {cut}'s cost")
+    return f"precinct 0 picks candidate {chosen}, and {short} without the last position's bits in candidate {cut}'s cost"
+
+
+def test_last_position():
+    # frame 4 of the smalltarget case, built for candidate 1
+    pixels, settings = gen_cases.case_list()["smalltarget"][4]
+    return check_last_position(pixels, settings, 1)
+
+
 # Broken inputs: every check must fail on its own
 
 def bad_inputs():
@@ -899,6 +935,11 @@ def bad_inputs():
         first = model.encode_frame(runs[0], run_settings(), 8)
         check_unique(runs, [(first.words, first.last)] * 2, run_settings())
 
+    def last_position():
+        # frame 2 of the smalltarget case, whose choice does not rest on the last position
+        frame_pixels, frame_settings = gen_cases.case_list()["smalltarget"][2]
+        check_last_position(frame_pixels, frame_settings, 1)
+
     def case():
         settings_list, case_pixels, lines, meta = read_case("workload")
         lines = list(lines)
@@ -908,13 +949,15 @@ def bad_inputs():
     return {"inverse": inverse, "column state": column_state, "range": range_,
             "lane order": lane_order, "decode": decode, "window": window, "costs": costs,
             "body bits": body_bits, "causal count": causal, "case": case, "unique decoding": unique,
-            "unique decoding, run frames": unique_runs, "run situations": features}
+            "unique decoding, run frames": unique_runs, "run situations": features,
+            "last position": last_position}
 
 
 TESTS = {"inverse": test_inverse, "column state": test_column_state, "range": test_range,
          "lane order": test_lane_order, "decode": test_decode, "window": test_window,
          "costs": test_costs, "causal count": test_causal, "cases": test_cases,
-         "unique decoding": test_unique_decoding, "run situations": test_features}
+         "unique decoding": test_unique_decoding, "run situations": test_features,
+         "last position": test_last_position}
 
 
 def main(argv):
