@@ -16,7 +16,7 @@ ROUTE_STAGE_TCL := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/trace.
   tools/layout_hooks.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 $(eval $(call content_stamp,cts,$(PLACED_DEF) flow/cts.tcl $(ROUTE_STAGE_TCL)))
-$(eval $(call content_stamp,route,$(LAYOUT_DIR)/4_cts.def flow/route.tcl flow/bus_layers.tcl doc/bus_plan.rst $(ROUTE_STAGE_TCL)))
+$(eval $(call content_stamp,route,$(LAYOUT_DIR)/4_cts.def flow/route.tcl flow/scan_legs.tcl flow/bus_layers.tcl doc/bus_plan.rst $(ROUTE_STAGE_TCL)))
 $(eval $(call content_stamp,eco,$(LAYOUT_DIR)/5_route.def flow/eco.tcl flow/bus_layers.tcl doc/bus_plan.rst $(ROUTE_STAGE_TCL)))
 $(eval $(call content_stamp,final,$(LAYOUT_DIR)/5_eco.def flow/finish.tcl $(ROUTE_STAGE_TCL)))
 $(eval $(call content_stamp,gds,$(FINAL_DEF) flow/gds.py))

@@ -50,6 +50,8 @@ repair_timing -setup -setup_margin $setup_margin
 source $flow_dir/scan_hops.tcl
 scan_hops_direct
 repair_timing -hold -hold_margin $hold_margin
+source $flow_dir/scan_legs.tcl
+scan_legs_pull
 detailed_placement
 check_placement -verbose
 # Nets that the repair split with slew buffers come out without their bus's layers, so the
