@@ -142,7 +142,36 @@ proc is_repeater_cell {inst} {
   return [expr {$inputs == 1 && $outputs == 1}]
 }
 
-# nets from the given ones on through buffers and inverters
+# A net that leads to SI pins alone, through buffers and inverters, is a scan leg: it carries no
+# bus's signal, so it takes the scan chains' range even where a bus net drives it through a hold
+# buffer, and the forward trace of a bus stops there.
+proc scan_leg_net {net {depth 0}} {
+  if {$depth > 16 || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" && [is_register $inst]} {
+      continue
+    }
+    if {![is_repeater_cell $inst]} {
+      return 0
+    }
+    foreach output [output_nets $inst] {
+      if {![scan_leg_net $output [expr {$depth + 1}]]} {
+        return 0
+      }
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
+# nets from the given ones on through buffers and inverters, short of scan legs
 proc repeater_nets_forward {nets} {
   set found [dict create]
   set frontier $nets
@@ -155,7 +184,11 @@ proc repeater_nets_forward {nets} {
       dict set found [$net getName] $net
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [is_repeater_cell [$iterm getInst]]} {
-          lappend next {*}[output_nets [$iterm getInst]]
+          foreach output [output_nets [$iterm getInst]] {
+            if {![scan_leg_net $output]} {
+              lappend next $output
+            }
+          }
         }
       }
     }

@@ -558,8 +558,36 @@ proc is_repeater {inst} {
   return [dict get $repeater_masters $name]
 }
 
-# Nets from a net on through buffers and inverters, the pins where they end, and whether the
-# trace came to an end
+# A net that leads to SI pins alone, through buffers and inverters, is a scan leg: it carries no
+# bus's signal, so the scan chains' row measures it and no bus does (bus plan, "Scan chains").
+proc scan_leg {net {depth 0}} {
+  if {$depth > 16 || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" && [is_register $inst]} {
+      continue
+    }
+    if {![is_repeater $inst]} {
+      return 0
+    }
+    foreach output [output_nets $inst] {
+      if {![scan_leg $output [expr {$depth + 1}]]} {
+        return 0
+      }
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
+# Nets from a net on through buffers and inverters, short of scan legs, the pins where they end,
+# and whether the trace came to an end
 proc trace_forward {net} {
   set nets {}
   set ends {}
@@ -574,7 +602,11 @@ proc trace_forward {net} {
         }
         set inst [$iterm getInst]
         if {[is_repeater $inst]} {
-          lappend next {*}[output_nets $inst]
+          foreach output [output_nets $inst] {
+            if {![scan_leg $output]} {
+              lappend next $output
+            }
+          }
         } else {
           lappend ends $iterm
         }
