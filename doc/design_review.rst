@@ -56,7 +56,7 @@ The plan was reviewed twice before the RTL was written, by reading it against th
      - The bus table missed the candidate lengths and the ladder, which are long buses inside the rate loop, and named vertical layers for east-west runs.
      - moderate
      - Bus plan corrected (the bus plan).
-     - bus-plan check on the placed design (stations, widths, places) and on the routed one (layers, drops, spans), both reading the bus plan's own tables: on the thirty-first full pass every functional bus passes; the scan chains' row does not (3 of 17,504 hops under 90% on M2 and M4), so this row stays open
+     - bus-plan check on the placed design (stations, widths, places) and on the routed one (layers, drops, spans), both reading the bus plan's own tables: on the thirty-second full pass every bus passes every item, the scan chains included (100.0% of their long east-west wire on M2 and M4)
    * - R10
      - The SRAM's typical-only view, derated by 10%, understates its SS delay (about 320 ps against 240 ps).
      - minor

@@ -111,7 +111,7 @@ Right after the floorplan is set, ``flow/scan_swap.tcl`` replaces every ``DFFHQN
 
 After a first global placement, ``flow/scan_stitch.tcl`` builds 16 chains by location. The ``clk`` flip-flops are sorted by height and cut into 15 bands of nearly equal count, and each band becomes one chain from its ``scan_in`` pin on the west edge to its ``scan_out`` pin on the east edge, mostly west to east. Chain 15 takes the ``ring_clk`` flip-flops, in columns 8.64 um wide. Each flip-flop's QN drives the next SI, so every chain inverts at every flip-flop. No chain ends on the first stage of a synchronizer. ``scan_en`` then reaches the SE pins and the clock gates' test enables through a buffer tree of ``BUFx4`` cells with a fanout of 8, built from the same placement. Flip-flops move in the timing-driven placement that follows, so the chains are stitched again, in the same way, once it is done.
 
-A scan hop that leaves a register on a long bus rides that bus's net, which the bus plan keeps to M5 to M7, so the hop itself must stay short. Ordered plainly west to east, every band that crossed the first feedthrough station left the station's last register for the vertical lifting, 48 um further east, on M6. The stitch therefore orders each band by a cost of its hops, in which a hop from a bus register (a station register, a bus source, or a register whose loads span more than 20 um) costs 50 times its length beyond 6 um, and any other hop beyond 8.64 um costs extra. Each feedthrough station leaves the bands and is stitched as one run up its column on every other register and back down on the rest, so that the run is entered and left at the same end and no hop leaves a station register for a far flip-flop. The run joins its chain where its entry and exit hops are cheapest, and the bands are cut again so that the chains keep equal counts. Where a long hop remains, a stretch of up to 40 flip-flops beside it is reversed if that lowers the cost. ``scan_chains.txt`` in the layout folder lists each chain's stations and every remaining long hop from a bus register. The route stage gives the scan chains' layers (M2 to M4) to every net that carries only a hop and, since a scan leg of its own decides the layers of a functional net whose SI pin stands a column away from its other pins, to such a net too.
+A scan hop that leaves a register on a long bus rides that bus's net, which the bus plan keeps to M5 to M7, so the hop itself must stay short. Ordered plainly west to east, every band that crossed the first feedthrough station left the station's last register for the vertical lifting, 48 um further east, on M6. The stitch therefore orders each band by a cost of its hops, in which a hop from a bus register (a station register, a bus source, or a register whose loads span more than 20 um) costs 50 times its length beyond 6 um, and any other hop beyond 8.64 um costs extra. Each feedthrough station leaves the bands and is stitched as one run up its column on every other register and back down on the rest, so that the run is entered and left at the same end and no hop leaves a station register for a far flip-flop. The run joins its chain where its entry and exit hops are cheapest, and the bands are cut again so that the chains keep equal counts. Where a long hop remains, a stretch of up to 40 flip-flops beside it is reversed if that lowers the cost. ``scan_chains.txt`` in the layout folder lists each chain's stations and every remaining long hop from a bus register. The route stage gives the scan chains' layers (M2 to M4) to every net that carries only a hop and, since a scan leg of its own decides the layers of a functional net whose SI pin stands a column away from its other pins, to such a net too. After the repair on global routes, a hold or rebuffering repeater that drives nothing but the way to an SI pin goes beside the driver of the net that it hangs on (``flow/scan_legs.tcl``), so that the hop's length lies on the repeater's own net, which keeps to the scan chains' layers (bus plan, "Layers in the flow").
 
 ======  ============  ================================
 chain   clock         flip-flops (thirty-first pass)

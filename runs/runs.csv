@@ -129,3 +129,6 @@ thirty_first_full_pass,cts,final,27.4,0.0,7.3,,,,10943.7,72201
 thirty_first_full_pass,global_route,final,25.6,0.0,8.0,1,,,11096.1,73823
 thirty_first_full_pass,final,final,32.2,0.0,6.4,,0,,11096.1,73823
 thirty_first_full_pass,signoff,final,39.4,,5.8,,0,0,11012.8,70966
+thirty_second_full_pass,global_route,final,20.7,0.0,5.8,2,,,11084.7,73796
+thirty_second_full_pass,final,final,28.7,0.0,8.2,,0,,11108.3,74108
+thirty_second_full_pass,signoff,final,37.3,,8.1,,0,0,11025.0,71251

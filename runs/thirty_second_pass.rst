@@ -1,0 +1,42 @@
+Thirty-second full pass: the scan chains' row closed
+====================================================
+
+The thirty-first pass left one row of the bus plan open: 3 of 17,504 scan hops had under 90% of their long east-west wire on M2 and M4. All three ran from a functional or bus net to a hold or rebuffering repeater that drives nothing but the way to one SI pin, and repair had placed each repeater near its SI pin, so the long part of the hop lay on the net that the repeater hangs on, on M6 (bus plan, "Results", fourth attempt).
+
+The pass took the build folder of the release build (synthesis to the clock tree of the thirty-first pass, which a clean build rebuilds byte for byte) and ran the route stage onward with eight threads on the two changes below, then ``make bus-plan-check-routed``, ``make handoff``, the whole sign-off with ``--record``, ``make own-checks`` and ``make handoff-checks``. Stage figures are in ``runs.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - 1
+     - After the repair on global routes, a repeater that drives only a scan leg goes beside the driver of the net that it hangs on.
+     - 181 repeaters moved, the farthest 49.0 um. 1 hop under 90%: ``net10443``, 13.2 um on M6, the output of a hold buffer behind a feedthrough net, which the feedthrough's trace reached through the buffer and held to M5 to M7.
+   * - 2
+     - A net that leads to SI pins alone is a scan leg: every bus's trace stops in front of it, in the flow and in the check, and it takes the scan chains' range.
+     - Every row of the bus plan passes every item; the scan chains have 100.0% of 2,399 um on M2 and M4. Setup +28.7 ps, hold +8.2 ps (flow report).
+
+Run 2 is the thirty-second pass. Its global routing ended with 2 gcell edges one track over their adjusted capacity after the first route (one on M4, one on M6) and 1 after repair, on M4 at (119.7, 74.1) um, 1.2 um in front of the keep-out of the north line store's third macro, with free tracks (the thirty-first pass: 1 and 1). The edge lies in a column of the M5 supply straps, where the via stacks from the M2 rails up to M5 leave M4 pads at every rail, so that gcells there have 16 tracks of horizontal capacity where their neighbours have 20. The edge after repair on the thirty-first pass lay in such a column too, its edge after the first route did not. Detailed routing ended with no violation. The overflow item stays open.
+
+The same pass also ran the testbench's new frame 4 of ``smalltarget``, which catches mutant 91 (testbench notes).
+
+=========================  =============================
+figure                     thirty-second pass
+=========================  =============================
+setup, hold (flow, final)  +28.7 ps, +8.2 ps
+setup, hold (sign-off)     +37.3 ps, +8.1 ps
+global-route overflow      2, 1
+router markers             0
+placed cells (sign-off)    71,251, taps apart
+cell area (sign-off)       11,025.0 um2
+static IR drop             0.60%
+power on the workload      111.2 mW
+port skew, clock slew      15.3 ps, 28.2 ps
+mutants                    30 of 30, 18 of 20
+own checks                 13 of 13
+hand-off checks            12 of 12
+=========================  =============================
+
+The sign-off ended SIGNOFF PASS (29 checks passed; frozen, antenna, levels, faults and record not applicable, the last because ``--record`` wrote the figures to ``signoff.csv`` instead of comparing them).
