@@ -559,7 +559,7 @@ proc is_repeater {inst} {
 }
 
 # A net that leads to SI pins alone, through buffers and inverters, is a scan leg: it carries no
-# bus's signal, so the scan chains' row measures it and no bus does (bus plan, "Scan chains").
+# bus's signal, so the scan chains' row measures it and no bus does (bus plan, "Layers in the flow").
 proc scan_leg {net {depth 0}} {
   if {$depth > 16 || [llength [$net getBTerms]] > 0} {
     return 0
