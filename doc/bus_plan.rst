@@ -213,7 +213,7 @@ The span margin covers the two station columns, since a register may stand anywh
 
 The share on plan leaves room for a detour around a blockage without letting the bulk of a net leave the plan. A net that falls under it is listed with its layers, so that the flow can be given layer limits for it.
 
-The check writes the figures of every bus net to ``check_bus_plan.nets.txt`` in the layout folder (scan hops only where they break a rule). It has two tests of its own, and ``make bus-plan-check-test`` runs both. The first (``make bus-plan-table-test``) runs the check on the routed design with copies of this document. In one copy the store read's layers are changed from M4-M7 to M5-M7, and the test passes only when the check fails the store read's layers item. In the other the feedthrough's layers cell reads ``M5 to M7``, and the test passes only when the check stops with ``FAIL bus_plan_table`` on that row. The second breaks four feedthrough nets in a copy of the routed DEF, one for each item (a long M6 run moved to M2, a run drawn 200 um long, an 80 um run on M5, and a net without wire), and passes only when the check fails with each of the four nets named.
+The check writes the figures of every bus net to ``check_bus_plan.nets.txt`` in the layout folder (scan hops only where they break a rule). It has two tests of its own, and ``make bus-plan-check-test`` runs both. The first (``make bus-plan-table-test``) runs the check on the routed design with copies of this document. In one copy the store read's layers are changed from M4-M7 to M5-M7, and the test passes only when the check fails the store read's layers item. In the other the feedthrough's layers cell reads ``M5 to M7``, and the test passes only when the check stops with ``FAIL bus_plan_table`` on that row. The second breaks four feedthrough nets in a copy of the routed DEF, one for each item (a long M6 run moved to M2, a run drawn 200 um long, an 80 um run on M5, and a net without wire), and passes only when the check fails with each of the four nets named. Neither test has a broken case for the scan-leg rule (a scan leg stops a bus's trace and is measured by the scan chains' row alone), so a fault in that rule would show only as a changed figure of the scan row or of a bus.
 
 Results
 ~~~~~~~

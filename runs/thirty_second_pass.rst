@@ -18,7 +18,9 @@ The pass took the build folder of the release build (synthesis to the clock tree
      - A net that leads to SI pins alone is a scan leg: every bus's trace stops in front of it, in the flow and in the check, and it takes the scan chains' range.
      - Every row of the bus plan passes every item; the scan chains have 100.0% of 2,399 um on M2 and M4. Setup +28.7 ps, hold +8.2 ps (flow report).
 
-Run 2 is the thirty-second pass. Its global routing ended with 2 gcell edges one track over their adjusted capacity after the first route (one on M4, one on M6) and 1 after repair, on M4 at (119.7, 74.1) um, 1.2 um in front of the keep-out of the north line store's third macro, with free tracks (the thirty-first pass: 1 and 1). The edge lies in a column of the M5 supply straps, where the via stacks from the M2 rails up to M5 leave M4 pads at every rail, so that gcells there have 16 tracks of horizontal capacity where their neighbours have 20. The edge after repair on the thirty-first pass lay in such a column too, its edge after the first route did not. Detailed routing ended with no violation. The overflow item stays open.
+Run 2 is the thirty-second pass. Its global routing ended with 2 gcell edges one track over their adjusted capacity after the first route (one on M4, one on M6) and 1 after repair, on M4 at (119.7, 74.1) um, 1.2 um in front of the keep-out of the north line store's third macro, with free tracks (the thirty-first pass: 1 and 1). The edge lies in a column of the M5 supply straps, where the via stacks from the M2 rails up to M5 leave M4 pads at every rail, so that gcells there have 16 tracks of horizontal capacity where their neighbours have 20. The edge after repair on the thirty-first pass lay in such a column too, its edge after the first route did not. Detailed routing ended with no violation.
+
+One more run (not kept) followed the sources of the overflowing edges, four of which were leaf nets of the scan enable's buffer tree. Those nets are constant in both modes and local, so the route stage gave them M2 and M3 alone (run 2 with ``set_net_routing -layers M2-M3`` on ``scan_enable_0_*``, six threads, route stage only). M4 was then clear, but M2 took 14% more demand and overflowed instead: 1 edge after the first route and 1 after repair, at (260.5, 74.1) um and (260.5, 74.7) um, again in the rows just in front of a north keep-out (of the coefficient store's third macro). Of the overflowing edges of the thirty-first pass, the thirty-second and this run, all but one lie in the band from about 70 to 75.9 um, below the north keep-outs, where the north macros' pin nets turn from M5 to the horizontal layers. The other (M6, at (291.3, 57.0) um, after the first route of the thirty-second pass) lies in the middle of the channel and was gone after repair. The overflow item stays open.
 
 The same pass also ran the testbench's new frame 4 of ``smalltarget``, which catches mutant 91 (testbench notes).
 
@@ -40,3 +42,8 @@ hand-off checks            12 of 12
 =========================  =============================
 
 The sign-off ended SIGNOFF PASS (29 checks passed; frozen, antenna, levels, faults and record not applicable, the last because ``--record`` wrote the figures to ``signoff.csv`` instead of comparing them).
+
+Release build 1.1
+-----------------
+
+``make signoff``, run as one command in a fresh clone of commit 992511c with the build folder under ``/var/cache``, rebuilt the layout of the thirty-second pass byte for byte (the same final DEF; the stages up to the clock tree are those of the thirty-first pass) in 42 minutes, and ended the sign-off with SIGNOFF PASS (30 checks passed, the record among them at 20 of 20 figures). The own checks passed, 13 of 13, and the checks of the hand-off views, 12 of 12, so ``make signoff`` ended without an error. ``signoff run --release`` on the same build ended SIGNOFF PASS (30 passed). The excerpts of both runs are in ``release_signoff.txt``, written by ``scripts/release_excerpts.sh`` from their logs; those of release 1.0 are in ``release_1_0_signoff.txt``.

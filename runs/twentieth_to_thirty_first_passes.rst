@@ -86,7 +86,7 @@ Its sign-off, run with ``--record`` in the same clone on the checks that give th
 Release build
 -------------
 
-``make signoff``, run as one command in a fresh clone of commit 29719cf, rebuilt the layout of the thirty-first pass byte for byte (the same final DEF) and ended the sign-off with SIGNOFF PASS (30 checks passed). ``signoff run --release`` on the same build ended SIGNOFF PASS as well. The own checks passed but the routed bus-plan check (scan chains' row), and the checks of the hand-off views all passed. The excerpts are in ``release_signoff.txt``.
+``make signoff``, run as one command in a fresh clone of commit 29719cf, rebuilt the layout of the thirty-first pass byte for byte (the same final DEF) and ended the sign-off with SIGNOFF PASS (30 checks passed). ``signoff run --release`` on the same build ended SIGNOFF PASS as well. The own checks passed but the routed bus-plan check (scan chains' row), and the checks of the hand-off views all passed. The excerpts are in ``release_1_0_signoff.txt``.
 
 =========================  =============================
 figure                     release build
