@@ -4,18 +4,15 @@ Cepheus-RCE is the raw Bayer wavelet encoder of a cinema camera SoC, one copy fo
 
 ![layout](runs/layout.png)
 
-The routed layout of the thirty-first full pass (the release), drawn by `flow/overview.py` from the final DEF (die 464.454 x 94.770 um, west on the left). Grey is the standard-cell density (fill, decap and tap cells left out, darker is denser). The blue blocks are the 16 SRAM macros in two rows along the long edges, the line store in the west and the coefficient store in the middle. The coloured columns are the station regions of the bus plan: red for the four feedthrough stations, orange for the three lane stations, green for the ladder station and purple for the lengths station. The thin lines are wires longer than 20 um on M4 (tan) and M6 (teal). The ticks on both short edges are the pins, coloured by interface.
+The routed layout of the thirty-second full pass (release 1.1), drawn by `flow/overview.py` from the final DEF (die 464.454 x 94.770 um, west on the left). Grey is the standard-cell density (fill, decap and tap cells left out, darker is denser). The blue blocks are the 16 SRAM macros in two rows along the long edges, the line store in the west and the coefficient store in the middle. The coloured columns are the station regions of the bus plan: red for the four feedthrough stations, orange for the three lane stations, green for the ladder station and purple for the lengths station. The thin lines are wires longer than 20 um on M4 (tan) and M6 (teal). The ticks on both short edges are the pins, coloured by interface.
 
 ## Status
 
-Release 1.0 is commit 29719cf (tag `v1.0`). On that commit, `make signoff`, run as one command in a fresh clone with the build folder under `/var/cache`, rebuilt the design from synthesis to GDS (the same layout as the thirty-first full pass, byte for byte), built the hand-off views, and ended the whole sign-off with **SIGNOFF PASS** (30 checks passed, none failed; frozen, antenna, levels and faults not applicable). `signoff run --release` on the same build ended **SIGNOFF PASS (30 passed)**. The excerpts are in `runs/release_signoff.txt`, and `runs/signoff.csv` holds the recorded figures of the thirty-first pass, which the release run matched. Commits after 29719cf change only documents and records, and the name of one variable in the hand-off SDC writer (`flow/handoff_sdc.tcl`), whose SDC files stay byte for byte the same on the release build.
+Release 1.1 is commit 992511c (tag `v1.1`). On that commit, `make signoff`, run as one command in a fresh clone with the build folder under `/var/cache`, rebuilt the design from synthesis to GDS (the layout of the thirty-second full pass, byte for byte), built the hand-off views, and ended the whole sign-off with **SIGNOFF PASS** (30 checks passed, none failed; frozen, antenna, levels and faults not applicable). The project's own checks then passed, 13 of 13, and so did the checks of the hand-off views, 12 of 12, so `make signoff` ended without an error. `signoff run --release` on the same build ended **SIGNOFF PASS (30 passed)**. The excerpts are in `runs/release_signoff.txt`, and `runs/signoff.csv` holds the recorded figures of the thirty-second pass, which the release run matched. Commits after 992511c change only documents and records, one comment in the routed bus-plan check, and add the script that writes the release excerpts. Release 1.0 (commit 29719cf, tag `v1.0`) had the scan chains' row of the bus plan open and mutant 91 surviving; both are closed in 1.1 (bus plan, "Results"; testbench notes).
 
-The design is signed off by the sign-off command, but not fully, because two items of the project's own criteria stay open. Both are listed in `signoff/pending` with their figures, and `make signoff` therefore exits with an error after the sign-off's PASS (the routed bus-plan check fails):
+The design is signed off by the sign-off command, but not fully, because one item of the project's own flow criteria stays open, listed in `signoff/pending` with its figures:
 
-- **Bus plan, scan chains' row.** 3 of 17,504 scan hops have under 90% of their long east-west wire on M2 and M4 (97.4% of all such wire is on plan). They are short legs of repair nets, the worst 35.0 um on M6. The drops and span items pass, and the eight functional buses pass every item. Three attempts at this row, and what limits it now, are in `doc/bus_plan.rst`.
-- **Global-route overflow.** Global routing ends with one gcell edge one track over its adjusted capacity, with free tracks, in front of the north macros' keep-outs, after the first route and again after repair. The router stops there, and detailed routing ends with no violation. The settings that were tried are in the run records (`runs/twentieth_to_thirty_first_passes.rst`).
-
-The other own checks pass on the same build (12 of the 13 own checks passed, and the one that failed is the bus-plan check above), and so do the checks of the hand-off views (12 passed, 0 failed).
+- **Global-route overflow.** Global routing ends with gcell edges one track over their adjusted capacity, with free tracks: two after the first route and one after repair, in front of the north macros' keep-outs, where the macros' pin nets turn onto the horizontal layers. The router stops there, and detailed routing ends with no violation. The settings and changes that were tried are in the run records (`runs/twentieth_to_thirty_first_passes.rst`, `runs/thirty_second_pass.rst`).
 
 The requirements' three exit criteria, on this build:
 
@@ -23,34 +20,34 @@ The requirements' three exit criteria, on this build:
 |---|---|
 | flat sign-off is clean against the targets | met: SIGNOFF PASS in `make signoff` and in `signoff run --release` |
 | the 32-row workload at one pixel a cycle, with the frame inside its size window | 1.000 pixel a cycle, 4,060 of 4,096 words (99.12%, window 98.4% to 100%), bench `workload` |
-| the routed design matches the bus plan | the eight functional buses match it in every item; the scan chains' row does not (above) |
+| the routed design matches the bus plan | met: every bus, the scan chains included, passes every item of `make bus-plan-check-routed` |
 
 The layout reads a view of the SRAM with a notch of room around each pin, written from the kit's view at every build (floorplan notes, "Pin access"). The macro that is finally used must leave the same room (integration notes).
 
-Closed: the specification and interface, with the run mode of the code and its review; the reference model; the RTL of every unit at full size with eleven candidates; the testbench (twelve runs, all passing on the RTL and both netlists); the constraints of both modes; the flow from synthesis to GDS with the designed clock trunk, the bus layers read from the bus plan and the scan stitching; the hand-off views with their checks; and CI (`bash .ci/run` on a clean clone of 29719cf with an empty HOME: 6 passed, 0 failed).
+Closed: the specification and interface, with the run mode of the code and its review; the reference model; the RTL of every unit at full size with eleven candidates; the testbench (twelve runs, all passing on the RTL and both netlists, 30 of 30 and 18 of 20 mutants caught); the constraints of both modes; the flow from synthesis to GDS with the designed clock trunk, the bus layers read from the bus plan and the scan stitching; the bus plan in every row; the hand-off views with their checks; and CI (`bash .ci/run` on a clean clone of 992511c with an empty HOME: 6 passed, 0 failed, in 9.5 minutes).
 
 ## Targets
 
-Figures are from the release build (`make signoff` on commit 29719cf, the layout of the thirty-first full pass) unless the last column says otherwise.
+Figures are from the release build (`make signoff` on commit 992511c, the layout of the thirty-second full pass) unless the last column says otherwise.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 888 ps, setup slack at least 0 | +39.4 ps worst setup slack, both modes, all corners | sign-off `slack` |
-| hold | at least 0, 10 ps uncertainty | +5.8 ps worst hold slack | sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C | 888 ps, setup slack at least 0 | +37.3 ps worst setup slack, both modes, all corners | sign-off `slack` |
+| hold | at least 0, 10 ps uncertainty | +8.1 ps worst hold slack | sign-off `slack` |
 | throughput | 1 pixel a cycle, sustained | 1.000 pixel a cycle | bench `workload` |
 | frame size | 98% to 100% of target | 99.12% | bench `workload` |
 | rate loop | at most 10 cycles | 8 cycles | bench `workload` (`LOOP_MAX`) |
 | feedthrough | at most 4 cycles | 4 cycles | bench `workload` |
-| cells | about 50,000 planned, 100,000 ceiling | 59,770 synthesized, 70,966 placed cells after layout | sign-off `size`, `placement` |
-| SLVT share | at most 35% of cells | 6.6% of 73,823 cells (taps included, fill apart) | `make floorplan-check-final` |
+| cells | about 50,000 planned, 100,000 ceiling | 59,770 synthesized, 71,251 placed cells after layout | sign-off `size`, `placement` |
+| SLVT share | at most 35% of cells | 5.6% of 74,108 cells (taps included, fill apart) | `make floorplan-check-final` |
 | starting utilization | 46%, outline fixed at the RTL freeze | 45.7% at the freeze; 49.5% at the floorplan with the run mode, 52.2% final | floorplan notes, sign-off `placement` |
 | outline | 5:1 strip, pins on the short edges | core 462.294 x 92.610 um, die 464.454 x 94.770 um | sign-off `goals`, floorplan check |
-| static IR drop | at most 3% a rail | 0.60% (VDD 0.604%, VSS 0.597%) | sign-off `ir` |
+| static IR drop | at most 3% a rail | 0.60% (VDD 0.605%, VSS 0.596%) | sign-off `ir` |
 | power on the workload | (none) | 111 mW, SRAMs at 2 mW each, estimate | sign-off `power` |
 | routing layers | signals on M1 to M7 | M1 to M7, no router marker | sign-off `routing` |
-| port skew, clock slew | 5% of the period or 30 ps; 60 ps | 15.4 ps; 28.2 ps | sign-off `clocks` |
-| clock at both ends | same mean arrival at the west and east port registers | east minus west -8.7 ps at SS, -7.7 ps at FF | `make clock-ends-check` |
-| bus plan | routed design held to the plan | 8 functional buses pass every item; scan chains fail the layers item (open) | `make bus-plan-check-routed` |
+| port skew, clock slew | 5% of the period or 30 ps; 60 ps | 15.3 ps; 28.2 ps | sign-off `clocks` |
+| clock at both ends | same mean arrival at the west and east port registers | east minus west -7.9 ps at SS, -7.5 ps at FF | `make clock-ends-check` |
+| bus plan | routed design held to the plan | every bus passes every item, the scan chains included | `make bus-plan-check-routed` |
 
 Figures that rest on the SRAM's typical-only view (paths through it, its power) are estimates.
 
@@ -64,7 +61,7 @@ Each band of each plane row is coded with its own Rice parameter, and aligned gr
 | words a precinct, smooth gradient at base index 20 / 40 | 164.9 / 151.2 | 60.6 / 46.6 | `model/model_runs.py --compare` |
 | words a precinct, flat frame at any base index | 131 | 25 | `model/model_runs.py --compare` |
 | synthesized cells, flip-flops | 49,970, 12,327 | 59,770, 15,471 | synthesis of the nineteenth and thirty-first passes |
-| SLVT share after layout | 5.6% | 6.6% | `make floorplan-check-final` |
+| SLVT share after layout | 5.6% | 5.6% (6.6% on the thirty-first pass) | `make floorplan-check-final`, nineteenth and thirty-second passes |
 | rate loop, throughput | 8 cycles, 1 pixel a cycle | 8 cycles, 1 pixel a cycle | bench `workload` |
 | bits of both lanes at one position | at most 54, one 64-bit word | at most 56, one 64-bit word | specification 4.4 |
 
@@ -94,7 +91,7 @@ A plain Rice code cannot bring a precinct below 131 words, so a flat or dark fra
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the testbench with its coverage and mutants, synthesis, the layout through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed design and the floorplan check. It ends with a line `N passed, N failed`.
+The test command is `bash .ci/run`, which runs `make ci`: the testbench with its coverage and mutants, synthesis, the layout through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed design and the floorplan check. It ends with a line `N passed, N failed`. Once, on commit c47a2e6, CI's first step stopped inside the sign-off's mutants check with 'Text file busy' as the check started one of its own run scripts: the check writes each script and starts it while its other threads start programs, a race in the check and not in the design. Three repeats of that step on the same commit, in a clean clone, passed. The step is neither retried nor wrapped, so such a failure fails CI as any crash does.
 
 `make signoff` rebuilds the design from a clean checkout to GDS, builds the hand-off views, runs the whole sign-off, then the project's own checks (`make own-checks`: supply points, floorplan at every stage, bus plan, clock ends, scan flush and reset check, each with its test on a bad input) and the checks of the views (`make handoff-checks`), and fails if any of them does. Other targets: `make synth`, `make place`, `make final` (routed layout, GDS and pictures), `make handoff`, `make floorplan-check`, `make bus-plan-check`, `make bus-plan-check-routed`, `make clock-ends-check`, `make eq-synth`, `make eq-placed`, `make scan-flush`, `make reset-check`, `make outline`.
 
