@@ -20,7 +20,9 @@ The pass took the build folder of the release build (synthesis to the clock tree
 
 Run 2 is the thirty-second pass. Its global routing ended with 2 gcell edges one track over their adjusted capacity after the first route (one on M4, one on M6) and 1 after repair, on M4 at (119.7, 74.1) um, 1.2 um in front of the keep-out of the north line store's third macro, with free tracks (the thirty-first pass: 1 and 1). The edge lies in a column of the M5 supply straps, where the via stacks from the M2 rails up to M5 leave M4 pads at every rail, so that gcells there have 16 tracks of horizontal capacity where their neighbours have 20. The edge after repair on the thirty-first pass lay in such a column too, its edge after the first route did not. Detailed routing ended with no violation.
 
-One more run (not kept) followed the sources of the overflowing edges, four of which were leaf nets of the scan enable's buffer tree. Those nets are constant in both modes and local, so the route stage gave them M2 and M3 alone (run 2 with ``set_net_routing -layers M2-M3`` on ``scan_enable_0_*``, six threads, route stage only). M4 was then clear, but M2 took 14% more demand and overflowed instead: 1 edge after the first route and 1 after repair, at (260.5, 74.1) um and (260.5, 74.7) um, again in the rows just in front of a north keep-out (of the coefficient store's third macro). Of the overflowing edges of the thirty-first pass, the thirty-second and this run, all but one lie in the band from about 70 to 75.9 um, below the north keep-outs, where the north macros' pin nets turn from M5 to the horizontal layers. The other (M6, at (291.3, 57.0) um, after the first route of the thirty-second pass) lies in the middle of the channel and was gone after repair. The overflow item stays open.
+One more run (not kept) followed the sources of the overflowing edges, four of which were leaf nets of the scan enable's buffer tree. Those nets are constant in both modes and local, so the route stage gave them M2 and M3 alone (run 2 with ``set_net_routing -layers M2-M3`` on ``scan_enable_0_*``, six threads, route stage only). M4 was then clear, but M2 took 14% more demand and overflowed instead: 1 edge after the first route and 1 after repair, at (260.5, 74.1) um and (260.5, 74.7) um, again in the rows just in front of a north keep-out (of the coefficient store's third macro). Of the overflowing edges of the thirty-first pass, the thirty-second and this run, all but one lie in the band from about 70 to 75.9 um, below the north keep-outs, where the north macros' pin nets turn from M5 to the horizontal layers. The other (M6, at (291.3, 57.0) um, after the first route of the thirty-second pass) lies in the middle of the channel and was gone after repair.
+
+A last run (not kept) tested whether the M6 supply straps matter there: the north keep-out band has no strap, while the strap pair nearest below it (at 71.8 and 72.2 um) lies in the band. With the M6 offset moved from 0.513 to 4.833 um, a strap pair stood inside the north keep-out and none in the north band, but one came into the same band in front of the south macros (at 22.1 and 22.5 um). From a full rebuild of the floorplan onward (six threads), global routing ended with 2 edges over their adjusted capacity after the first route, at (292.4, 39.3) um in mid-channel and at (292.4, 71.8) um in the north band, and 2 after repair, both in front of the south coefficient store at (271.3, 20.0) and (270.8, 22.8) um, beside the moved strap (M4 and M6, one track each). The band in front of each macro row overflows wherever the straps stand, so the offset went back to 0.513 um. With a 5.4 um pitch and turning bands about 6 um deep, no offset keeps straps out of both bands. The overflow item stays open.
 
 The same pass also ran the testbench's new frame 4 of ``smalltarget``, which catches mutant 91 (testbench notes).
 
