@@ -22,7 +22,9 @@ Run 2 is the thirty-second pass. Its global routing ended with 2 gcell edges one
 
 One more run (not kept) followed the sources of the overflowing edges, four of which were leaf nets of the scan enable's buffer tree. Those nets are constant in both modes and local, so the route stage gave them M2 and M3 alone (run 2 with ``set_net_routing -layers M2-M3`` on ``scan_enable_0_*``, six threads, route stage only). M4 was then clear, but M2 took 14% more demand and overflowed instead: 1 edge after the first route and 1 after repair, at (260.5, 74.1) um and (260.5, 74.7) um, again in the rows just in front of a north keep-out (of the coefficient store's third macro). Of the overflowing edges of the thirty-first pass, the thirty-second and this run, all but one lie in the band from about 70 to 75.9 um, below the north keep-outs, where the north macros' pin nets turn from M5 to the horizontal layers. The other (M6, at (291.3, 57.0) um, after the first route of the thirty-second pass) lies in the middle of the channel and was gone after repair.
 
-A last run (not kept) tested whether the M6 supply straps matter there: the north keep-out band has no strap, while the strap pair nearest below it (at 71.8 and 72.2 um) lies in the band. With the M6 offset moved from 0.513 to 4.833 um, a strap pair stood inside the north keep-out and none in the north band, but one came into the same band in front of the south macros (at 22.1 and 22.5 um). From a full rebuild of the floorplan onward (six threads), global routing ended with 2 edges over their adjusted capacity after the first route, at (292.4, 39.3) um in mid-channel and at (292.4, 71.8) um in the north band, and 2 after repair, both in front of the south coefficient store at (271.3, 20.0) and (270.8, 22.8) um, beside the moved strap (M4 and M6, one track each). The band in front of each macro row overflows wherever the straps stand, so the offset went back to 0.513 um. With a 5.4 um pitch and turning bands about 6 um deep, no offset keeps straps out of both bands. A pitch of 7.254 um with the offset at 2.592 um does: one strap pair stands in each keep-out and the nearest others 6.4 um and 6.5 um from them, outside both bands (13 pairs in place of 17, 286 supply points a net in place of 374; the grid check passed at the floorplan). That run (not kept, six threads, stopped after global routing) still ended with 1 edge one track over after the first route and 1 after repair, now on M4 in front of the south macro row, at (65.6, 21.1) um and (265.1, 21.1) um, with no strap near them. So the M6 straps are not the cause: the rows in front of each macro row's pin edge are where the macros' pin nets turn onto M4, and one track more than the 15% reserve allows is asked for there, wherever the straps stand. The overflow item stays open.
+A last run (not kept) tested whether the M6 supply straps matter there: the north keep-out band has no strap, while the strap pair nearest below it (at 71.8 and 72.2 um) lies in the band. With the M6 offset moved from 0.513 to 4.833 um, a strap pair stood inside the north keep-out and none in the north band, but one came into the same band in front of the south macros (at 22.1 and 22.5 um). From a full rebuild of the floorplan onward (six threads), global routing ended with 2 edges over their adjusted capacity after the first route, at (292.4, 39.3) um in mid-channel and at (292.4, 71.8) um in the north band, and 2 after repair, both in front of the south coefficient store at (271.3, 20.0) and (270.8, 22.8) um, beside the moved strap (M4 and M6, one track each). The band in front of each macro row overflows wherever the straps stand, so the offset went back to 0.513 um. With a 5.4 um pitch and turning bands about 6 um deep, no offset keeps straps out of both bands. A pitch of 7.254 um with the offset at 2.592 um does: one strap pair stands in each keep-out and the nearest others 6.4 um and 6.5 um from them, outside both bands (13 pairs in place of 17, 286 supply points a net in place of 374; the grid check passed at the floorplan). That run (not kept, six threads, stopped after global routing) still ended with 1 edge one track over after the first route and 1 after repair, now on M4 in front of the south macro row, at (65.6, 21.1) um and (265.1, 21.1) um, with no strap near them. So the M6 straps are not the cause: the rows in front of each macro row's pin edge are where the macros' pin nets turn onto M4, and one track more than the 15% reserve allows is asked for there, wherever the straps stand.
+
+A last try gave the bands alone a smaller reserve: M4 and M6 at 10%, with a region cut of 6% everywhere but in the two bands (route stage on the release build's clock tree, six threads, stopped after global routing, not kept). The router rounds each cut capacity down, so M4's derated capacity fell by 26.9% in place of 17.3%, and global routing ended with 3 edges 4 tracks over. A band-only reserve cannot be set that way. The overflow item stays open.
 
 The same pass also ran the testbench's new frame 4 of ``smalltarget``, which catches mutant 91 (testbench notes).
 
