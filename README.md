@@ -8,7 +8,7 @@ The routed layout of the thirty-second full pass (release 1.1), drawn by `flow/o
 
 ## Status
 
-Release 1.1 is commit 992511c (tag `v1.1`). On that commit, `make signoff`, run as one command in a fresh clone with the build folder under `/var/cache`, rebuilt the design from synthesis to GDS (the layout of the thirty-second full pass, byte for byte), built the hand-off views, and ended the whole sign-off with **SIGNOFF PASS** (30 checks passed, none failed; frozen, antenna, levels and faults not applicable). The project's own checks then passed, 13 of 13, and so did the checks of the hand-off views, 12 of 12, so `make signoff` ended without an error. `signoff run --release` on the same build ended **SIGNOFF PASS (30 passed)**. The excerpts are in `runs/release_signoff.txt`, and `runs/signoff.csv` holds the recorded figures of the thirty-second pass, which the release run matched. Commits after 992511c change only documents and records, one comment in the routed bus-plan check, and add the script that writes the release excerpts. Release 1.0 (commit 29719cf, tag `v1.0`) had the scan chains' row of the bus plan open and mutant 91 surviving; both are closed in 1.1 (bus plan, "Results"; testbench notes).
+Release 1.1 is commit 992511c (tag `v1.1`). On that commit, `make signoff`, run as one command in a fresh clone with the build folder under `/var/cache`, rebuilt the design from synthesis to GDS (the layout of the thirty-second full pass, byte for byte), built the hand-off views, and ended the whole sign-off with **SIGNOFF PASS** (30 checks passed, none failed; frozen, antenna, levels and faults not applicable). The project's own checks then passed, 13 of 13, and so did the checks of the hand-off views, 12 of 12, so `make signoff` ended without an error. `signoff run --release` on the same build ended **SIGNOFF PASS (30 passed)**. The excerpts are in `runs/release_signoff.txt`, and `runs/signoff.csv` holds the recorded figures of the thirty-second pass, which the release run matched. Commits after 992511c change only documents and records (among them a second row of `signoff/pending`, for a unit bench miss), one comment in the routed bus-plan check, and add the script that writes the release excerpts. Release 1.0 (commit 29719cf, tag `v1.0`) had the scan chains' row of the bus plan open and mutant 91 surviving; both are closed in 1.1 (bus plan, "Results"; testbench notes).
 
 The design is signed off by the sign-off command, but not fully, because one item of the project's own flow criteria stays open, listed in `signoff/pending` with its figures (the list's other row is the back-end unit bench's `dense_toggle` run, a stall beyond the interface's limit that the bench does not cap; testbench notes):
 
