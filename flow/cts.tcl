@@ -489,6 +489,125 @@ foreach entry $sram_buffers {
   puts [format "sram clock: %s %.1f/%.1f ps before %d registers, %d buffers in front" [$buffer getName] $late $early \
     [llength $neighbours] [llength $chain]]
 }
+
+# SRAM lead
+# The SRAM's hold time (50 ps in its view, derated 10%) is far longer than a register's. At its
+# neighbours' arrival, up to 70 of an SRAM's 74 inputs had less hold slack than the repair's 8 ps
+# margin, the worst 24 ps short of zero, and the repair put about 1,400 hold buffers into the 2.5 um
+# in front of the two macro rows' pin edges, over ten times as many as in any other band as deep
+# (thirty-second pass). Those rows are where global routing overflowed. Each SRAM is therefore
+# clocked early by what its inputs' hold asks, as far as their setup allows. Its read data then
+# leave early too, which their setup gains and their hold (over 130 ps) can spare.
+#
+# Hold binds at the fast corner and a chain matches two corners at once, so the SRAM is stepped
+# earlier by measurement until the worst hold slack at its inputs reaches the goal: first the chain
+# in front of its clock buffer comes out, one buffer a step; then the clock buffer moves beside the
+# driver of its feed net, so that it drives the run to the SRAM itself; then it is fed one level
+# further up the tree, never from the trunk, again beside the new driver. Standing there, it loads
+# the upper net with one input pin and no long wire, which keeps the registers below that net where
+# they were. A step that leaves the inputs less setup slack than the reserve, or puts the SRAM more
+# than the limit ahead of its registers at the fast corner, is taken back.
+set sram_hold_goal 12.0
+set sram_setup_reserve 100.0
+set sram_early_limit 60.0
+set sram_lead_steps 8
+
+proc sram_input_slacks {sram} {
+  set hold_min 1e9
+  set setup_min 1e9
+  foreach iterm [$sram getITerms] {
+    set mterm [$iterm getMTerm]
+    if {![$iterm isInputSignal] || [$mterm getName] eq "clk" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [escaped [$sram getName]]/[escaped [$mterm getName]]]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $hold] && $hold < $hold_min} {
+      set hold_min $hold
+    }
+    if {[string is double -strict $setup] && $setup < $setup_min} {
+      set setup_min $setup
+    }
+  }
+  return [list $hold_min $setup_min]
+}
+
+proc sram_early_lead {sram_pin neighbours} {
+  set sram_clock [get_pins [escaped [[$sram_pin getInst] getName]]/[[$sram_pin getMTerm] getName]]
+  return [expr {[lindex [mean_arrival $neighbours] 1] - [get_property $sram_clock arrival_min_rise]}]
+}
+
+# One step earlier; returns what takes it back, or nothing where no step is left.
+proc sram_step {buffer} {
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set driver [[$net getFirstOutput] getInst]
+  set place [$buffer getLocation]
+  if {[string match clock_trunk_pad_* [$driver getName]] && [llength [$net getITerms]] == 2} {
+    set master [[$driver getMaster] getName]
+    $input disconnect
+    $input connect [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    return [list pad $master]
+  }
+  if {$place ne [$driver getLocation]} {
+    $buffer setLocation {*}[$driver getLocation]
+    return [list move $net $place]
+  }
+  if {![string match clock_trunk_* [$driver getName]] && [$driver findITerm A] ne "NULL"} {
+    set upper [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    $buffer setLocation {*}[[[$upper getFirstOutput] getInst] getLocation]
+    return [list raise $net $place]
+  }
+  return {}
+}
+
+proc sram_unstep {buffer undo} {
+  lassign $undo kind value place
+  if {$kind eq "pad"} {
+    pad_in_front $buffer $value
+    return
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $value
+  $buffer setLocation {*}$place
+}
+
+foreach entry $sram_buffers {
+  lassign $entry buffer sram_pin neighbours
+  set sram [$sram_pin getInst]
+  estimate_parasitics -placement
+  lassign [sram_input_slacks $sram] first_hold first_setup
+  set steps {}
+  for {set step 0} {$step < $sram_lead_steps} {incr step} {
+    lassign [sram_input_slacks $sram] hold_min setup_min
+    if {$hold_min >= $sram_hold_goal} {
+      break
+    }
+    set undo [sram_step $buffer]
+    if {[llength $undo] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    lassign [sram_input_slacks $sram] next_hold next_setup
+    if {$next_setup < $sram_setup_reserve || [sram_early_lead $sram_pin $neighbours] > $sram_early_limit} {
+      sram_unstep $buffer $undo
+      estimate_parasitics -placement
+      lappend steps "[lindex $undo 0] taken back"
+      break
+    }
+    lappend steps [lindex $undo 0]
+  }
+  lassign [sram_input_slacks $sram] hold_min setup_min
+  puts [format "sram lead: %s %.1f ps ahead of its registers at the fast corner, input hold %.1f -> %.1f ps, setup %.1f -> %.1f ps (steps: %s)" \
+    [$buffer getName] [sram_early_lead $sram_pin $neighbours] $first_hold $hold_min $first_setup $setup_min \
+    [expr {[llength $steps] ? [join $steps {, }] : "none"}]]
+}
 foreach inst [$block getInsts] {
   if {[string match clock_trunk_pad* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]

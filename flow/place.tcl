@@ -9,6 +9,32 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 source $platform_dir/setRC.tcl
 
+# station padding
+# A station's registers pull towards their loads and stood packed against one wall of their column,
+# two or three flip-flops wide, with the unit's logic packed against the other side: at the lengths
+# station's east wall the local cell density reached 0.7 to 0.9, and global routing ran over there
+# (thirty-second pass and trials of the thirty-third). Each station's registers get empty sites
+# beside them, so that together they take about half their column and spread across it.
+set station_fill 0.5
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} {
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set column_sites [expr {[$box dx] / round($site_width * [$block getDbUnitsPerMicron])}]
+  set column_rows [expr {[$box dy] / round($row_height * [$block getDbUnitsPerMicron])}]
+  set members [$group getInsts]
+  set widths [lmap inst $members {expr {[[$inst getMaster] getWidth] / round($site_width * [$block getDbUnitsPerMicron])}}]
+  set mean_width [expr {double([tcl::mathop::+ {*}$widths]) / [llength $widths]}]
+  set padded [expr {min($column_sites / 2.0, $station_fill * $column_sites * $column_rows / [llength $members])}]
+  set pad [expr {max(0, int(($padded - $mean_width) / 2.0))}]
+  set_placement_padding -instances [get_cells [lmap inst $members {string map {[ \\[ ] \\]} [$inst getName]}]] \
+    -left $pad -right $pad
+  puts [format "station padding: %-16s %4d cells, %d sites a side" [$group getName] [llength $members] $pad]
+}
+
 # The chains follow the first placement, so they are stitched between the two.
 global_placement -density $place_density
 source $flow_dir/scan_stitch.tcl

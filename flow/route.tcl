@@ -51,6 +51,7 @@ source $flow_dir/scan_hops.tcl
 scan_hops_direct
 repair_timing -hold -hold_margin $hold_margin
 source $flow_dir/scan_legs.tcl
+scan_legs_split
 scan_legs_pull
 detailed_placement
 check_placement -verbose

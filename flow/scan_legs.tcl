@@ -66,3 +66,127 @@ proc scan_legs_pull {} {
   puts [format "scan legs: %d repeaters moved beside the driver of their net, the farthest %.1f um away" \
     $moved [expr {$longest / double([$block getDbUnitsPerMicron])}]]
 }
+
+# Scan legs behind functional repeaters, and SI pins far out on a bus net
+# Hold repair may put an SI pin, or the repeaters in front of it, behind hold buffers that also drive
+# functional loads: the hop's way back to its flip-flop then runs along functional wire, which the
+# scan chains' layers do not govern (a 12.2 um run on M5 from u_vlift.out_low[2] to its functional
+# hold buffers in a trial of the SRAM lead). And where the stitch left a hop from a bus register
+# longer than its reach (scan_chains.txt lists them), an SI pin with no repeater in front of it hangs
+# on the bus net itself, which keeps to the bus's layers (u_feedthrough._0079_, 14.6 um on M6 in that
+# trial, once hold repair no longer buffered the hop). Where the SI pin, or the functional repeater
+# that the leg hangs on, stands farther than the reach from the flip-flop, the leg is taken onto the
+# flip-flop's own net: a repeater chain that carries nothing but the leg is reconnected there, and an
+# SI pin without one gets a buffer of its own beside the flip-flop. scan_legs_pull then puts the
+# chain's head beside the flip-flop, so that the leg lies on nets of its own, which take the scan
+# chains' layers. The ECO stage repairs the shift-mode hold that this moves.
+set ::scan_leg_buffer_master BUFx2_ASAP7_75t_R
+set ::scan_leg_count 0
+
+proc scan_leg_inverting {inst} {
+  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc scan_leg_distance {first second} {
+  lassign [$first getLocation] first_x first_y
+  lassign [$second getLocation] second_x second_y
+  return [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
+}
+
+proc scan_leg_buffer {root si source} {
+  set block [ord::get_db_block]
+  set name scan_leg_$::scan_leg_count
+  incr ::scan_leg_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_leg_buffer_master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $si disconnect
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  $si connect $net
+  $buffer setLocation {*}[$source getLocation]
+  $buffer setPlacementStatus PLACED
+  # Timing repair removes buffers that no timed path needs; the leg's own net needs this one.
+  set_dont_touch [get_cells $name]
+}
+
+proc scan_legs_split {} {
+  global assigned scan_layers
+  set block [ord::get_db_block]
+  set reach [expr {round($::scan_bus_reach * [$block getDbUnitsPerMicron])}]
+  set rehung 0
+  set buffered 0
+  set legs {}
+  foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si eq "NULL" || [set net [$si getNet]] eq "NULL"} {
+      continue
+    }
+    # the repeaters in front of the SI pin that carry nothing else
+    set head "NULL"
+    set leg_input $si
+    for {set depth 0} {$depth < 16} {incr depth} {
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_repeater_cell [$driver getInst]]} {
+        break
+      }
+      set head [$driver getInst]
+      set leg_input [scan_leg_input $head]
+      if {$leg_input eq "NULL" || [set net [$leg_input getNet]] eq "NULL"} {
+        break
+      }
+    }
+    if {$leg_input eq "NULL" || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    # back from the net that the leg hangs on, through repeaters, to the last net of the same polarity
+    set shared $net
+    set root $net
+    set inverted 0
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_repeater_cell [$driver getInst]]} {
+        break
+      }
+      if {[scan_leg_inverting [$driver getInst]]} {
+        set inverted [expr {!$inverted}]
+      }
+      set input [scan_leg_input [$driver getInst]]
+      if {$input eq "NULL" || [set net [$input getNet]] eq "NULL"} {
+        break
+      }
+      if {!$inverted} {
+        set root $net
+      }
+    }
+    set source [$root getFirstOutput]
+    if {$source eq "NULL"} {
+      continue
+    }
+    # The leg reaches out as far as its SI pin, or as far as the functional repeater that it hangs on.
+    set far [expr {[scan_leg_distance [$source getInst] $inst] > $reach}]
+    if {$root ne $shared && [scan_leg_distance [$source getInst] [[$shared getFirstOutput] getInst]] > $reach} {
+      set far 1
+    }
+    if {!$far} {
+      continue
+    }
+    set on_bus [expr {[dict exists $assigned [$root getName]] && [dict get $assigned [$root getName]] ne $scan_layers}]
+    if {$root ne $shared && $head ne "NULL"} {
+      $leg_input disconnect
+      $leg_input connect $root
+      incr rehung
+      lappend legs "[$head getName] onto [$root getName]"
+    } elseif {$root ne $shared || ($head eq "NULL" && $on_bus)} {
+      scan_leg_buffer $root $si [$source getInst]
+      incr buffered
+      lappend legs "[$inst getName]/SI onto [$root getName]"
+    }
+  }
+  puts "scan legs: $rehung repeater chains taken off functional repeaters, $buffered SI pins given a buffer of their own"
+  foreach leg $legs {
+    puts "scan legs:   $leg"
+  }
+}
