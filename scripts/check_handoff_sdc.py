@@ -7,10 +7,13 @@ import json
 import sys
 
 CORNERS = {'slow': 'SS', 'typical': 'TT', 'fast': 'FF'}
-# The router's timer and the sign-off's read some multi-input cells differently (an OA332x1 on the worst shift path
-# took 77.7 ps here and 66.4 ps there), which moved the worst slacks by up to 0.43% of their path's arrival on the
-# last full pass (18.9 ps of 4.42 ns). The share below covers that, and the constant the rounding of both reports.
-ENGINE_SHARE = 0.005
+# The router's timer and the sign-off's read some multi-input cells differently: an OA332x1 on the worst shift path
+# took 77.7 ps here and 66.4 ps there on the thirty-second full pass (18.9 ps over a 4.42 ns path, 0.43%), and four
+# OA332x1 and AO332x1 cells on the worst shift path of the thirty-third took 5.0 to 6.0 ps more each here (23.8 ps
+# over a 4.51 ns path, 0.53%). The share below is about twice the larger, and the constant covers the rounding of
+# both reports. A constraint fault that moves a worst slack by less than the tolerance (12.3 ps for setup in func at SS) would
+# pass here unseen; the sign-off's own checks of the constraints still see it.
+ENGINE_SHARE = 0.01
 ROUNDING_PS = 0.5
 
 
