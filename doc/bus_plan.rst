@@ -218,7 +218,7 @@ The check writes the figures of every bus net to ``check_bus_plan.nets.txt`` in 
 Results
 ~~~~~~~
 
-``make bus-plan-check-routed`` gives the figures below on the final DEF of the fifth full pass, where the router chose every layer itself, of the nineteenth, which has the layer ranges, the scan-hop handling and the clock trunk described above (``make signoff`` from a clean clone of commit e550129), of the thirty-first, with the run mode of the code, the store read on M4 to M7, the third way of stitching the scan chains and the feedthrough's valid nets held past their reset gates (commit cf756b7), and of the thirty-second, which adds the scan legs' handling (the fourth attempt below; route stage onward on the thirty-first pass's clock tree). Every net was found and routed in all four, and no station of the plan is bypassed.
+``make bus-plan-check-routed`` gives the figures below on the final DEF of the fifth full pass, where the router chose every layer itself, of the nineteenth, which has the layer ranges, the scan-hop handling and the clock trunk described above (``make signoff`` from a clean clone of commit e550129), of the thirty-first, with the run mode of the code, the store read on M4 to M7, the third way of stitching the scan chains and the feedthrough's valid nets held past their reset gates (commit cf756b7), of the thirty-second, which adds the scan legs' handling (the fourth attempt below; route stage onward on the thirty-first pass's clock tree), and of the thirty-third, which pads the station registers, clocks the SRAMs early and takes scan legs off functional hold buffers (below; placement onward on the release build's synthesis and floorplan). Every net was found and routed in all five, and no station of the plan is bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -228,63 +228,73 @@ Results
      - nineteenth pass: on the planned layers
      - thirty-first pass: on the planned layers
      - thirty-second pass: on the planned layers
-     - thirty-second pass: longest drop, widest net (allowed)
+     - thirty-third pass: on the planned layers
+     - thirty-third pass: longest drop, widest net (allowed)
    * - feedthrough
      - 37.1% of 24,615 um (602 of 1,451 nets under 90%)
      - 100.0% of 30,832 um
      - 100.0% of 30,920 um
      - 100.0% of 30,820 um
-     - 7.6 um, 87.6 um (153.4)
+     - 100.0% of 29,740 um
+     - 2.4 um, 97.9 um (150.3)
    * - lane L
      - 87.2% of 3,839 um (30 of 248)
      - 100.0% of 4,089 um
      - 100.0% of 2,938 um
      - 100.0% of 2,909 um
-     - 19.5 um, 102.9 um (154.1)
+     - 100.0% of 2,426 um
+     - 14.2 um, 108.9 um (154.1)
    * - lane H
      - 84.6% of 3,669 um (33 of 227)
      - 100.0% of 3,644 um
      - 100.0% of 3,055 um
      - 100.0% of 3,030 um
-     - 13.4 um, 102.9 um (154.1)
+     - 100.0% of 2,783 um
+     - 12.7 um, 108.9 um (154.1)
    * - candidate lengths
      - 70.3% of 2,649 um (45 of 402)
      - 100.0% of 2,630 um
      - 100.0% of 2,368 um
      - 100.0% of 2,355 um
-     - 21.2 um, 31.4 um (154.1)
+     - 100.0% of 2,709 um
+     - 17.0 um, 38.2 um (154.1)
    * - candidate ladder
      - 53.7% of 670 um (22 of 121)
      - 100.0% of 1,499 um
      - 100.0% of 1,011 um
      - 100.0% of 993 um
-     - 6.4 um, 106.7 um (154.1)
+     - 100.0% of 913 um
+     - 7.4 um, 73.8 um (154.1)
    * - store read
      - 30.8% of 7,060 um (215 of 1,153)
      - 100.0% of 4,081 um (M4 only)
      - 100.0% of 7,290 um (M4 and M6)
      - 100.0% of 7,158 um (M4 and M6)
-     - 6.8 um, 59.2 um (154.1)
+     - 100.0% of 7,079 um (M4 and M6)
+     - 5.0 um, 54.2 um (154.1)
    * - ring
      - 55.2% of 6,416 um (89 of 212)
      - 100.0% of 7,190 um
      - 100.0% of 7,436 um
      - 100.0% of 7,515 um
-     - 16.4 um, 113.5 um (380.5)
+     - 100.0% of 7,290 um
+     - 13.2 um, 125.6 um (391.4)
    * - configuration
      - 96.3% of 244 um (1 of 517)
      - 100.0% of 134 um
      - 100.0% of 102 um
      - 100.0% of 119 um
-     - 9.8 um, 69.2 um (not held)
+     - 100.0% of 218 um
+     - 18.0 um, 83.1 um (not held)
    * - scan chains
      - 66.9% of 5,904 um (71 of 13,913); 52 hops over their span
      - 80.5% of 2,597 um (17 of 13,776 under 90%); no hop over its span
      - 97.4% of 2,369 um (3 of 17,504 under 90%); no hop over its span
      - 100.0% of 2,399 um (0 of 17,699 under 90%); no hop over its span
-     - 7.6 um on M5 (limit 8.64 um), 130.3 um (139.4)
+     - 100.0% of 2,571 um (0 of 17,217 under 90%); no hop over its span
+     - 8.4 um on M5 (limit 8.64 um), 105.7 um (115.9)
 
-On the thirty-first pass the eight functional buses passed every item, and the scan chains passed the drops and span items but still failed the layers item. On the thirty-second pass every bus, the scan chains included, passes every item, and the row is closed.
+On the thirty-first pass the eight functional buses passed every item, and the scan chains passed the drops and span items but still failed the layers item. On the thirty-second pass every bus, the scan chains included, passes every item, and the row is closed. The thirty-third pass keeps that.
 
 Four attempts were made at the scan chains' row, each after a pass that had failed it:
 
@@ -293,5 +303,7 @@ Four attempts were made at the scan chains' row, each after a pass that had fail
 3. Stitching by hop cost (twenty-first pass on, kept). The cause of the failing hops was the order of the chains: each chain was a horizontal band ordered west to east, so every band that crossed the first feedthrough station left that station's last register straight across the 48 um of empty ground to the vertical lifting, on the feedthrough's own net, which keeps to M6. Each feedthrough station is now stitched as one run up and down its column, entered and left at the same end, and the bands are ordered by a cost that keeps every hop from a bus register short (floorplan notes, "Scan"). A functional net whose SI pin stands a column away from its other pins takes the scan range too. On the nineteenth pass's netlist this took the failing hops from 17 to 4 and passed the drops item. On the run-mode netlist it gave 2 to 5 hops under 90%, and drops between 7.6 um (within the limit, thirtieth and thirty-first passes) and 15.8 um on M5 (twenty-first to thirty-first passes).
 
 4. Scan legs behind repeaters (thirty-second pass, kept). The 3 hops under 90% on the thirty-first pass were legs that run to a hold or rebuffering repeater which drives nothing but one SI pin: 10.8 um on M6 from ``u_coef_store._1061_`` to ``hold9983``, 14.8 um on M6 from the feedthrough net ``u_feedthrough._0079_`` to ``hold12628``, and 35.0 um on M6 from ``_1329_`` to ``rebuffer216``. Repair had placed each repeater near its SI pin, so the long part of the hop lay on the functional or bus net that the repeater hangs on, on that net's layers. The route stage now moves such a repeater beside the driver of its net after the repair on global routes (181 repeaters on the thirty-second pass, the farthest 49.0 um away). That left one leg under 90%: ``net10443``, the 13.2 um output of ``hold12628``, which leads to an SI pin alone but which the feedthrough's forward trace had reached through the hold buffer, so the flow gave it the feedthrough's M5 to M7 and the check measured it for both rows. Such a scan leg now stops the trace of every bus in the flow and in the check and takes the scan chains' range. With both changes every scan hop has at least 90% of its long east-west wire on M2 and M4, the whole row has 100.0%, and the functional buses still pass every item. The final stage's own report gives +28.7 ps of setup slack and +8.2 ps of hold slack, against +32.2 ps and +6.4 ps on the thirty-first pass.
+
+Clocking each SRAM early, so that far fewer hold buffers are needed (floorplan notes, "Clock tree"), changed where hold repair put its buffers, and two scan legs then failed the row in a trial before the thirty-third pass: the hop from the feedthrough station register behind ``u_feedthrough._0079_`` lost its hold buffer, so its SI pin hung on the feedthrough net itself, 14.6 um on M6 (a hop from a bus register that the stitch had left 14.4 um long, and one of the three listed in ``scan_chains.txt``), and a leg from ``u_vlift.out_low[2]`` hung behind two hold buffers that also drive functional loads about 17 um to the south, so that the hop's way back ran 12.2 um north-south on M5 along the functional wire. The route stage now takes such a leg onto its flip-flop's own net before it moves the chain heads, wherever the SI pin or the functional repeater that the leg hangs on stands more than the 6 um reach from the flip-flop: a repeater chain that carries only the leg is reconnected there, and an SI pin without one gets a buffer of its own beside the flip-flop (``scan_legs_split`` in ``flow/scan_legs.tcl``; 2 chains and 3 buffers on the thirty-third pass). The row then passes every item again (table above).
 
 Until the thirtieth pass the check and the route stage traced a station hop forward through buffers and inverters only. The feedthrough's valid bit passes a reset gate on its way to the next station, so the nets behind that gate were neither measured nor given the feedthrough's layers. The check's own bad-input test picked such a net on the thirtieth pass, whose longest M6 run it had moved to M2, and the check did not see it. Both now also trace back from each station register through buffers and inverters. On the thirtieth pass the check then found 4 of the feedthrough's nets under 90% (52.8 um on M4), and on the thirty-first, with the route stage giving them their range, none.

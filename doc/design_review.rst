@@ -75,7 +75,7 @@ The plan was reviewed twice before the RTL was written, by reading it against th
    * - R13
      - At FF every SRAM input misses hold by about 10 ps.
      - minor
-     - About 1,200 hold buffers are budgeted in the area that fixes the outline.
+     - About 1,200 hold buffers are budgeted in the area that fixes the outline. From the thirty-third pass the layout clocks each SRAM early by what its inputs' hold asks, within their setup, which halved the hold buffers of the clock tree stage (floorplan notes, "Clock tree").
      - sign-off hold at FF
    * - R14
      - The unit table did not add up to the stated total.

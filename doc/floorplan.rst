@@ -111,7 +111,7 @@ Right after the floorplan is set, ``flow/scan_swap.tcl`` replaces every ``DFFHQN
 
 After a first global placement, ``flow/scan_stitch.tcl`` builds 16 chains by location. The ``clk`` flip-flops are sorted by height and cut into 15 bands of nearly equal count, and each band becomes one chain from its ``scan_in`` pin on the west edge to its ``scan_out`` pin on the east edge, mostly west to east. Chain 15 takes the ``ring_clk`` flip-flops, in columns 8.64 um wide. Each flip-flop's QN drives the next SI, so every chain inverts at every flip-flop. No chain ends on the first stage of a synchronizer. ``scan_en`` then reaches the SE pins and the clock gates' test enables through a buffer tree of ``BUFx4`` cells with a fanout of 8, built from the same placement. Flip-flops move in the timing-driven placement that follows, so the chains are stitched again, in the same way, once it is done.
 
-A scan hop that leaves a register on a long bus rides that bus's net, which the bus plan keeps to M5 to M7, so the hop itself must stay short. Ordered plainly west to east, every band that crossed the first feedthrough station left the station's last register for the vertical lifting, 48 um further east, on M6. The stitch therefore orders each band by a cost of its hops, in which a hop from a bus register (a station register, a bus source, or a register whose loads span more than 20 um) costs 50 times its length beyond 6 um, and any other hop beyond 8.64 um costs extra. Each feedthrough station leaves the bands and is stitched as one run up its column on every other register and back down on the rest, so that the run is entered and left at the same end and no hop leaves a station register for a far flip-flop. The run joins its chain where its entry and exit hops are cheapest, and the bands are cut again so that the chains keep equal counts. Where a long hop remains, a stretch of up to 40 flip-flops beside it is reversed if that lowers the cost. ``scan_chains.txt`` in the layout folder lists each chain's stations and every remaining long hop from a bus register. The route stage gives the scan chains' layers (M2 to M4) to every net that carries only a hop and, since a scan leg of its own decides the layers of a functional net whose SI pin stands a column away from its other pins, to such a net too. After the repair on global routes, a hold or rebuffering repeater that drives nothing but the way to an SI pin goes beside the driver of the net that it hangs on (``flow/scan_legs.tcl``), so that the hop's length lies on the repeater's own net, which keeps to the scan chains' layers (bus plan, "Layers in the flow").
+A scan hop that leaves a register on a long bus rides that bus's net, which the bus plan keeps to M5 to M7, so the hop itself must stay short. Ordered plainly west to east, every band that crossed the first feedthrough station left the station's last register for the vertical lifting, 48 um further east, on M6. The stitch therefore orders each band by a cost of its hops, in which a hop from a bus register (a station register, a bus source, or a register whose loads span more than 20 um) costs 50 times its length beyond 6 um, and any other hop beyond 8.64 um costs extra. Each feedthrough station leaves the bands and is stitched as one run up its column on every other register and back down on the rest, so that the run is entered and left at the same end and no hop leaves a station register for a far flip-flop. The run joins its chain where its entry and exit hops are cheapest, and the bands are cut again so that the chains keep equal counts. Where a long hop remains, a stretch of up to 40 flip-flops beside it is reversed if that lowers the cost. ``scan_chains.txt`` in the layout folder lists each chain's stations and every remaining long hop from a bus register. The route stage gives the scan chains' layers (M2 to M4) to every net that carries only a hop and, since a scan leg of its own decides the layers of a functional net whose SI pin stands a column away from its other pins, to such a net too. After the repair on global routes, a hold or rebuffering repeater that drives nothing but the way to an SI pin goes beside the driver of the net that it hangs on (``flow/scan_legs.tcl``), so that the hop's length lies on the repeater's own net, which keeps to the scan chains' layers (bus plan, "Layers in the flow"). Ahead of that move, a leg whose SI pin, or the functional repeater that it hangs on, stands more than the 6 um reach from its flip-flop is taken onto the flip-flop's own net (``scan_legs_split``): a chain of repeaters that carries nothing but the leg is reconnected there when it hung behind hold buffers that also drive functional loads, and an SI pin with no repeater in front of it gets a ``BUFx2`` of its own beside the flip-flop, when it hung behind such buffers or on a bus net. On the thirty-third pass that took 2 chains off functional hold buffers and gave 3 SI pins a buffer of their own.
 
 ======  ============  ================================
 chain   clock         flip-flops (thirty-first pass)
@@ -123,7 +123,7 @@ chain   clock         flip-flops (thirty-first pass)
 Stations
 --------
 
-The bus plan (the bus plan) fixes where the registers on the long buses stand. ``flow/stations.tcl`` holds each station in a column 8.64 um wide across the channel, as a placement region that only its own registers must stay in. The feedthrough stations are found by connectivity: the registers behind the ``ft_in`` pins are the first station, the registers behind those the second, and so on, together with the clock gate of each station. The other stations are found by register name.
+The bus plan (the bus plan) fixes where the registers on the long buses stand. ``flow/stations.tcl`` holds each station in a column 8.64 um wide across the channel, as a placement region: its registers must stay in it, and the placer keeps every other cell out of it. The feedthrough stations are found by connectivity: the registers behind the ``ft_in`` pins are the first station, the registers behind those the second, and so on, together with the clock gate of each station. The other stations are found by register name.
 
 =============  ====================================  =========  =========  ===========
 station        registers                             count      x (share)  x (um)
@@ -139,6 +139,8 @@ ladder         ``u_estimator.base_ladder``           77         0.55       255.3
 lengths        ``u_estimator.g_candidate*length_*``  220        0.62       287.7
 =============  ====================================  =========  =========  ===========
 
+A station's registers pull towards their loads. Placed plainly, they stood one to three flip-flops wide against one wall of their column, with the unit's logic packed against the other side, and the rest of the column stood empty: at the lengths station's east wall the local cell density reached 0.95 next to the estimator's 0.6 to 0.7, and global routing ran over its capacity there (nineteenth and thirty-second passes, run records). ``flow/place.tcl`` therefore gives each station's registers empty sites on both sides before the first global placement, so that together they take about half their column: 22 sites a side in the lengths station, 7 in the half column of the first feedthrough station and 27 or 28 in the others. On the thirty-third pass the router's tightest area then fell from 109% to 99% of what detailed routing can fill, and global routing ended without overflow.
+
 The x column gives the centre of each 8.64 um column, counted from the die's west edge. The first and last feedthrough stations stand 2% in from the ends, next to the pins rather than on them, so that the pin column stays free for the input and output registers of the other ports. The first station keeps to the west half of its column (6.0 to 10.3 um), beside the pin column, because the chain heads that the scan stitch draws there are the only flip-flops near enough for the scan hop that leaves the station (section "Scan"). The routed bus-plan check places it at 0.017 of the length, inside its 3% tolerance of the plan's 0.02.
 
 Clock tree
@@ -148,17 +150,19 @@ Clock tree
 
 The taps still differ after that, because some of them carry a large gated branch. The stage measures the mean arrival below every tap at both corners, measures what each buffer kind adds behind a tap, and puts a chain behind every early tap that brings it to the latest one. In the twelfth pass (and the same in the later ones) the taps came out between 378 and 459 ps (SS) before the chains and between 454 and 461 ps after them, with 17 chain buffers (the trunk itself has another 17). Each SRAM's clock pin gets a ``BUFx12f`` of its own, fed one level above the leaf buffer of the registers nearest to it and delayed to match the registers within 20 um of its pin, so that the SRAM sees the arrival of the flip-flops that launch into it. Hung on a leaf net, an SRAM pin gave 100 ps of clock slew at TT against the limit of 60 ps.
 
+At its neighbours' arrival, though, an SRAM takes more hold than a register does: its view asks 50 ps at every corner, derated by 10%, so up to 70 of an SRAM's 74 inputs had less hold slack than the repair's 8 ps margin, the worst 24 ps short of zero (placement parasitics, before repair). Through the thirty-second pass the repair mended this with hold buffers in front of the SRAM pins, and put them where it could: 668 and 738 in the 2.5 um in front of the north and south macro rows' pin edges, against 55 to 57 in any other band as deep, which raised those bands' cell density to 0.43 and 0.42, against 0.34 and 0.30 a few microns further into the channel (thirty-second pass, clock tree stage). Most gcell edges over their capacity after global routing lay in those bands (run record of the thirty-third pass). Each SRAM is therefore clocked early by what its inputs' hold asks. After the chains above, the stage times each SRAM's inputs, and while their worst hold slack is under a goal of 12 ps it steps the SRAM earlier, one measured step at a time: first the chain in front of the SRAM's clock buffer comes out, one buffer a step; then the clock buffer moves beside the driver of its feed net, so that it drives the run to the SRAM itself; then it is fed one level further up the tree, never from the trunk, and again stands beside the new driver. Standing there, it loads the upper net with one input pin and no long wire, so the registers below that net keep their arrival (fed from the far end of a long run, the pixel input's port registers came 17 ps later in a trial). A step that leaves the inputs less than 100 ps of setup slack, or puts the SRAM more than 60 ps ahead of its registers at FF, is taken back. Its read data then leave early too, which their setup gains and their hold, over 130 ps, can spare. On the thirty-third pass 14 of the 16 SRAMs took one to five steps and came 14.5 to 38.4 ps ahead of their registers at FF (the other two stood 5.3 and 7.1 ps ahead already); every SRAM but one then met the goal (the last, 5.0 ps, had no step left short of the trunk), their inputs kept at least 300 ps of setup slack, and the clock tree stage inserted 1,191 hold buffers in place of 2,781, 69 and 128 of them in the two bands.
+
 The tree builder's own balanced tree, which the flow used up to the tenth pass, gave a smaller spread at the fast corner (10 ps against 24 ps in trial runs from the fifth pass's placement), but 65 ps of clock slew at the SRAM pins against 27 ps for the trunk. The trunk costs about 600 more hold buffers (3,862 against 3,281 in the eleventh and tenth passes).
 
-``make clock-ends-check`` (``scripts/check_clock_ends.tcl``) holds the routed tree to that aim, on the final database and its extracted parasitics with one corner loaded in each session. It takes the port registers of each clock, that is the first register behind each input and the last in front of each output, through buffers and inverters (and, for the three valid inputs, the AND gate of their synchronous reset), and sorts them by the edge of their port. Arrivals are taken midway between early and late, as for the port budgets. At each corner the west and east means must lie within 30 ps of each other, and the registers of one edge within 30 ps of one another. That is the smaller of the port skew allowance's two figures (5% of 888 ps is 44.4 ps). A registered port of the interface without its register fails the check, as does a port that the interface lacks. The insertion delay itself has no limit in the specification and is only printed. Note that the west side of ``ring_clk`` has just two registers, and one of them (behind ``ring_in_valid``) also drives ``ring_out_valid`` and counts at both ends, so a late east end of the ring shows only in part. ``make clock-ends-check-test`` puts three ``BUFx4`` cells, in memory only, ahead of the east port registers' clock pins, and the check must then fail on the means (+93.3 ps at SS on the twenty-fourth full pass; the test runs on every layout). On the layout of the thirty-first full pass, with the trunk, it gave:
+``make clock-ends-check`` (``scripts/check_clock_ends.tcl``) holds the routed tree to that aim, on the final database and its extracted parasitics with one corner loaded in each session. It takes the port registers of each clock, that is the first register behind each input and the last in front of each output, through buffers and inverters (and, for the three valid inputs, the AND gate of their synchronous reset), and sorts them by the edge of their port. Arrivals are taken midway between early and late, as for the port budgets. At each corner the west and east means must lie within 30 ps of each other, and the registers of one edge within 30 ps of one another. That is the smaller of the port skew allowance's two figures (5% of 888 ps is 44.4 ps). A registered port of the interface without its register fails the check, as does a port that the interface lacks. The insertion delay itself has no limit in the specification and is only printed. Note that the west side of ``ring_clk`` has just two registers, and one of them (behind ``ring_in_valid``) also drives ``ring_out_valid`` and counts at both ends, so a late east end of the ring shows only in part. ``make clock-ends-check-test`` puts three ``BUFx4`` cells, in memory only, ahead of the east port registers' clock pins, and the check must then fail on the means (+93.3 ps at SS on the twenty-fourth full pass; the test runs on every layout). On the layout of the thirty-third full pass it gave:
 
 ============  ======  ====================  ==============  ==============  ====================  ===================
 clock         corner  registers west, east  west mean (ps)  east mean (ps)  east minus west (ps)  largest spread (ps)
 ============  ======  ====================  ==============  ==============  ====================  ===================
-``clk``       SS      102, 148              390.8           382.1           -8.7                  12.4
-``clk``       FF      102, 148              244.1           236.4           -7.7                  19.8
-``ring_clk``  SS      2, 18                 222.6           223.8           +1.2                  1.9
-``ring_clk``  FF      2, 18                 138.1           137.9           -0.2                  0.8
+``clk``       SS      102, 148              386.4           385.9           -0.4                  22.8
+``clk``       FF      102, 148              240.1           241.5           +1.3                  12.9
+``ring_clk``  SS      2, 18                 204.6           204.5           -0.1                  1.0
+``ring_clk``  FF      2, 18                 130.4           130.2           -0.1                  0.6
 ============  ======  ====================  ==============  ==============  ====================  ===================
 
 Placement

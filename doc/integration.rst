@@ -36,15 +36,15 @@ Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF in the constr
 Clock at each edge
 ------------------
 
-``clk`` runs at 1.125 GHz (888 ps) and ``ring_clk`` at 200 MHz, asynchronous to it. Inside the block the clock enters on the west edge and runs east in a trunk with balanced taps, so that the port registers of both short edges see the same mean arrival. Every port budget counts from that mean arrival, which is the insertion delay that the SoC's tree must allow for at each copy. The figures are from the routed layout of the thirty-second full pass, with extracted parasitics and one corner a session (``make clock-ends-check``):
+``clk`` runs at 1.125 GHz (888 ps) and ``ring_clk`` at 200 MHz, asynchronous to it. Inside the block the clock enters on the west edge and runs east in a trunk with balanced taps, so that the port registers of both short edges see the same mean arrival. Every port budget counts from that mean arrival, which is the insertion delay that the SoC's tree must allow for at each copy. The figures are from the routed layout of the thirty-third full pass, with extracted parasitics and one corner a session (``make clock-ends-check``):
 
 ============  ======  ==================  ==================  ========================
 clock         corner  west mean (ps)      east mean (ps)      largest spread at an edge
 ============  ======  ==================  ==================  ========================
-``clk``       SS      391.4               383.5               13.8 ps
-``clk``       FF      244.5               237.0               20.0 ps
-``ring_clk``  SS      221.2               222.0               1.1 ps
-``ring_clk``  FF      137.3               136.9               1.4 ps
+``clk``       SS      386.4               385.9               22.8 ps
+``clk``       FF      240.1               241.5               12.9 ps
+``ring_clk``  SS      204.6               204.5               1.0 ps
+``ring_clk``  FF      130.4               130.2               0.6 ps
 ============  ======  ==================  ==================  ========================
 
 Deliver ``clk`` to the four copies with matched insertion delay, so that the chained feedthrough and ring see the same clock at both sides of each abutment. A copy whose clock arrives late by ``t`` takes ``t`` from the budget of the copy west of it.
@@ -65,12 +65,12 @@ Releasing ``rst_n`` first also works: the core then waits for the next settings 
 Scan
 ----
 
-The block has 16 chains, from ``scan_in[15:0]`` on the west edge to ``scan_out[15:0]`` on the east edge. In ``shift`` both clocks run at 100 MHz, and ``scan_mode`` and ``scan_en`` are held at 1. Chains 0 to 14 are clocked by ``clk`` and chain 15, which holds every ``ring_clk`` flip-flop, by ``ring_clk``. The reset synchronizers are in no chain, and ``scan_mode`` holds their outputs released. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at each flip-flop, and the scan flush (``make scan-flush``) shifts through every chain with that in mind. In the thirty-second full pass (stitched as in the thirty-first) the chains held:
+The block has 16 chains, from ``scan_in[15:0]`` on the west edge to ``scan_out[15:0]`` on the east edge. In ``shift`` both clocks run at 100 MHz, and ``scan_mode`` and ``scan_en`` are held at 1. Chains 0 to 14 are clocked by ``clk`` and chain 15, which holds every ``ring_clk`` flip-flop, by ``ring_clk``. The reset synchronizers are in no chain, and ``scan_mode`` holds their outputs released. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at each flip-flop, and the scan flush (``make scan-flush``) shifts through every chain with that in mind. In the thirty-third full pass the chains held:
 
 =======  ============  ==================
 chains   clock         flip-flops a chain
 =======  ============  ==================
-0 to 14  ``clk``       799 or 800
+0 to 14  ``clk``       1,009 or 1,010
 15       ``ring_clk``  329
 =======  ============  ==================
 
@@ -98,6 +98,8 @@ pins, size and the rest of the supply                  as the kit's view
 
 A memory supplier can check a real macro against this table. If its pins cannot be reached this way, the pin access has to be drawn again.
 
+The layout clocks each SRAM early against the registers beside it, by what the view's 50 ps of hold at its inputs asks: on the thirty-third pass 14 of the 16 SRAMs stand 14.5 to 38.4 ps ahead of their neighbours at FF (floorplan notes, "Clock tree"). The clock tree stage measures that lead afresh from the macro's view on every build, so a real macro with other hold and setup times gets its own lead, and its hold buffers change with it.
+
 What rests on estimates
 -----------------------
 
@@ -108,5 +110,4 @@ What rests on estimates
 Open items
 ----------
 
-- Global routing ends with one gcell edge one track over its adjusted capacity in front of the north macros' keep-outs (two after the first route). Detailed routing is clean, so the layout is not affected, but the flow's own criterion is not met (run records).
 - The testbench's known misses and the two surviving mutants, with the reasons why no legal stimulus shows them, are listed in the testbench notes.

@@ -132,3 +132,28 @@ thirty_first_full_pass,signoff,final,39.4,,5.8,,0,0,11012.8,70966
 thirty_second_full_pass,global_route,final,20.7,0.0,5.8,2,,,11084.7,73796
 thirty_second_full_pass,final,final,28.7,0.0,8.2,,0,,11108.3,74108
 thirty_second_full_pass,signoff,final,37.3,,8.1,,0,0,11025.0,71251
+thirty_third_trial_1,cts,global_route,19.3,0.0,7.9,,,,10730.2,70149
+thirty_third_trial_1,global_route,global_route,25.2,0.0,5.7,0,,,10866.2,71675
+thirty_third_trial_2,cts,global_route,19.3,0.0,8.1,,,,10742.3,70161
+thirty_third_trial_2,global_route,global_route,15.8,0.0,5.4,1,,,10880.4,71725
+thirty_third_trial_3,cts,final,16.5,0.0,8.1,,,,10713.1,69737
+thirty_third_trial_3,global_route,final,15.1,0.0,8.0,0,,,10842.0,71196
+thirty_third_trial_3,final,final,26.7,0.0,8.1,,0,,10865.0,71489
+thirty_third_trial_4,cts,final,16.5,0.0,8.1,,,,10713.1,69737
+thirty_third_trial_4,global_route,final,15.1,0.0,8.0,0,,,10842.4,71201
+thirty_third_trial_4,final,final,25.7,0.0,8.0,,0,,10842.4,71201
+thirty_third_trial_5,cts,final,16.5,0.0,8.1,,,,10713.1,69737
+thirty_third_trial_5,global_route,final,15.1,0.0,8.0,0,,,10842.4,71201
+thirty_third_trial_5,final,final,26.3,0.0,8.0,,0,,10842.4,71201
+thirty_third_trial_6,cts,final,20.0,0.0,8.1,,,,10702.3,69806
+thirty_third_trial_6,global_route,final,21.1,0.0,8.8,1,,,10836.2,71333
+thirty_third_trial_6,final,final,30.2,0.0,6.4,,0,,10836.2,71333
+thirty_third_trial_7,place,final,11.810,0.000,0.435,,,,10452.2,68278
+thirty_third_trial_7,cts,final,21.8,0.0,7.9,,,,10827.4,71431
+thirty_third_trial_7,global_route,final,14.7,0.0,8.5,1,,,10979.2,73177
+thirty_third_trial_7,final,final,17.4,0.0,7.7,,0,,10979.2,73177
+thirty_third_full_pass,place,final,10.689,0.000,0.435,,,,10439.8,68128
+thirty_third_full_pass,cts,final,20.9,0.0,8.0,,,,10663.2,69309
+thirty_third_full_pass,global_route,final,24.4,0.0,8.1,0,,,10768.4,70539
+thirty_third_full_pass,final,final,30.4,0.0,8.3,,0,,10768.4,70539
+thirty_third_full_pass,signoff,final,41.4,,7.8,,0,0,10685.0,67682

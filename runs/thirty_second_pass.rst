@@ -50,4 +50,4 @@ The sign-off ended SIGNOFF PASS (29 checks passed; frozen, antenna, levels, faul
 Release build 1.1
 -----------------
 
-``make signoff``, run as one command in a fresh clone of commit 992511c with the build folder under ``/var/cache``, rebuilt the layout of the thirty-second pass byte for byte (the same final DEF; the stages up to the clock tree are those of the thirty-first pass) in 42 minutes, and ended the sign-off with SIGNOFF PASS (30 checks passed, the record among them at 20 of 20 figures). The own checks passed, 13 of 13, and the checks of the hand-off views, 12 of 12, so ``make signoff`` ended without an error. ``signoff run --release`` on the same build ended SIGNOFF PASS (30 passed). The excerpts of both runs are in ``release_signoff.txt``, written by ``scripts/release_excerpts.sh`` from their logs; those of release 1.0 are in ``release_1_0_signoff.txt``.
+``make signoff``, run as one command in a fresh clone of commit 992511c with the build folder under ``/var/cache``, rebuilt the layout of the thirty-second pass byte for byte (the same final DEF; the stages up to the clock tree are those of the thirty-first pass) in 42 minutes, and ended the sign-off with SIGNOFF PASS (30 checks passed, the record among them at 20 of 20 figures). The own checks passed, 13 of 13, and the checks of the hand-off views, 12 of 12, so ``make signoff`` ended without an error. ``signoff run --release`` on the same build ended SIGNOFF PASS (30 passed). The excerpts of both runs are in ``release_1_1_signoff.txt`` (until release 1.2, ``release_signoff.txt``), written by ``scripts/release_excerpts.sh`` from their logs; those of release 1.0 are in ``release_1_0_signoff.txt``.

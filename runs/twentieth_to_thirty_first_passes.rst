@@ -54,7 +54,7 @@ The functional buses passed every item in every pass, as the check then measured
 Global-route overflow
 ---------------------
 
-The nineteenth pass took 2 overflowing gcell edges into detailed routing, on M6 at the east edge of the lengths station's column (x 291.3 to 292.4 um). Every overflow of these passes was one track over the adjusted capacity of a gcell edge that still had free tracks, and the global router stops its extra rounds once every remaining overflow is of that kind (``GRT-9010``). They lay in two kinds of place: the east edge of the lengths station's column, and the gcells within 3 um of the macros' pin-edge keep-outs, north and south, in front of both stores.
+The nineteenth pass took 2 overflowing gcell edges into detailed routing, on M6 at the east edge of the lengths station's column (x 291.3 to 292.4 um). Every overflow of these passes was one track over the adjusted capacity of a gcell edge that still had free tracks, and the global router stops its extra rounds once every remaining overflow is of that kind. They lay in two kinds of place: the east edge of the lengths station's column, and the gcells within 3 um of the macros' pin-edge keep-outs, north and south, in front of both stores.
 
 - Twenty-first and twenty-second passes: 2 edges after the first route, in front of the north coefficient macros (y 72.4 to 75.8 um, x 222 to 293 um) and at the lengths station's edge. The store read then kept to M4 and M5, so all its east-west runs crowded M4 where they leave the macros.
 - Twenty-third pass, store read on M4 to M7: 1 edge, at (292.4, 75.2) um, where the lengths station's column, now 220 registers, met the keep-out in front of the north macros.
