@@ -86,3 +86,5 @@ mutants                    30 of 30, 18 of 20              30 of 30, 18 of 20
 own checks                 13 of 13                        13 of 13
 hand-off checks            12 of 12                        11 of 12, then 12 (above)
 =========================  ==============================  ===========================
+
+What the changes cost: an SRAM clock buffer fed further up the tree still adds one input pin to an upper clock net, and the registers below such nets come a little later. The sign-off's port skew at SS rose from 15.3 to 20.2 ps (limit 44.4 ps), led by ``u_pixel_in.pin_valid``, and the largest spread of the west port registers in ``make clock-ends-check`` from 13.8 to 22.8 ps at SS (limit 30 ps), while the west and east means came closer (-0.4 ps against -7.9 ps). The station padding lowered the placement's setup slack (+10.7 ps against +23.7 ps at the placement stage), which the later repair recovered (+30.4 ps at the final stage).
