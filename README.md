@@ -10,9 +10,11 @@ The routed layout of the thirty-third full pass, drawn by `flow/overview.py` fro
 
 The thirty-third full pass closes the last open item of the flow's own criteria: global routing now ends without overflow, after the first route and after the repair on global routes, and detailed routing ends with no violation. Two causes were found and removed (run record `runs/thirty_third_pass.rst`). The repair had put about 1,400 hold buffers for the SRAM inputs into the 2.5 um in front of the two macro rows' pin edges, because an SRAM asks far more hold than a register; the clock tree stage now clocks each SRAM early by what its inputs' hold asks, within their setup, which halved the hold buffers of that stage (floorplan notes, "Clock tree"). And a station's registers stood packed against one wall of their column next to the estimator's densest logic; they now get empty sites beside them and spread across the column (floorplan notes, "Stations"). The changed hold repair moved two scan legs off the bus plan, and the route stage now takes such legs onto their flip-flop's own net (bus plan, "Results").
 
-On the layout of the thirty-third pass, the whole sign-off with `--record` ended with **SIGNOFF PASS** (29 checks passed, none failed; frozen, antenna, levels and faults not applicable, and the record was written, not compared), the project's own checks passed, 13 of 13, and of the checks of the hand-off views 11 passed and the SDC check failed, by 0.65 ps in `shift` at SS: the router's timer and the sign-off's read four multi-input cells on that path differently. Its tolerance for that difference now rests on both passes' figures (`handoff/README.rst`), and with it the SDC check and its test passed on the same layout. `runs/signoff.csv` holds its figures, and the hand-off views in `handoff/` are its views. This layout has not yet been rebuilt by `make signoff` from a clean checkout; release 1.1 below is the last release build.
+On the layout of the thirty-third pass, the whole sign-off with `--record` ended with **SIGNOFF PASS** (29 checks passed, none failed; frozen, antenna, levels and faults not applicable, and the record was written, not compared), the project's own checks passed, 13 of 13, and of the checks of the hand-off views 11 passed and the SDC check failed, by 0.65 ps in `shift` at SS: the router's timer and the sign-off's read four multi-input cells on that path differently. Its tolerance for that difference now rests on both passes' figures (`handoff/README.rst`), and with it the SDC check and its test passed on the same layout. `runs/signoff.csv` holds its figures, and the hand-off views in `handoff/` are its views.
 
-Release 1.1 (commit 992511c, tag `v1.1`) and release 1.0 (commit 29719cf, tag `v1.0`) stay tagged; their sign-off excerpts are in `runs/release_1_1_signoff.txt` and `runs/release_1_0_signoff.txt`. Both had the global-route overflow open, and 1.0 also the scan chains' row of the bus plan and mutant 91.
+Release 1.2 (commit f7a61d7, tag `v1.2`) is this layout rebuilt by `make signoff`, run as one command in a fresh clone with the build folder under `/var/cache` (46 minutes). Every stage gave the same figures as the thirty-third pass, and the layout picture came out byte for byte the same. It ended with **SIGNOFF PASS** (30 checks passed, among them `rebuilt` on the committed views and `record` at 20 of 20 figures), the own checks at 13 of 13 and the checks of the hand-off views at 12 of 12, so `make signoff` ended without an error. `signoff run --release` on the same build ended with SIGNOFF PASS (30 passed). Excerpts of both runs are in `runs/release_signoff.txt`.
+
+Releases 1.1 (commit 992511c, tag `v1.1`) and 1.0 (commit 29719cf, tag `v1.0`) came before; their sign-off excerpts are in `runs/release_1_1_signoff.txt` and `runs/release_1_0_signoff.txt`. Both had the global-route overflow open, and 1.0 also the scan chains' row of the bus plan and mutant 91.
 
 `signoff/pending` lists one item that stays open: the back-end unit bench's `dense_toggle` run stalls beyond the interface's limit, which the bench does not cap (testbench notes). It is a miss of the bench, not of the design.
 
