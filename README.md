@@ -28,7 +28,7 @@ The requirements' three exit criteria, on this build:
 
 The layout reads a view of the SRAM with a notch of room around each pin, written from the kit's view at every build (floorplan notes, "Pin access"). The macro that is finally used must leave the same room, and the layout clocks it early by what the view's hold asks (integration notes).
 
-Closed: the specification and interface, with the run mode of the code and its review; the reference model; the RTL of every unit at full size with eleven candidates; the testbench (twelve runs, all passing on the RTL and both netlists, 30 of 30 and 18 of 20 mutants caught); the constraints of both modes; the flow from synthesis to GDS with the designed clock trunk, the early-clocked SRAMs, the bus layers read from the bus plan and the scan stitching, with no global-route overflow; the bus plan in every row; the hand-off views with their checks; and CI (`bash .ci/run` on a clean clone with an empty HOME; last recorded on commit 1b08e45: 6 passed, 0 failed).
+Closed: the specification and interface, with the run mode of the code and its review; the reference model; the RTL of every unit at full size with eleven candidates; the testbench (twelve runs, all passing on the RTL and both netlists, 30 of 30 and 18 of 20 mutants caught); the constraints of both modes; the flow from synthesis to GDS with the designed clock trunk, the early-clocked SRAMs, the bus layers read from the bus plan and the scan stitching, with no global-route overflow; the bus plan in every row; the hand-off views with their checks; and CI (`bash .ci/run` on a clean clone with an empty HOME; last recorded on commit 12bf8ce: 6 passed, 0 failed).
 
 ## Targets
 
