@@ -52,7 +52,7 @@ Runs
      - 0, 0
      - Bus plan: every row passes. A whole sign-off with ``--record`` on it ended SIGNOFF PASS (29 passed; setup +32.4 ps, hold +7.9 ps). But the clock-ends check read the west port registers spread over 29.8 ps at SS (limit 30 ps), and east minus west -19.3 ps: SRAM clock buffers fed further up the tree hung their long run to the SRAM on the upper clock nets, which made the pixel input's port registers 17 ps later. Not kept.
    * - trial 6
-     - The lead rewritten as steps by measurement alone: chain buffers out, then the clock buffer beside the driver of its feed net, then one level up, again beside the new driver, so that the upper net carries one input pin and no long wire.
+     - The SRAM clock lead rewritten as steps by measurement alone: chain buffers out, then the clock buffer beside the driver of its feed net, then one level up, again beside the new driver, so that the upper net carries one input pin and no long wire.
      - 1, 1 (both at (292.4, 41.6) um, the lengths station's east wall)
      - Clock ends: west spread 8.7 ps, east minus west -14.2 ps at SS. Bus plan passes.
    * - trial 7
