@@ -32,7 +32,7 @@ Closed: the specification and interface, with the run mode of the code and its r
 
 ## Targets
 
-Figures are from the sign-off of the thirty-third full pass (`signoff run --record` on its layout) unless the last column says otherwise.
+Figures are from the sign-off of the thirty-third full pass (`signoff run --record` on its layout), which release 1.2 (`make signoff` on a clean clone of commit f7a61d7) repeated with the same figures, unless the last column says otherwise. Flow and check figures are from the same layout.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -44,7 +44,7 @@ Figures are from the sign-off of the thirty-third full pass (`signoff run --reco
 | feedthrough | at most 4 cycles | 4 cycles | bench `workload` |
 | cells | about 50,000 planned, 100,000 ceiling | 59,770 synthesized, 67,682 placed cells after layout | sign-off `size`, `placement` |
 | SLVT share | at most 35% of cells | 5.2% of 70,539 cells (taps included, fill apart) | `make floorplan-check-final` |
-| starting utilization | 46%, outline fixed at the RTL freeze | 45.7% at the freeze; 49.5% at the floorplan with the run mode, 51.4% final | floorplan notes, sign-off `placement` |
+| starting utilization | 46%, outline fixed at the RTL freeze | 45.7% at the freeze (commit 6c74e1a); 49.5% at the floorplan with the run mode, 51.4% final | floorplan notes, sign-off `placement` |
 | outline | 5:1 strip, pins on the short edges | core 462.294 x 92.610 um, die 464.454 x 94.770 um | sign-off `goals`, floorplan check |
 | static IR drop | at most 3% a rail | 0.56% (VDD 0.50%, VSS 0.56%) | sign-off `ir` |
 | power on the workload | (none) | 111 mW, SRAMs at 2 mW each, estimate | sign-off `power` |
@@ -62,10 +62,10 @@ Each band of each plane row is coded with its own Rice parameter, and aligned gr
 
 | figure | plain Rice code | with the zero groups | from |
 |---|---|---|---|
-| words a precinct, workload scene at base index 20 / 40 | 327.4 / 165.5 | 338.6 / 74.4 | `model/model_runs.py --compare` |
-| words a precinct, smooth gradient at base index 20 / 40 | 164.9 / 151.2 | 60.6 / 46.6 | `model/model_runs.py --compare` |
-| words a precinct, flat frame at any base index | 131 | 25 | `model/model_runs.py --compare` |
-| synthesized cells, flip-flops | 49,970, 12,327 | 59,770, 15,471 | synthesis of the nineteenth and thirty-first passes |
+| words a precinct, workload scene at base index 20 / 40 | 327.4 / 165.5 | 338.6 / 74.4 | `model/model_runs.py --short --compare`, model of commit 4999bcd against that of f9c7e63 |
+| words a precinct, smooth gradient at base index 20 / 40 | 164.9 / 151.2 | 60.6 / 46.6 | `model/model_runs.py --short --compare`, model of commit 4999bcd against that of f9c7e63 |
+| words a precinct, flat frame at any base index | 131 | 25 | `model/model_runs.py --short --compare`, model of commit 4999bcd against that of f9c7e63 |
+| synthesized cells, flip-flops | 49,970, 12,327 | 59,770, 15,471 | synthesis of the nineteenth and thirty-first passes (clean builds of commits e550129 and 29719cf) |
 | SLVT share after layout | 5.6% | 5.2% (6.6% on the thirty-first pass) | `make floorplan-check-final`, nineteenth and thirty-third passes |
 | rate loop, throughput | 8 cycles, 1 pixel a cycle | 8 cycles, 1 pixel a cycle | bench `workload` |
 | bits of both lanes at one position | at most 54, one 64-bit word | at most 56, one 64-bit word | specification 4.4 |
