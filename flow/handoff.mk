@@ -4,8 +4,6 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := flow/settings.tcl flow/handoff_setup.tcl
-# The sign-off's run of the same layout, whose slacks and parasitics the SDC check compares with
-SIGNOFF_DIR ?= $(BUILD)/signoff/cepheus_rce
 # The routed bus-plan check writes this table into the layout folder.
 BUS_PLAN_REPORT ?= $(LAYOUT_DIR)/check_bus_plan.nets.txt
 # the committed release views, which the sign-off compares with the ones just built
@@ -155,19 +153,20 @@ handoff-timing-check-test: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cepheus_rce.lef $(HAND
 	grep -E '^FAIL clock_to_output_min: slow, .* 2 outside: out_valid' $(HANDOFF_TEST_DIR)/timing.late.log
 
 # $(1): mode, $(2): corner, $(3): folder, $(4): further environment
-# The slacks are taken on the sign-off's own parasitics of the corner, so that only the SDC is compared.
+# The hand-off SDC and the committed SDC of the mode are timed in one session, on the hand-off SPEF.
 define sdc_timing
 	$(call handoff_session,scripts/check_handoff_sdc.tcl,$(3)/sdc.$(1).$(2).log,900,HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
-	  HANDOFF_CHECK_DIR=$(3) HANDOFF_SPEF=$(SIGNOFF_DIR)/parasitics/$$(echo $(2) | sed 's/slow/SS/; s/typical/TT/; s/fast/FF/').spef $(4))
+	  HANDOFF_CHECK_DIR=$(3) $(4))
 endef
 
+# $(1): mode, $(2): folder
 define compare_sdc_timing
-	$(PYTHON) scripts/check_handoff_sdc.py --mode $(1) --report $(SIGNOFF_DIR)/report.json \
-	  --offsets $(HANDOFF_DIR)/work/reference.$(1).tsv $(foreach corner,$(HANDOFF_CORNERS),$(2)/sdc.$(1).$(corner).tsv)
+	$(PYTHON) scripts/check_handoff_sdc.py --mode $(1) --offsets $(HANDOFF_DIR)/work/reference.$(1).tsv --folder $(2)
 endef
 
 # Every mode and corner is checked, even when one fails.
-handoff-sdc-check: $(HANDOFF_SDCS) $(HANDOFF_DIR)/cepheus_rce.v $(HANDOFF_DIR)/cepheus_rce.spef $(MACRO_VIEW)
+handoff-sdc-check: $(HANDOFF_SDCS) $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/cepheus_rce.v $(HANDOFF_DIR)/cepheus_rce.spef \
+  $(MACRO_VIEW)
 	status=0; \
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
@@ -177,23 +176,32 @@ handoff-sdc-check: $(HANDOFF_SDCS) $(HANDOFF_DIR)/cepheus_rce.v $(HANDOFF_DIR)/c
 	done; \
 	exit $$status
 
-# Two broken copies of the func SDC: the pixel inputs without their delays, and the output delays against the
-# clock port rather than the reference pin.
-handoff-sdc-check-test: $(HANDOFF_DIR)/cepheus_rce.func.sdc $(HANDOFF_DIR)/cepheus_rce.v $(HANDOFF_DIR)/cepheus_rce.spef \
-  $(MACRO_VIEW)
-	mkdir -p $(HANDOFF_TEST_DIR)/unconstrained $(HANDOFF_TEST_DIR)/reference
+# Three broken copies of the func SDC: the maximum output delay of out_valid 1 ps later, the pixel inputs without
+# their delays, and the output delays against the clock port rather than the reference pin.
+handoff-sdc-check-test: $(HANDOFF_DIR)/cepheus_rce.func.sdc $(FUNC_SDC) $(HANDOFF_DIR)/cepheus_rce.v \
+  $(HANDOFF_DIR)/cepheus_rce.spef $(MACRO_VIEW)
+	mkdir -p $(HANDOFF_TEST_DIR)/late $(HANDOFF_TEST_DIR)/unconstrained $(HANDOFF_TEST_DIR)/reference
+	sed -E '/^set_output_delay .* -max 400 \[get_ports \{out_valid / { p; s/-max 400 \[get_ports \{[^}]*\}\]/-max 401 [get_ports out_valid]/ }' \
+	  $(HANDOFF_DIR)/cepheus_rce.func.sdc >$(HANDOFF_TEST_DIR)/late.sdc
+	grep -E '^set_output_delay .* -max 401 \[get_ports out_valid\]$$' $(HANDOFF_TEST_DIR)/late.sdc
 	grep -v -E '^set_input_delay .*pix_valid' $(HANDOFF_DIR)/cepheus_rce.func.sdc >$(HANDOFF_TEST_DIR)/unconstrained.sdc
 	sed -E '/^set_output_delay/ s/ -reference_pin \[get_pins \{[^}]*\}\]//' $(HANDOFF_DIR)/cepheus_rce.func.sdc \
 	  >$(HANDOFF_TEST_DIR)/reference.sdc
 	status=0; \
-	for case in unconstrained reference; do \
+	for case in late unconstrained reference; do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    $(call sdc_timing,func,$$corner,$(HANDOFF_TEST_DIR)/$$case,HANDOFF_SDC=$(HANDOFF_TEST_DIR)/$$case.sdc); \
 	  done; \
 	  ! $(call compare_sdc_timing,func,$(HANDOFF_TEST_DIR)/$$case) >$(HANDOFF_TEST_DIR)/$$case.log 2>&1 || status=1; \
 	done; \
-	grep -E '^FAIL constrained slow: func, [1-9][0-9]* unconstrained' $(HANDOFF_TEST_DIR)/unconstrained.log || status=1; \
-	grep -E '^FAIL setup slow: func, ' $(HANDOFF_TEST_DIR)/reference.log || status=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  grep -E "^FAIL constraints $$corner: func, 1 only in the hand-off SDC \(set_output_delay 401\.0+ .*\{out_valid\}\]\)" \
+	    $(HANDOFF_TEST_DIR)/late.log || status=1; \
+	  grep -E "^FAIL setup $$corner: func, 1 of [0-9]+ setup slacks .*: out_valid from " $(HANDOFF_TEST_DIR)/late.log || status=1; \
+	done; \
+	grep -E '^FAIL endpoints slow: func, [0-9]+ setup endpoints timed with the committed SDC only' \
+	  $(HANDOFF_TEST_DIR)/unconstrained.log || status=1; \
+	grep -E '^FAIL setup slow: func, [0-9]+ of [0-9]+ setup slacks .*: out_' $(HANDOFF_TEST_DIR)/reference.log || status=1; \
 	exit $$status
 
 handoff-pin-order-check: $(HANDOFF_DIR)/cepheus_rce.pins.txt $(HANDOFF_DIR)/cepheus_rce.lef
