@@ -93,38 +93,51 @@ scan-flush-test: $(FINAL_NETLIST)
 	  $(FINAL_NETLIST) >$(CHECK_DIR)/scan_flush_broken/netlist.v
 	! $(CHECK_ENV) scripts/scan_flush.sh $(CHECK_DIR)/scan_flush_broken/netlist.v $(CHECK_DIR)/scan_flush_broken
 
-# $(1): folder of the broken netlist, $(2): pattern of the error that the check must report there
+# $(1): folder of the broken netlist, $(2) and $(3): patterns of errors that the check must report there
 define reset_check_must_fail
 	! $(CHECK_ENV) scripts/reset_check.sh $(1)/netlist.v $(1)
 	grep -m 1 -E '^reset_check: ERROR.*$(2)' $(1)/reset_check.log
+	$(if $(3),grep -m 1 -E '^reset_check: ERROR.*$(3)' $(1)/reset_check.log)
 endef
 
-# Broken cases of the reset check, each a copy of the final netlist with one reset lost:
+# $(1): station 2, 3 or 4, whose valid is fed from an inverter on the QN of station $(2) before it
+define station_without_reset
+	perl -0777 -p -e '/\\u_feedthrough\.valid\[$(2)\]\$$_DFF_P_\s*\([^;]*?\.QN\(\s*([^()]*?)\s*\)/ or die "no valid[$(2)] flip-flop\n"; $$qn = $$1;' \
+	  -e 's/(\\u_feedthrough\.valid\[$(1)\]\$$_DFF_P_\s*\([^;]*?\.D\()[^()]*\)/$$1reset_check_valid_$(1))/ or die "no valid[$(1)] flip-flop\n";' \
+	  -e 's/\nendmodule\b/\n wire reset_check_valid_$(1);\n INVx1_ASAP7_75t_R reset_check_inverter (.A($$qn ), .Y(reset_check_valid_$(1)));\nendmodule/ or die "no end of module\n"' \
+	  $(FINAL_NETLIST) >$(RESET_CHECK_TEST)/station_$(1)/netlist.v
+endef
+
+# Broken cases of the reset check, each a copy of the final netlist with one reset lost or one name gone:
 #   synchronizer  the core reset synchronizer's clears tied off, so that no core register resets
 #   station_1     the first feedthrough station's valid fed straight from ft_in_valid
-#   station_4     the last station's valid fed from an inverter on the third station's QN
+#   station_2..4  the station's valid fed from an inverter on the QN of the station before it
 #   ring_node     the ring node's output valid fed straight from ring_in_valid
+#   renamed       the third station's valid flip-flop renamed, which must stop the check before the run
 # These valid flip-flops reset through an AND or NOR gate in front of D, and each edit is that gate
-# with its reset term tied off. A lost reset in the second or third station is hidden at the ports
-# by the stations on either side, so it has no case.
+# with its reset term tied off. A lost reset in the second or third station never reaches the ports,
+# because the stations on either side clear it, so the check also reads every station's flip-flop.
 RESET_CHECK_TEST := $(CHECK_DIR)/reset_check_broken
 
 reset-check-test: $(FINAL_NETLIST)
-	mkdir -p $(addprefix $(RESET_CHECK_TEST)/,synchronizer station_1 station_4 ring_node)
+	mkdir -p $(addprefix $(RESET_CHECK_TEST)/,synchronizer station_1 station_2 station_3 station_4 ring_node renamed)
 	perl -pe 'if (/\\u_core_reset\.stage\[/) { $$inside = 1 } if ($$inside && s/\.RESETN\([^()]*\)/.RESETN(1'"'"'b1)/) { $$inside = 0 }' \
 	  $(FINAL_NETLIST) >$(RESET_CHECK_TEST)/synchronizer/netlist.v
 	$(call reset_check_must_fail,$(RESET_CHECK_TEST)/synchronizer,clk edge 1 of the core reset.*out_valid x)
 	perl -0777 -pe 's/(\\u_feedthrough\.valid\[1\]\$$_DFF_P_\s*\([^;]*?\.D\()[^()]*\)/$$1ft_in_valid)/ or die "no valid[1] flip-flop\n"' \
 	  $(FINAL_NETLIST) >$(RESET_CHECK_TEST)/station_1/netlist.v
-	$(call reset_check_must_fail,$(RESET_CHECK_TEST)/station_1,after the core reset.s release.*ft_out_valid x)
-	perl -0777 -p -e '/\\u_feedthrough\.valid\[3\]\$$_DFF_P_\s*\([^;]*?\.QN\(\s*([^()]*?)\s*\)/ or die "no valid[3] flip-flop\n"; $$qn = $$1;' \
-	  -e 's/(\\u_feedthrough\.valid\[4\]\$$_DFF_P_\s*\([^;]*?\.D\()[^()]*\)/$$1reset_check_valid_4)/ or die "no valid[4] flip-flop\n";' \
-	  -e 's/\nendmodule\b/\n wire reset_check_valid_4;\n INVx1_ASAP7_75t_R reset_check_inverter (.A($$qn ), .Y(reset_check_valid_4));\nendmodule/ or die "no end of module\n"' \
-	  $(FINAL_NETLIST) >$(RESET_CHECK_TEST)/station_4/netlist.v
-	$(call reset_check_must_fail,$(RESET_CHECK_TEST)/station_4,clk edge 1 of the core reset.*ft_out_valid 1)
+	$(call reset_check_must_fail,$(RESET_CHECK_TEST)/station_1,clk edge 1 of the core reset.*feedthrough station 1 valid x)
+	$(call station_without_reset,2,1)
+	$(call reset_check_must_fail,$(RESET_CHECK_TEST)/station_2,clk edge 1 of the core reset.*feedthrough station 2 valid 1)
+	$(call station_without_reset,3,2)
+	$(call reset_check_must_fail,$(RESET_CHECK_TEST)/station_3,clk edge 1 of the core reset.*feedthrough station 3 valid 1)
+	$(call station_without_reset,4,3)
+	$(call reset_check_must_fail,$(RESET_CHECK_TEST)/station_4,clk edge 1 of the core reset.*ft_out_valid 1,clk edge 1 of the core reset.*feedthrough station 4 valid 1)
 	perl -0777 -pe 's/(\\u_ring_node\.ring_out_valid\$$_DFF_P_\s*\([^;]*?\.D\()[^()]*\)/$$1ring_in_valid)/ or die "no ring_out_valid flip-flop\n"' \
 	  $(FINAL_NETLIST) >$(RESET_CHECK_TEST)/ring_node/netlist.v
 	$(call reset_check_must_fail,$(RESET_CHECK_TEST)/ring_node,ring_clk edge 1 of the ring reset.*ring_out_valid x)
+	perl -pe 's/\\u_feedthrough\.valid\[3\]/\\u_feedthrough.valid_3/' $(FINAL_NETLIST) >$(RESET_CHECK_TEST)/renamed/netlist.v
+	$(call reset_check_must_fail,$(RESET_CHECK_TEST)/renamed,feedthrough station 3. 0 flip-flops)
 
 .PHONY: scan-flush reset-check scan-flush-test reset-check-test
 

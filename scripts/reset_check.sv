@@ -1,4 +1,4 @@
-// Four-state reset of a layout netlist: the control outputs against the interface's reset rules
+// Four-state reset check of a layout netlist against the interface's reset rules
 `timescale 1ns / 1ps
 
 module reset_check_tb;
@@ -6,6 +6,7 @@ module reset_check_tb;
   localparam int HeldCoreCycles = 16;
   localparam int HeldRingCycles = 4;
   localparam int ReportLimit = 10;
+  localparam int Stations = 4;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -62,6 +63,13 @@ module reset_check_tb;
     .scan_out(scan_out)
   );
 
+  // valid flip-flops of the feedthrough stations
+  // The script writes reset_check_stations from the instance names in the netlist. A flip-flop's
+  // state is the inverse of its QN.
+  wire [Stations:1] station_qn;
+
+  reset_check_stations stations (.qn(station_qn));
+
   // clk at 888 ps against a ring clock of 5 ns, as in func
   always #0.444 clk = ~clk;
   always #2.5 ring_clk = ~ring_clk;
@@ -97,11 +105,17 @@ module reset_check_tb;
     ft_word[edge_count]    = ft_in_data;
   end
 
-  function automatic bit ft_due(int unsigned at_edge);
-    if (at_edge < 4) begin
+  // A station holds the word taken station - 1 edges earlier, unless a reset edge came since.
+  function automatic bit station_due(int unsigned station, int unsigned at_edge);
+    if (at_edge < station || !ft_taken[at_edge - station + 1]) begin
       return 1'b0;
     end
-    return ft_taken[at_edge - 3] && !reset_edge[at_edge - 2] && !reset_edge[at_edge - 1] && !reset_edge[at_edge];
+    for (int unsigned past = at_edge - station + 2; past <= at_edge; past++) begin
+      if (reset_edge[past]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
   // The core leaves its reset two or three cycles after the release. Words and pixels are unknown
@@ -122,6 +136,8 @@ module reset_check_tb;
   // Every control output is judged from the first edge after the core reset asserts. out_valid and
   // out_last are low while the reset holds and in the first cycle after it ends, even by the later
   // count of three. ft_out_valid equals the statistics word of four edges earlier at all times.
+  // The valid of each feedthrough station is judged the same way inside the netlist, because a
+  // lost reset in a middle station is cleared by its neighbours before it reaches the port.
   int unsigned assert_edge = 0;
   bit          judged = 1'b0;
   bit          idle_due;
@@ -142,12 +158,18 @@ module reset_check_tb;
       end else if ($isunknown({out_valid, out_last})) begin
         fail($sformatf("%0.3f ns, %s, out_valid %b, out_last %b unknown", $realtime, core_moment(), out_valid, out_last));
       end
-      if (ft_out_valid !== ft_due(edge_count)) begin
+      if (ft_out_valid !== station_due(Stations, edge_count)) begin
         fail($sformatf("%0.3f ns, %s, ft_out_valid %b, expected %b", $realtime, core_moment(), ft_out_valid,
-                       ft_due(edge_count)));
+                       station_due(Stations, edge_count)));
       end else if (ft_out_valid === 1'b1 && ft_out_data !== ft_word[edge_count - 3]) begin
         fail($sformatf("%0.3f ns, %s, ft_out_data %h, expected %h", $realtime, core_moment(), ft_out_data,
                        ft_word[edge_count - 3]));
+      end
+      for (int unsigned station = 1; station <= Stations; station++) begin
+        if (~station_qn[station] !== station_due(station, edge_count)) begin
+          fail($sformatf("%0.3f ns, %s, feedthrough station %0d valid %b, expected %b", $realtime, core_moment(), station,
+                         ~station_qn[station], station_due(station, edge_count)));
+        end
       end
     end
   end
@@ -269,8 +291,8 @@ module reset_check_tb;
 
   task automatic finish();
     if (errors == 0) begin
-      $display("reset_check: PASS, out_valid, out_last, ft_out_valid and ring_out_valid met the reset rules at power-up, at a core reset after %0d words and at a ring reset",
-               words);
+      $display("reset_check: PASS, out_valid, out_last, ft_out_valid, ring_out_valid and the valids of feedthrough stations 1 to %0d met the reset rules at power-up, at a core reset after %0d words and at a ring reset",
+               Stations, words);
     end else begin
       $display("reset_check: FAIL, %0d errors", errors);
     end
