@@ -62,6 +62,11 @@ Resets
 
 Releasing ``rst_n`` first also works: the core then waits for the next settings transfer, which runs continuously.
 
+Frame status
+------------
+
+Software reads ``STATUS`` after each frame. A set ``overrun`` (bit 4) means that the fabric held ``out_ready`` low beyond the interface's stall limits and a precinct body may have come out corrupt. The SoC then drops or flags that frame, and software clears the bit by writing 1 to bit 4. The interface states that lengths and the frame's size stay as stated beyond the limits, but the coder does not yet keep that promise (design review, rows S16 and S17), so a frame with the bit set should be dropped whole, since its later words may not parse. The clear should follow the read closely, because it also takes any overrun that arrived between the two (interface document, "Registers").
+
 Scan
 ----
 

@@ -327,7 +327,7 @@ The flush never delays a read of its own precinct, whose reads keep the times th
 
 The last precinct starts only when precinct ``P-2`` has ended. Even with 1,024 stall cycles in ``P-2``, that is at most 10 + 1 + 4,096 + 61 + 2,048 + 1,024 = 7,240 cycles after ``P-2``'s last coefficient, or 3,144 cycles after the last precinct's own last coefficient (61 more than without the look-ahead). The last precinct then reads position ``i`` within 3,144 + 1 + 1,024 + ``i`` cycles of its last coefficient, while the next frame's writer reaches that position no earlier than 8,192 + ``i`` cycles, since it starts with that frame's rows 4 and 5. That is about 4,000 cycles of margin. The last precinct ends, with its filler and 1,024 stall cycles, within 3,144 + 1 + 4,096 + 61 + 2,048 + 1,024 = 10,374 cycles, before the next frame's first precinct needs the coder at 8,192 + 4,096 + 10 = 12,298 cycles. The output FIFO holds 8 words.
 
-``out_ready`` may be low, while ``out_valid`` is high, for at most 16 cycles in total from the header of precinct ``P-2`` until its last body word has been sent, and at most 1,024 cycles in total for every precinct, ``P-2`` included (from its header to the next header). Stalls add up, so the limit is on their sum. A stall beyond these limits lets the writer overwrite unread coefficients, and the precinct's body is then wrong. The bench runs at both limits.
+``out_ready`` may be low, while ``out_valid`` is high, for at most 16 cycles in total from the header of precinct ``P-2`` until its last body word has been sent, and at most 1,024 cycles in total for every precinct, ``P-2`` included (from its header to the next header). Stalls add up, so the limit is on their sum. A stall beyond these limits lets the writer overwrite unread coefficients, and the precinct's body is then wrong. The store detects such a write and reports it in ``STATUS.overrun`` (section 11). The bench runs at both limits.
 
 9. Rate loop
 ------------
@@ -359,6 +359,12 @@ Reset of one domain alone:
 
 - ``rst_n`` alone empties the datapath, drops ``out_valid`` and ``ft_out_valid``, and clears the core's copies of the settings. The ring and its registers keep their values. The pixel input ignores pixels until a full transfer of the settings has completed after the reset and a frame marker then arrives.
 - ``ring_rst_n`` alone returns the ring registers to their defaults and drops ``ring_out_valid``. The next transfer carries the defaults to the core. Frames already started keep their copies.
+
+``STATUS.overrun`` reports single events, so it takes a path of its own across the handshake. The fabric can hold ``out_ready`` low beyond the limits of section 8.3 and the block cannot prevent it, so the block must at least tell software when it happened. The coefficient store keeps the words read less the words written in a 13-bit count, two ``clk`` cycles behind the macro ports, with a skipped precinct counted as 1,024 words read. The count steps by one word at most in its ten low bits, so each of them toggles on an AND of the bits below it, because a carry chain through all 13 bits would not fit in a cycle. A write issued while the count is at -1,024 or below overwrites a word that the coder has not read (section 8.2), and the store pulses ``overrun`` three cycles after issuing it, two cycles after the macro takes the word. The pulse sets a pending flag on the core side. The next status load moves the flag into the holding register and clears it, so each event rides exactly one transfer, and a pulse in the cycle of a load stays pending for the next one. On the ring side the copied flag sets the sticky bit in the cycle after the copy, as a changed marker count sets ``STATUS.marker``, and a clearing write in that cycle loses to it. The core reset clears the store's count and the pending flag, and the ring reset clears the ring side's copy along with the sticky bit.
+
+We use a pending flag rather than an event count compared between copies, as for the marker. Such a count wraps, so a number of events equal to its range between two copies would look like none, and the first copy after a core reset only sets the reference, which would drop the events it carries. The store's own count wraps as well, at 8,192, so a write at a lead of 4,097 to 9,215 words finds it outside the range that reports. The lead grows by one word a write, so it passes 1,024 to 4,096 words first and the bit is set on the way.
+
+A round of the status handshake takes exactly six ``ring_clk`` cycles. The ring side copies two cycles after it first samples the request and raises the acknowledge at once, then lowers it three cycles later, when the request's fall has passed its synchronizer. The core answers each edge of the acknowledge within four ``clk`` cycles (3.6 ns), well inside a ring cycle, so the request always settles long before the next ring edge samples it. An overrun pulse in the cycle of a load misses that load and rides the next, which is copied six ring cycles after the missed one, and the bit is set one cycle after the copy. From the edge at which the macro takes the word to the set bit this is at most ten ``ring_clk`` cycles (50 ns). After a ring reset, the two cycles of its synchronizer come first, so an event held on the core side is reported within twelve ``ring_clk`` cycles (60 ns) of the release.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. Every flip-flop but those of the reset synchronizers is a scan flip-flop, in 16 chains stitched by placement from ``scan_in[15:0]`` (west) to ``scan_out[15:0]`` (east). Chain 15 holds the ``ring_clk`` flip-flops and is timed on ``ring_clk``. No chain mixes clocks.
 
