@@ -37,6 +37,7 @@ include flow/flow.mk
 include flow/route.mk
 include tools/tools.mk
 include flow/handoff.mk
+include flow/eco1.mk
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -110,11 +111,14 @@ own-checks:
 	@$(run_steps); for step in $(OWN_CHECKS); do run $$step || true; done; \
 	echo "own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-signoff:
-	status=0; $(MAKE) --no-print-directory handoff || status=1; \
+# The release's layout and the ECO's are both signed off. The hand-off views, the own checks and the checks
+# of the views are the ECO's, whose layout is the one that ships.
+signoff: eco-layout
+	status=0; $(MAKE) --no-print-directory eco-handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory handoff-checks || status=1; exit $$status
+	signoff run $(ECO_SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-handoff-checks || status=1; exit $$status
 
 # continuous integration
 # Each step runs on its own, so one failure does not hide the others. A step whose input another step
@@ -132,6 +136,7 @@ ci:
 	@$(run_steps); \
 	skip() { failed=$$((failed + 1)); echo "=== $$1: FAILED, not run because $$2 failed"; }; \
 	run signoff-function; \
+	run signoff-eco-bench; \
 	if run synth; then \
 	  if run $(PLACE_TARGET); then \
 	    run eq-placed; \
