@@ -27,6 +27,12 @@ foreach file [corner_libs $corner] {
 read_verilog $netlist
 link_design cepheus_rce
 
+# The two SDCs may name different reference pins, and the pessimism that the timer removes on a
+# path's common clock branch depends on where the reference pin's branch leaves the launching
+# register's, by up to 10.4 ps on the ring outputs of ECO 1's layout. It is switched off here, so that
+# every port path's slack moves by exactly the difference of the two pins' arrivals.
+sta::set_crpr_enabled 0
+
 # one scene for each SDC, on the same libraries and the same parasitics
 read_spef -name parasitics $spef_file
 set_mode committed
