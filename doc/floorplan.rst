@@ -120,6 +120,8 @@ chain   clock         flip-flops (thirty-first pass)
 15      ``ring_clk``  329
 ======  ============  ================================
 
+ECO 1 changes no chain order. Its layout script puts each of its 22 new scan flip-flops into the chain of the nearest released scan flip-flop of the same clock, just ahead of it, on that flip-flop's clock leaf and scan enable, and gives the two links the scan chains' layers. Chains 6, 7 and 12 took one each, chain 13 fifteen, chain 14 two and chain 15 two, so chain 13 holds 1,024 flip-flops and chain 15 holds 331 (scan flush of the ECO's final netlist).
+
 Stations
 --------
 

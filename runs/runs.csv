@@ -157,3 +157,5 @@ thirty_third_full_pass,cts,final,20.9,0.0,8.0,,,,10663.2,69309
 thirty_third_full_pass,global_route,final,24.4,0.0,8.1,0,,,10768.4,70539
 thirty_third_full_pass,final,final,30.4,0.0,8.3,,0,,10768.4,70539
 thirty_third_full_pass,signoff,final,41.4,,7.8,,0,0,10685.0,67682
+eco1,final,final,30.4,0.0,6.0,,0,,10788.2,70697
+eco1,signoff,final,41.4,,6.1,,0,0,10704.9,67840

@@ -17,3 +17,21 @@ cepheus_rce,setup_slack_ns,0.041444
 cepheus_rce,synth_cells,59770
 cepheus_rce,timed_endpoints,64482
 cepheus_rce,wire_length_um,452495
+cepheus_rce_eco1,bench_cycles,70880
+cepheus_rce_eco1,bench_feedthrough_cycles,4
+cepheus_rce_eco1,bench_frame_size_pct,99.12
+cepheus_rce_eco1,bench_pixels_per_cycle,1
+cepheus_rce_eco1,bench_rate_loop_cycles,8
+cepheus_rce_eco1,cell_area_um2,10704.9
+cepheus_rce_eco1,core_area_um2,42813
+cepheus_rce_eco1,die_area_um2,44016.3
+cepheus_rce_eco1,excepted_endpoints,748
+cepheus_rce_eco1,exceptions,24
+cepheus_rce_eco1,hold_slack_ns,0.006066
+cepheus_rce_eco1,max_delays_ns,15.888
+cepheus_rce_eco1,period_ns,0.888
+cepheus_rce_eco1,power_mw,110.676
+cepheus_rce_eco1,setup_slack_ns,0.041434
+cepheus_rce_eco1,synth_cells,59801
+cepheus_rce_eco1,timed_endpoints,64570
+cepheus_rce_eco1,wire_length_um,456588
