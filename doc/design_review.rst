@@ -188,7 +188,7 @@ The plan was reviewed twice before the RTL was written, by reading it against th
      - The interface document ("Registers", "Overrun") now says that an overrun which corrupts a frame reaches the bit before ``FRAMES`` counts that frame, and that one in the next frame's first precinct can reach it earlier. RTL fix proposed, not applied. A read-only ``STATUS`` bit 5, ``frame_overrun``, describes the last complete frame as ``SIZE`` does. The coder ORs each store overrun into a flag of the frame that owns the overwritten word (the active precinct's frame while its reads are outstanding and the write address is at or past its read address, otherwise the next command's frame), and the packer moves that frame's flag into the status word with its ``out_last``. Software then reads ``FRAMES``, ``SIZE`` and ``frame_overrun`` together and never clears.
      - no test covers it yet
    * - S22
-     - The store's count of words read less words written has 13 bits. In a Verilator run of ``rce_coef_store`` alone, with ten precincts written and none read, the overwrites reported in each precinct were 0, 1,024, 1,024, 1,024, 1 (the write at a lead of 4,096), 0, 0, 0, 0 and 1,024, so writes at a lead of 4,097 to 9,215 words are not reported, as the interface document states. After a clear at such a lead the rest of the stall sets nothing until the lead is back at 4,096 words, which the document did not say. In the block the lead passes 4,096 words only in a stall of more than about 20,000 cycles, which also overfills the command queue (S17).
+     - The store's count of words read less words written has 13 bits. In a Verilator run of ``rce_coef_store`` alone, with ten precincts written and none read, the overwrites reported in each precinct were 0, 1,024, 1,024, 1,024, 1 (the write at a lead of 4,096), 0, 0, 0, 0 and 1,024, so writes at a lead of 4,097 to 9,215 words are not reported, as the interface document states. After a clear at such a lead the rest of the stall sets nothing until the writer's lead is back at 4,096 words, which the document did not say. In the block the writer's lead passes 4,096 words only in a stall of more than about 20,000 cycles, which also overfills the command queue (S17).
      - minor
-     - The interface document ("Registers", "Overrun") now says when a clear at such a lead is followed by a new report. No RTL change of its own, because the queue fix of S17 keeps the lead at 4,096 words or below, and the count then never wraps.
+     - The interface document ("Registers", "Overrun") now says when a clear at such a lead is followed by a new report. No RTL change of its own, because the queue fix of S17 keeps the writer's lead at 4,096 words or below, and the count then never wraps.
      - no test covers it yet (the review's run of the store alone only)

@@ -139,7 +139,7 @@ address  name              type  default      contents
 
 Band ``b`` is ``5 * lane + level`` (spec 2.2). Reads of ``TARGET_LO`` and ``TARGET_HI`` return the committed target. ``busy`` is 1 while a frame is between its marker and its last word. ``ready`` is 1 once the core holds a transfer of the settings made after its last reset.
 
-Overrun. ``STATUS.overrun`` is set when the coefficient store writes over a word that the coder has not read, which happens only beyond the stall limits. Each such write is an overrun. Every overrun sets the bit, and several between two reads leave one set bit. The exception is a write made while the store's writer leads the coder by 4,097 to 9,215 words (four to nine precincts), which is not reported. The lead grows one word at a time, so the writes that took it from 1,024 to 4,096 words have set the bit on the way. A clear made while the lead is above 4,096 words is followed by a new report only once the lead is back at 4,096 words or below. A write of 1 to bit 4 clears the bit at the end of its ``ring_clk`` cycle, unless an overrun reaches the bit in that same cycle, in which case the bit stays set. A clear therefore takes every overrun that reached the bit in an earlier cycle, including those that arrived after software last read the register.
+Overrun. ``STATUS.overrun`` is set when the coefficient store writes over a word that the coder has not read, which happens only beyond the stall limits. Each such write is an overrun. Every overrun sets the bit, and several between two reads leave one set bit. The exception is a write made while the store's writer leads the coder by 4,097 to 9,215 words (four to nine precincts), which is not reported. The writer's lead grows one word at a time, so the writes that took it from 1,024 to 4,096 words have set the bit on the way. A clear made while the writer's lead is above 4,096 words is followed by a new report only once the writer's lead is back at 4,096 words or below. A write of 1 to bit 4 clears the bit at the end of its ``ring_clk`` cycle, unless an overrun reaches the bit in that same cycle, in which case the bit stays set. A clear therefore takes every overrun that reached the bit in an earlier cycle, including those that arrived after software last read the register.
 
 The bit tells that a word was overwritten, not that a body changed. The words of an escaped precinct are never read, and the store counts them as read only when the coder takes the escape, so a write over them before then is an overrun although no body is corrupt. A word overwritten with an equal value, as in a flat image, leaves its body intact too. The bit is not tied to a frame either. An overwritten word is read after the overwrite, and a frame's last word leaves at least 60 cycles after the frame's last read, so an overrun that corrupts a frame reaches the bit before ``FRAMES`` counts that frame. While the fabric holds a frame's last words, however, the coder already reads the next frame's first precinct, and an overrun there can reach the bit before ``FRAMES`` counts the earlier frame.
 

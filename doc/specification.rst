@@ -362,7 +362,7 @@ Reset of one domain alone:
 
 ``STATUS.overrun`` reports single events, so it takes a path of its own across the handshake. The fabric can hold ``out_ready`` low beyond the limits of section 8.3 and the block cannot prevent it, so the block must at least tell software when it happened. The coefficient store keeps the words read less the words written in a 13-bit count, two ``clk`` cycles behind the macro ports, with a skipped precinct counted as 1,024 words read. The count steps by one word at most in its ten low bits, so each of them toggles on an AND of the bits below it, because a carry chain through all 13 bits would not fit in a cycle. A write issued while the count is at -1,024 or below overwrites a word that the coder has not read (section 8.2), and the store pulses ``overrun`` three cycles after issuing it, two cycles after the macro takes the word. The pulse sets a pending flag on the core side. The next status load moves the flag into the holding register and clears it, so each event rides exactly one transfer, and a pulse in the cycle of a load stays pending for the next one. On the ring side the copied flag sets the sticky bit in the cycle after the copy, as a changed marker count sets ``STATUS.marker``, and a clearing write in that cycle loses to it. The core reset clears the store's count and the pending flag, and the ring reset clears the ring side's copy along with the sticky bit.
 
-We use a pending flag rather than an event count compared between copies, as for the marker. Such a count wraps, so a number of events equal to its range between two copies would look like none, and the first copy after a core reset only sets the reference, which would drop the events it carries. The store's own count wraps as well, at 8,192, so a write at a lead of 4,097 to 9,215 words finds it outside the range that reports. The lead grows by one word a write, so it passes 1,024 to 4,096 words first and the bit is set on the way.
+We use a pending flag rather than an event count compared between copies, as for the marker. Such a count wraps, so a number of events equal to its range between two copies would look like none, and the first copy after a core reset only sets the reference, which would drop the events it carries. The store's own count wraps as well, at 8,192, so a write at a lead of 4,097 to 9,215 words finds it outside the range that reports. The writer's lead grows by one word a write, so it passes 1,024 to 4,096 words first and the bit is set on the way.
 
 A round of the status handshake takes exactly six ``ring_clk`` cycles. The ring side copies two cycles after it first samples the request and raises the acknowledge at once, then lowers it three cycles later, when the request's fall has passed its synchronizer. The core answers each edge of the acknowledge within four ``clk`` cycles (3.6 ns), well inside a ring cycle, so the request always settles long before the next ring edge samples it. An overrun pulse in the cycle of a load misses that load and rides the next, which is copied six ring cycles after the missed one, and the bit is set one cycle after the copy. From the edge at which the macro takes the word to the set bit this is at most ten ``ring_clk`` cycles (50 ns). After a ring reset, the two cycles of its synchronizer come first, so an event held on the core side is reported within twelve ``ring_clk`` cycles (60 ns) of the release.
 

@@ -92,4 +92,4 @@ What the changes cost: an SRAM clock buffer fed further up the tree still adds o
 Release build
 -------------
 
-``make signoff``, run as one command in a fresh clone of commit f7a61d7 with the build folder under ``/var/cache``, rebuilt the layout of the thirty-third pass from synthesis in 46 minutes. Every stage gave the same figures as the pass (placement +10.7 ps, clock tree +20.9 and +8.0 ps, global route +24.4 and +8.1 ps with no overflow after the first route or after repair, final +30.4 and +8.3 ps, no detailed-routing violation), and ``flow/overview.py`` drew the same picture from its final DEF byte for byte; an earlier clean build of the same commit, stopped by a machine restart before its sign-off, had given the same final DEF byte for byte. The sign-off ended with SIGNOFF PASS (30 checks passed, the record among them at 20 of 20 figures), the own checks passed, 13 of 13, and the checks of the hand-off views, 12 of 12, the SDC check included, so ``make signoff`` ended without an error. ``signoff run --release`` on the same build ended SIGNOFF PASS (30 passed), with the same two surviving mutants, 93 and 108. The excerpts of both runs are in ``release_signoff.txt``, written by ``scripts/release_excerpts.sh`` from their logs.
+``make signoff``, run as one command in a fresh clone of commit f7a61d7 with the build folder under ``/var/cache``, rebuilt the layout of the thirty-third pass from synthesis in 46 minutes. Every stage gave the same figures as the pass (placement +10.7 ps, clock tree +20.9 and +8.0 ps, global route +24.4 and +8.1 ps with no overflow after the first route or after repair, final +30.4 and +8.3 ps, no detailed-routing violation), and ``flow/overview.py`` drew the same picture from its final DEF byte for byte; an earlier clean build of the same commit, stopped by a machine restart before its sign-off, had given the same final DEF byte for byte. The sign-off ended with SIGNOFF PASS (30 checks passed, the record among them at 20 of 20 figures), the own checks passed, 13 of 13, and the checks of the hand-off views, 12 of 12, the SDC check included, so ``make signoff`` ended without an error. ``signoff run --release`` on the same build ended SIGNOFF PASS (30 passed), with the same two surviving mutants, 93 and 108. The excerpts of both runs are in ``release_1_2_signoff.txt``, written by ``scripts/release_excerpts.sh`` from their logs.
