@@ -1,7 +1,7 @@
 ECO 1: STATUS.overrun on the released layout
 ============================================
 
-ECO 1 adds ``STATUS.overrun`` to release 1.2 by a change of its routed database (``eco/README.rst``). The patched RTL was synthesized with the release's script, and ``flow/eco1.tcl`` put the new registers' cones into release 1.2's final database with every released cell locked. The figures below are from the sign-off of the ECO's configuration with ``--record`` on the layout of commit 9b63428 (``runs/signoff.csv``), against the thirty-third pass's sign-off, which release 1.2 repeated.
+ECO 1 adds ``STATUS.overrun`` to release 1.2 by a change of its routed database (``eco/README.rst``). The patched RTL was synthesized with the release's script, and ``flow/eco1.tcl`` put the new registers' cones into release 1.2's final database with every released cell locked. The figures below are from the sign-off of the ECO's configuration with ``--record`` on the layout of commit 9b63428 (``runs/signoff.csv``), against the thirty-third pass's sign-off, which release 1.2 repeated. Release 1.3 (``make signoff`` on a clean clone of commit 732f351) rebuilt the same ECO layout, with a final DEF byte for byte the same, and its sign-off gave every figure of this table again.
 
 =====================================  ===================  ====================
 figure                                 release 1.2          ECO 1
@@ -25,7 +25,7 @@ Run time
 step                                          time
 ============================================  =========================================
 synthesis of the patched RTL                  about 150 s
-cones and layout script (``flow/eco1.tcl``)    79 s, of which detailed routing 5 s
+cones and layout script (``flow/eco1.tcl``)    79 s (81 s in the release build), of which detailed routing 5 s
 GDS                                           about 60 s
 the release's layout from its netlist         298 s (floorplan to final) and GDS
 ============================================  =========================================

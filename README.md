@@ -4,55 +4,58 @@ Cepheus-RCE is the raw Bayer wavelet encoder of a cinema camera SoC, one copy fo
 
 ![layout](runs/layout.png)
 
-The routed layout of the thirty-third full pass, drawn by `flow/overview.py` from the final DEF (die 464.454 x 94.770 um, west on the left). Grey is the standard-cell density (fill, decap and tap cells left out, darker is denser). The blue blocks are the 16 SRAM macros in two rows along the long edges, the line store in the west and the coefficient store in the middle. The coloured columns are the station regions of the bus plan: red for the four feedthrough stations, orange for the three lane stations, green for the ladder station and purple for the lengths station. The thin lines are wires longer than 20 um on M4 (tan) and M6 (teal). The ticks on both short edges are the pins, coloured by interface.
+ECO 1's routed layout of release 1.3, drawn by `flow/overview.py` from its final DEF (die 464.454 x 94.770 um, west on the left). Grey is the standard-cell density (fill, decap and tap cells left out, darker is denser). The blue blocks are the 16 SRAM macros in two rows along the long edges, the line store in the west and the coefficient store in the middle. The coloured columns are the station regions of the bus plan: red for the four feedthrough stations, orange for the three lane stations, green for the ladder station and purple for the lengths station. The thin lines are wires longer than 20 um on M4 (tan) and M6 (teal). The ticks on both short edges are the pins, coloured by interface. The 158 cells of ECO 1 stand among the coefficient store's logic and beside the ring node, and do not show at this scale.
 
 ## Status
 
-The thirty-third full pass closes the last open item of the flow's own criteria: global routing now ends without overflow, after the first route and after the repair on global routes, and detailed routing ends with no violation. Two causes were found and removed (run record `runs/thirty_third_pass.rst`). The repair had put about 1,400 hold buffers for the SRAM inputs into the 2.5 um in front of the two macro rows' pin edges, because an SRAM asks far more hold than a register; the clock tree stage now clocks each SRAM early by what its inputs' hold asks, within their setup, which halved the hold buffers of that stage (floorplan notes, "Clock tree"). And a station's registers stood packed against one wall of their column next to the estimator's densest logic; they now get empty sites beside them and spread across the column (floorplan notes, "Stations"). The changed hold repair moved two scan legs off the bus plan, and the route stage now takes such legs onto their flip-flop's own net (bus plan, "Results").
+Release 1.3 is release 1.2 changed by ECO 1, which adds `STATUS.overrun` (bit 4 of `STATUS`). The fabric can hold `out_ready` low beyond the interface's stall limits, and the coefficient store then writes over words that the coder has not read. The store now counts words read against words written, as its simulation check did, and reports such a write. The report crosses to the ring side with the rest of the status and sets a sticky bit that software clears by writing 1 (interface document, "Registers" and "Resets"; specification, section 11). The change was made the way a block owner changes a released block: as an ECO on release 1.2's routed database, not by a new build from changed RTL (`eco/README.rst`, run record `runs/eco1.rst`). The released RTL, bench, constraints and layout stages are unchanged, so `make` still rebuilds release 1.2's database, and two patches in `eco/` carry the new RTL and tests. The layout script adds 158 cells, moves and removes none, and routes 247 nets again. LEF and pin order are release 1.2's byte for byte.
 
-On the layout of the thirty-third pass, the whole sign-off with `--record` ended with **SIGNOFF PASS** (29 checks passed, none failed; frozen, antenna, levels and faults not applicable, and the record was written, not compared), the project's own checks passed, 13 of 13, and of the checks of the hand-off views 11 passed and the SDC check failed, by 0.65 ps in `shift` at SS: the router's timer and the sign-off's read four multi-input cells on that path differently. Its tolerance for that difference now rests on both passes' figures (`handoff/README.rst`), and with it the SDC check and its test passed on the same layout. `runs/signoff.csv` holds its figures, and the hand-off views in `handoff/` are its views.
+Both layouts are signed off, each with its own configuration: `signoff/cepheus_rce.toml` for release 1.2's layout and `signoff/cepheus_rce_eco1.toml` for ECO 1's, which compares its netlist with the patched RTL and its layout with release 1.2's final database (ports, pins, pin order, outline, placement and clock tree frozen) and carries the ECO's goals on the cells added, removed and moved and the nets routed again. The hand-off views, the own checks and the checks of the views are those of ECO 1's layout, which is the one that ships.
 
-Release 1.2 (commit f7a61d7, tag `v1.2`) is this layout rebuilt by `make signoff`, run as one command in a fresh clone with the build folder under `/var/cache` (46 minutes). Every stage gave the same figures as the thirty-third pass, and the layout picture came out byte for byte the same. It ended with **SIGNOFF PASS** (30 checks passed, among them `rebuilt` on the committed views and `record` at 20 of 20 figures), the own checks at 13 of 13 and the checks of the hand-off views at 12 of 12, so `make signoff` ended without an error. `signoff run --release` on the same build ended with SIGNOFF PASS (30 passed). Excerpts of both runs are in `runs/release_signoff.txt`.
+Release 1.3 (commit 732f351, tag `v1.3`) is one clean build: a fresh clone with the build folder under `/var/cache`, in which `make signoff` rebuilt release 1.2's layout (the final DEF byte for byte as release 1.2's), applied ECO 1 (its final DEF byte for byte as in the ECO's own run) and signed off both configurations. Release 1.2's layout ended with **SIGNOFF PASS** (30 passed, `rebuilt` and `record` among them), and ECO 1's with **SIGNOFF PASS** (31 passed, among them `frozen` at 7 of 7, `goals` at 16 of 16 and `record` against its recorded figures). The own checks on ECO 1's layout passed 13 of 13 and the checks of its views 12 of 12, so `make signoff` ended without an error. `signoff run --release` on the same build ended with SIGNOFF PASS on both configurations (30 passed on release 1.2's layout, 31 on ECO 1's). The first `make signoff` in that clone lost its first sign-off run to the machine's memory, because a `--release` run had been started beside it. It was run again in the same clone, alone, and rebuilt nothing but the hand-off views, which it always makes afresh. Excerpts of the runs are in `runs/release_1_3_signoff.txt`.
 
-Releases 1.1 (commit 992511c, tag `v1.1`) and 1.0 (commit 29719cf, tag `v1.0`) came before; their sign-off excerpts are in `runs/release_1_1_signoff.txt` and `runs/release_1_0_signoff.txt`. Both had the global-route overflow open, and 1.0 also the scan chains' row of the bus plan and mutant 91.
+A review of the change against the requirements (design review, rows S16 to S22) found two serious faults that ECO 1 does not mend, both older than it. Far beyond the stall limits the coder sends a body of another length than its header states, so the frame's size changes (S16), and a stall of about 20,000 cycles overfills the coder's two-entry command queue (S17). The interface states that lengths and the frame's size stay as stated beyond the limits, so these are open faults of the design. The integration notes tell software to drop a frame whole when the bit is set. RTL fixes are proposed in the review's rows and are not applied.
 
-`signoff/pending` lists one item that stays open: the back-end unit bench's `dense_toggle` run stalls beyond the interface's limit, which the bench does not cap (testbench notes). It is a miss of the bench, not of the design.
+`signoff/pending` lists two open items, both of the bench and both the fault of S16: the bench run `overrun_long` (stalls far past the limits) fails on body lengths and frame sizes and is kept out of the sign-off's bench list, and the back-end unit bench's `dense_toggle` run, now judged as the interface states beyond the limits, fails on the frame size by one word. The testbench notes list both with the two surviving mutants of the release draw and the four hand-made mutants of the overrun logic that no test catches.
 
-The requirements' three exit criteria, on this build:
+Earlier releases: 1.2 (commit f7a61d7, tag `v1.2`), the thirty-third full pass rebuilt by `make signoff` with SIGNOFF PASS (`runs/release_1_2_signoff.txt`); 1.1 (commit 992511c, tag `v1.1`) and 1.0 (commit 29719cf, tag `v1.0`), with excerpts in `runs/release_1_1_signoff.txt` and `runs/release_1_0_signoff.txt`.
+
+The requirements' three exit criteria, on ECO 1's layout of release 1.3:
 
 | criterion | result |
 |---|---|
-| flat sign-off is clean against the targets | met: SIGNOFF PASS |
-| the 32-row workload at one pixel a cycle, with the frame inside its size window | 1.000 pixel a cycle, 4,060 of 4,096 words (99.12%, window 98.4% to 100%), bench `workload` |
-| the routed design matches the bus plan | met: every bus, the scan chains included, passes every item of `make bus-plan-check-routed` |
+| flat sign-off is clean against the targets | met: SIGNOFF PASS on ECO 1's layout, and on release 1.2's |
+| the 32-row workload at one pixel a cycle, with the frame inside its size window | 1.000 pixel a cycle, 4,060 of 4,096 words (99.12%, window 98.4% to 100%), bench `workload` on the patched RTL |
+| the routed design matches the bus plan | met: every bus, the scan chains included, passes every item of `make bus-plan-check-routed` on ECO 1's layout |
 
 The layout reads a view of the SRAM with a notch of room around each pin, written from the kit's view at every build (floorplan notes, "Pin access"). The macro that is finally used must leave the same room, and the layout clocks it early by what the view's hold asks (integration notes).
 
-Closed: the specification and interface, with the run mode of the code and its review; the reference model; the RTL of every unit at full size with eleven candidates; the testbench (twelve runs, all passing on the RTL and both netlists, 30 of 30 and 18 of 20 mutants caught); the constraints of both modes; the flow from synthesis to GDS with the designed clock trunk, the early-clocked SRAMs, the bus layers read from the bus plan and the scan stitching, with no global-route overflow; the bus plan in every row; the hand-off views with their checks; and CI (`bash .ci/run` on a clean clone with an empty HOME; last recorded on commit 12bf8ce: 6 passed, 0 failed).
+Closed: the specification and interface, with the run mode of the code and `STATUS.overrun` and their reviews; the reference model; the RTL of every unit at full size with eleven candidates; the testbench (twelve runs, passing on the RTL and both netlists); the constraints of both modes; the flow from synthesis to GDS and ECO 1 on its routed database; the bus plan in every row; the hand-off views with their checks; and CI (`bash .ci/run` on a clean clone with an empty HOME; last recorded on commit 0d36217, whose code is the release's: 7 passed, 0 failed).
 
 ## Targets
 
-Figures are from the sign-off of the thirty-third full pass (`signoff run --record` on its layout), which release 1.2 (`make signoff` on a clean clone of commit f7a61d7) repeated with the same figures, unless the last column says otherwise. Flow and check figures are from the same layout.
+Figures are from the sign-off of ECO 1's layout in release 1.3 (`make signoff` on a clean clone of commit 732f351), unless the last column says otherwise. Flow and check figures are from the same layout. Release 1.2's figures are in `runs/eco1.rst` beside them.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 888 ps, setup slack at least 0 | +41.4 ps worst setup slack, both modes, all corners | sign-off `slack` |
-| hold | at least 0, 10 ps uncertainty | +7.8 ps worst hold slack | sign-off `slack` |
+| hold | at least 0, 10 ps uncertainty | +6.1 ps worst hold slack (release 1.2: +7.8 ps) | sign-off `slack` |
 | throughput | 1 pixel a cycle, sustained | 1.000 pixel a cycle | bench `workload` |
 | frame size | 98% to 100% of target | 99.12% | bench `workload` |
 | rate loop | at most 10 cycles | 8 cycles | bench `workload` (`LOOP_MAX`) |
 | feedthrough | at most 4 cycles | 4 cycles | bench `workload` |
-| cells | about 50,000 planned, 100,000 ceiling | 59,770 synthesized, 67,682 placed cells after layout | sign-off `size`, `placement` |
-| SLVT share | at most 35% of cells | 5.2% of 70,539 cells (taps included, fill apart) | `make floorplan-check-final` |
+| cells | about 50,000 planned, 100,000 ceiling | 59,801 synthesized from the patched RTL, 67,840 placed cells after layout (release 1.2: 59,770 and 67,682) | sign-off `size`, `placement` |
+| SLVT share | at most 35% of cells | 5.2% of 70,697 cells (taps included, fill apart) | `make floorplan-check-final` |
 | starting utilization | 46%, outline fixed at the RTL freeze | 45.7% at the freeze (commit 6c74e1a); 49.5% at the floorplan with the run mode, 51.4% final | floorplan notes, sign-off `placement` |
 | outline | 5:1 strip, pins on the short edges | core 462.294 x 92.610 um, die 464.454 x 94.770 um | sign-off `goals`, floorplan check |
 | static IR drop | at most 3% a rail | 0.56% (VDD 0.50%, VSS 0.56%) | sign-off `ir` |
 | power on the workload | (none) | 111 mW, SRAMs at 2 mW each, estimate | sign-off `power` |
 | routing layers | signals on M1 to M7 | M1 to M7, no router marker | sign-off `routing` |
-| global routing | no overflow before detailed routing (flow criterion) | none after the first route and none after repair | route stage log |
-| port skew, clock slew | 5% of the period or 30 ps; 60 ps | 20.2 ps; 30.0 ps | sign-off `clocks` |
-| clock at both ends | same mean arrival at the west and east port registers | east minus west -0.4 ps at SS, +1.3 ps at FF | `make clock-ends-check` |
+| global routing | no overflow before detailed routing (flow criterion) | none after the first route and none after repair (release 1.2's route) | route stage log |
+| port skew, clock slew | 5% of the period or 30 ps; 60 ps | 20.6 ps; 30.0 ps | sign-off `clocks` |
+| clock at both ends | same mean arrival at the west and east port registers | east minus west -0.5 ps at SS, +1.3 ps at FF | `make clock-ends-check` |
 | bus plan | routed design held to the plan | every bus passes every item, the scan chains included | `make bus-plan-check-routed` |
+| ECO 1 | no released cell moved or removed | 158 cells added, 0 removed, 0 moved, 247 nets routed again | sign-off `frozen`, `goals` |
 
 Figures that rest on the SRAM's typical-only view (paths through it, its power) are estimates.
 
@@ -74,9 +77,9 @@ A plain Rice code cannot bring a precinct below 131 words, so a flat or dark fra
 
 ## Hand-off
 
-`make handoff` writes the views that chip integration receives into `build/handoff/`, from the final database: the GDS as signed off, a LEF abstract (pins on their own layers, obstruction over the whole block on M1 to M7), Liberty models at SS, TT and FF in `func` (each written in a session of its own, without the clock port's driving cell), the final netlist with and without supply pins, the SPEF, one SDC for each mode that reads alone, the pin order of both short edges, and the bus plan of the routed design. The LEF, the Liberty models and the pin order are also committed in `handoff/` as release views, and the sign-off's `rebuilt` check compares them with the views just built. `handoff/README.rst` describes each view, and `doc/integration.rst` gives the abutment of the four copies, the budgets at each edge, the clock, resets, scan, power and the SRAM access that the layout assumes.
+`make handoff` writes the views that chip integration receives into `build/handoff/`, from the final database (`make eco-handoff` from ECO 1's, which `make signoff` uses): the GDS as signed off, a LEF abstract (pins on their own layers, obstruction over the whole block on M1 to M7), Liberty models at SS, TT and FF in `func` (each written in a session of its own, without the clock port's driving cell), the final netlist with and without supply pins, the SPEF, one SDC for each mode that reads alone, the pin order of both short edges, and the bus plan of the routed design. The LEF, the Liberty models and the pin order are also committed in `handoff/` as release views, and the sign-off's `rebuilt` check compares them with the views just built. `handoff/README.rst` describes each view, and `doc/integration.rst` gives the abutment of the four copies, the budgets at each edge, the clock, resets, scan, power and the SRAM access that the layout assumes.
 
-`make handoff-checks` runs one check for each view, each with a test on a broken copy that must fail: the LEF against the final DEF, the Liberty pins against the LEF and the netlist, the Liberty setup, hold and clock-to-output against flat timing of the routed design at each corner (within tolerances derived in `handoff/README.rst`), each SDC read alone against the sign-off's slack and endpoints, the pin order against the LEF, and the copies against the layout.
+`make handoff-checks` runs one check for each view, each with a test on a broken copy that must fail: the LEF against the final DEF, the Liberty pins against the LEF and the netlist, the Liberty setup, hold and clock-to-output against flat timing of the routed design at each corner (within tolerances derived in `handoff/README.rst`), each SDC against the committed constraints in one session of one timer (endpoints, exceptions and every slack, to the rounding of the figures), the pin order against the LEF, and the copies against the layout.
 
 ## Documents
 
@@ -86,18 +89,19 @@ A plain Rice code cannot bring a precinct below 131 words, so a flat or dark fra
 | [doc/interface.rst](doc/interface.rst) | ports, registers, the ring packet, the coded stream, resets and stall limits |
 | [doc/floorplan.rst](doc/floorplan.rst) | outline, macro rows, pins, power grid and supply points, stations, clock trunk, scan |
 | [doc/bus_plan.rst](doc/bus_plan.rst) | every bus longer than a third of the strip, with its stations, layers and latency; the routed check reads its tables |
-| [doc/design_review.rst](doc/design_review.rst) | the faults found in the plan and in the run mode, their fixes and the tests that cover them |
+| [doc/design_review.rst](doc/design_review.rst) | the faults found in the plan, in the run mode and in `STATUS.overrun`, their fixes and the tests that cover them |
+| [eco/README.rst](eco/README.rst) | ECO 1: its patches and how the layout script changes the released database |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
 | [handoff/README.rst](handoff/README.rst) | the hand-off views and their checks |
-| [tb/README.rst](tb/README.rst) | the testbench's twelve runs, the unit benches, the mutants and the netlist checks |
+| [tb/README.rst](tb/README.rst) | the testbench's twelve runs and ECO 1's overrun runs, the unit benches, the mutants and the netlist checks |
 | [model/README.rst](model/README.rst) | the bit-exact reference model and its checks |
 | [runs/](runs/) | the run table and the records of the runs that decided something |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and which runs each step |
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the testbench with its coverage and mutants, synthesis, the layout through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed design and the floorplan check. It ends with a line `N passed, N failed`. Once, on commit c47a2e6, CI's first step stopped inside the sign-off's mutants check with 'Text file busy' as the check started one of its own run scripts: the check writes each script and starts it while its other threads start programs, a race in the check and not in the design. Three repeats of that step on the same commit, in a clean clone, passed. The step is neither retried nor wrapped, so such a failure fails CI as any crash does.
+The test command is `bash .ci/run`, which runs `make ci`: the testbench with its coverage and mutants, ECO 1's patched bench (lock, design and bench of its configuration), synthesis, the layout through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed design and the floorplan check. It ends with a line `N passed, N failed`. Once, on commit c47a2e6, CI's first step stopped inside the sign-off's mutants check with 'Text file busy' as the check started one of its own run scripts: the check writes each script and starts it while its other threads start programs, a race in the check and not in the design. Three repeats of that step on the same commit, in a clean clone, passed. The step is neither retried nor wrapped, so such a failure fails CI as any crash does.
 
-`make signoff` rebuilds the design from a clean checkout to GDS, builds the hand-off views, runs the whole sign-off, then the project's own checks (`make own-checks`: supply points, floorplan at every stage, bus plan, clock ends, scan flush and reset check, each with its test on a bad input) and the checks of the views (`make handoff-checks`), and fails if any of them does. Other targets: `make synth`, `make place`, `make final` (routed layout, GDS and pictures), `make handoff`, `make floorplan-check`, `make bus-plan-check`, `make bus-plan-check-routed`, `make clock-ends-check`, `make eq-synth`, `make eq-placed`, `make scan-flush`, `make reset-check`, `make outline`.
+`make signoff` rebuilds release 1.2's design from a clean checkout to GDS, applies ECO 1 (`make eco-layout`: the patched copy in `build/eco1`, its synthesis, and the layout script on the released database), builds the hand-off views from ECO 1's layout, runs the whole sign-off on both configurations, then the project's own checks on ECO 1's layout (`make eco-own-checks`: supply points, floorplan at every stage, bus plan, clock ends, scan flush and reset check, each with its test on a bad input) and the checks of its views (`make eco-handoff-checks`), and fails if any of them does. Other targets: `make synth`, `make place`, `make final` (release 1.2's routed layout, GDS and pictures), `make eco-synth`, `make eco-layout`, `make handoff`, `make own-checks`, `make handoff-checks` (the same on release 1.2's layout), `make floorplan-check`, `make bus-plan-check`, `make bus-plan-check-routed`, `make clock-ends-check`, `make eq-synth`, `make eq-placed`, `make scan-flush`, `make reset-check`, `make outline`.
 
 The build needs the ASAP7 platform of the installed OpenROAD flow scripts (`$FLOW_HOME`), KLayout with its Python module, Verilator, Python 3 with NumPy, and the installed `signoff` command, which is this project's sign-off: only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools are named in `tools/`, which is the only place to change when a tool changes.
