@@ -30,7 +30,7 @@ The requirements' three exit criteria, on ECO 1's layout of release 1.3:
 
 The layout reads a view of the SRAM with a notch of room around each pin, written from the kit's view at every build (floorplan notes, "Pin access"). The macro that is finally used must leave the same room, and the layout clocks it early by what the view's hold asks (integration notes).
 
-Closed: the specification and interface, with the run mode of the code and `STATUS.overrun` and their reviews; the reference model; the RTL of every unit at full size with eleven candidates; the testbench (twelve runs, passing on the RTL and both netlists); the constraints of both modes; the flow from synthesis to GDS and ECO 1 on its routed database; the bus plan in every row; the hand-off views with their checks; and CI (`bash .ci/run` on a clean clone with an empty HOME; last recorded on commit 0d36217, whose code is the release's: 7 passed, 0 failed).
+Closed: the specification and interface, with the run mode of the code and `STATUS.overrun` and their reviews; the reference model; the RTL of every unit at full size with eleven candidates; the testbench (twelve runs, passing on the RTL and both netlists); the constraints of both modes; the flow from synthesis to GDS and ECO 1 on its routed database; the bus plan in every row; the hand-off views with their checks; and CI (`bash .ci/run` on a clean clone with an empty HOME; last recorded on commit 0a80138: 7 passed, 0 failed).
 
 ## Targets
 
