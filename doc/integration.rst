@@ -65,7 +65,7 @@ Releasing ``rst_n`` first also works: the core then waits for the next settings 
 Frame status
 ------------
 
-Software reads ``STATUS`` after each frame. A set ``overrun`` (bit 4) means that the fabric held ``out_ready`` low beyond the interface's stall limits and a precinct body may have come out corrupt. The SoC then drops or flags that frame, and software clears the bit by writing 1 to bit 4. The interface states that lengths and the frame's size stay as stated beyond the limits, but the coder does not yet keep that promise (design review, rows S16 and S17), so a frame with the bit set should be dropped whole, since its later words may not parse. The clear should follow the read closely, because it also takes any overrun that arrived between the two (interface document, "Registers").
+Software reads ``STATUS`` after each frame. A set ``overrun`` (bit 4) means that the fabric held ``out_ready`` low beyond the interface's stall limits: a precinct body may have come out corrupt, or, after a stall of more than two precinct periods, whole precincts were dropped. The SoC then drops or flags that frame, and software clears the bit by writing 1 to bit 4. Whatever the stall, the stream still parses: every precinct has its header's length, the frame ends with ``out_last`` and is no longer than its target, and a dropped precinct shows as a gap in the headers' precinct numbers, with the first- and last-precinct flags moved to the frame's first and last precincts that were sent (interface document, "Coded output"). A receiver that stores frames at fixed offsets must therefore take the frame's size from its words or from ``SIZE``, not from the target. The clear should follow the read closely, because it also takes any overrun that arrived between the two (interface document, "Registers"). The bit is not tied to a frame: an overrun in the next frame's first precinct can reach it before ``FRAMES`` counts the earlier frame, and a clear can take a report that arrived after the read (design review, rows S20 and S21, which stay open in release 1.4).
 
 Scan
 ----

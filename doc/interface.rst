@@ -89,7 +89,18 @@ bits     field
 
 The body holds the group flags and codewords of spec 4.2, most significant bit first, in the order of spec 4.4, padded with zeros to a whole word. The first body bit is bit 63 of the first body word, and the padding takes the low bits of the last. A filler word is ``0x5A00_0000_0000_0000``. The number of filler words after each precinct follows spec 5.2.
 
-Stall limits. ``out_ready`` may be low while ``out_valid`` is high for at most 16 cycles in total while the coder reads the frame's second-to-last precinct (from that precinct's header until its last body word has been sent), and at most 1,024 cycles in total for every precinct, the second-to-last included (from its header to the next header). The limit is on the sum, because the writer of the next precinct never waits. Beyond it the body of the second-to-last precinct, or of the precinct after a long stall, is corrupt, although its length and the frame's size stay as stated. ``STATUS.overrun`` reports the overwrite in the coefficient store that corrupts it. A stall overwrites a word only once it has held the coder's reads back by more than the store's margin (spec 8.3), and how far it holds them back depends on where it falls and on how fast the body fills the output FIFO. A stall of several times a limit can therefore overwrite nothing, and the body is then intact and the bit stays clear.
+Stall limits. ``out_ready`` may be low while ``out_valid`` is high for at most 16 cycles in total while the coder reads the frame's second-to-last precinct (from that precinct's header until its last body word has been sent), and at most 1,024 cycles in total for every precinct, the second-to-last included (from its header to the next header). The limit is on the sum, because the writer of the next precinct never waits. Beyond it the body of the second-to-last precinct, or of the precinct after a long stall, is corrupt. ``STATUS.overrun`` reports the overwrite in the coefficient store that corrupts it. A stall overwrites a word only once it has held the coder's reads back by more than the store's margin (spec 8.3), and how far it holds them back depends on where it falls and on how fast the body fills the output FIFO. A stall of several times a limit can therefore overwrite nothing, and the body is then intact and the bit stays clear.
+
+Beyond the limits. Whatever the stall, every precinct that is sent has exactly the length that its header states: its header word, as many body words as the header's bits 15:0 give, and its filler. A body whose coefficients were overwritten is cut at that count, or padded with zero words up to it, so only its content is wrong. ``out_last`` stands on the frame's last word as stated above, counted from the headers, and no frame is longer than its target (spec 5.2).
+
+Dropped precincts. The coder holds the commands of two precincts besides the one that it is sending (spec 8.3). A precinct whose command arrives while both are taken is dropped: none of its words is sent, and ``STATUS.overrun`` reports the drop as it reports an overwrite. That needs stalls that hold the coder on one precinct until three more precincts have been written. At a pixel a cycle four commands arrive at least 20,480 cycles apart from the first to the last (two precinct periods and the back-to-back pair of spec 6), and the coder needs at most 6,216 cycles for a precinct without stalls, so no precinct is dropped unless the stalls since the coder last waited for a command add up to more than 14,264 cycles. Stalls within the limits never add up so. A receiver then sees:
+
+- the precinct numbers in the headers (bits 47:32) skip the dropped precincts, and the frame is shorter by their words, headers and filler included;
+- if the frame's last precinct is dropped, the last-precinct flag (bit 53) and ``out_last`` move to the last precinct that is sent, which ends the frame as stated above, and ``SIZE`` and ``FRAMES`` count the frame so ended;
+- if the frame's first precinct is dropped, the first-precinct flag (bit 54) moves to the frame's first precinct that is sent, whose number is then not 0;
+- a frame of which every precinct is dropped is not sent at all and is not counted in ``FRAMES``.
+
+After a drop the coder still has the two waiting precincts to send, whose coefficients have been overwritten, and it gains on the store's writer only in the store rows and the frame gap. Until it has caught up, every precinct that it sends may be corrupt, in the next frame too, and each such overwrite sets ``STATUS.overrun`` as well.
 
 Feedthrough
 -----------
@@ -139,7 +150,7 @@ address  name              type  default      contents
 
 Band ``b`` is ``5 * lane + level`` (spec 2.2). Reads of ``TARGET_LO`` and ``TARGET_HI`` return the committed target. ``busy`` is 1 while a frame is between its marker and its last word. ``ready`` is 1 once the core holds a transfer of the settings made after its last reset.
 
-Overrun. ``STATUS.overrun`` is set when the coefficient store writes over a word that the coder has not read, which happens only beyond the stall limits. Each such write is an overrun. Every overrun sets the bit, and several between two reads leave one set bit. The exception is a write made while the store's writer leads the coder by 4,097 to 9,215 words (four to nine precincts), which is not reported. The writer's lead grows one word at a time, so the writes that took it from 1,024 to 4,096 words have set the bit on the way. A clear made while the writer's lead is above 4,096 words is followed by a new report only once the writer's lead is back at 4,096 words or below. A write of 1 to bit 4 clears the bit at the end of its ``ring_clk`` cycle, unless an overrun reaches the bit in that same cycle, in which case the bit stays set. A clear therefore takes every overrun that reached the bit in an earlier cycle, including those that arrived after software last read the register.
+Overrun. ``STATUS.overrun`` is set when the coefficient store writes over a word that the coder has not read, or when a precinct is dropped (see "Coded output"), both of which happen only beyond the stall limits. Each such write and each drop is an overrun. Every overrun sets the bit, and several between two reads leave one set bit. The store's writer never leads the coder by more than 4,096 words, because a dropped precinct counts as read, so every overwrite is reported. A write of 1 to bit 4 clears the bit at the end of its ``ring_clk`` cycle, unless an overrun reaches the bit in that same cycle, in which case the bit stays set. A clear therefore takes every overrun that reached the bit in an earlier cycle, including those that arrived after software last read the register.
 
 The bit tells that a word was overwritten, not that a body changed. The words of an escaped precinct are never read, and the store counts them as read only when the coder takes the escape, so a write over them before then is an overrun although no body is corrupt. A word overwritten with an equal value, as in a flat image, leaves its body intact too. The bit is not tied to a frame either. An overwritten word is read after the overwrite, and a frame's last word leaves at least 60 cycles after the frame's last read, so an overrun that corrupts a frame reaches the bit before ``FRAMES`` counts that frame. While the fabric holds a frame's last words, however, the coder already reads the next frame's first precinct, and an overrun there can reach the bit before ``FRAMES`` counts the earlier frame.
 
@@ -148,7 +159,7 @@ Checked writes. A write to ``HEIGHT``, or to ``TARGET_HI`` (with the held ``TARG
 Order of events
 ~~~~~~~~~~~~~~~
 
-Register writes reach the core through the settings transfer, within about 60 ns. They never change a frame already started: the frame uses the settings copied at its marker (spec 11). A write and a frame marker in the same window give the frame either the old or the new settings, never a mixture. Status crosses back the same way, so a read shows the core's state of up to about 60 ns earlier. An overrun is copied to the ring side with the status and sets ``STATUS.overrun`` at most ten ``ring_clk`` cycles (50 ns) after the store's write (spec 11).
+Register writes reach the core through the settings transfer, within about 60 ns. They never change a frame already started: the frame uses the settings copied at its marker (spec 11). A write and a frame marker in the same window give the frame either the old or the new settings, never a mixture. Status crosses back the same way, so a read shows the core's state of up to about 60 ns earlier. An overrun is copied to the ring side with the status and sets ``STATUS.overrun`` at most ten ``ring_clk`` cycles (50 ns) after the store's write or the dropped precinct's command (spec 11).
 
 Resets
 ------
@@ -156,7 +167,7 @@ Resets
 =======================  ======================================================================================
 event                    outcome
 =======================  ======================================================================================
-``rst_n`` low            The datapath empties. ``out_valid`` and ``ft_out_valid`` drop in the next cycle at the latest and stay low. Pixels and statistics words are dropped. The core's copies of the settings and ``LOOP_MAX`` clear. The ring and its registers go on, and ``STATUS.overrun`` keeps its value, but an overrun not yet copied to the ring side may be lost.
+``rst_n`` low            The datapath empties, the coder's waiting commands with it. ``out_valid`` and ``ft_out_valid`` drop in the next cycle at the latest and stay low. Pixels and statistics words are dropped. The core's copies of the settings and ``LOOP_MAX`` clear. The ring and its registers go on, and ``STATUS.overrun`` keeps its value, but an overrun (an overwrite or a drop) not yet copied to the ring side may be lost. The first frame after the reset is coded from its own coefficients.
 ``rst_n`` released       The core leaves reset two or three ``clk`` cycles later. It takes pixels again at the first frame marker after a full transfer of the settings has completed (``STATUS.ready``). Statistics words are taken from the first cycle after the reset ends.
 ``ring_rst_n`` low       The registers return to their defaults, the sticky status bits clear, and ``ring_out_valid`` drops. Ring words are dropped. An overrun that the ring side had already copied is lost with its bit. The core goes on; frames in flight keep their settings.
 ``ring_rst_n`` released  The ring takes words from the first ``ring_clk`` cycle after the release completes, and the first valid word is a header. The next transfer carries the defaults to the core. An overrun not yet copied when the ring reset began, or made during it, sets ``STATUS.overrun`` within twelve ``ring_clk`` cycles (60 ns) of the release.

@@ -297,7 +297,7 @@ signal                 bits   meaning
 ``lane_frame_last``    1      the precinct is the frame's last
 =====================  =====  ====================================================================
 
-The controller hands each precinct's result to the coder as one command: base index, escape flag, body words, filler words, precinct number and the two frame flags.
+The controller hands each precinct's result to the coder as one command: base index, escape flag, body words, filler words, precinct number and the two frame flags. The coder keeps up to two commands waiting besides the precinct that it sends (section 8.3).
 
 ``rce_quant`` has ports ``clk``, ``in_valid``, ``coef[15:0]``, ``step[6:0]`` and gives ``mag[14:0]`` and ``neg`` two cycles later. ``rce_rice_state`` is combinational: from ``q[14:0]`` and ``k[3:0]`` it gives the codeword length ``len[5:0]``, the escape flag, the unary count and the next ``k``. The coder uses one ``rce_quant`` a lane. The estimator, which quantizes every coefficient at all ``C`` steps, uses ``rce_scale`` instead: each lane forms the eight products ``|c| * M[f]`` once and every candidate selects its product by ``f`` and shifts it by ``15 + e``. An exhaustive unit bench shows that ``rce_scale`` and ``rce_quant`` agree on every coefficient and step. Both use ``rce_rice_state``. This is what keeps the estimator's lengths equal to the coder's.
 
@@ -328,6 +328,10 @@ The flush never delays a read of its own precinct, whose reads keep the times th
 The last precinct starts only when precinct ``P-2`` has ended. Even with 1,024 stall cycles in ``P-2``, that is at most 10 + 1 + 4,096 + 61 + 2,048 + 1,024 = 7,240 cycles after ``P-2``'s last coefficient, or 3,144 cycles after the last precinct's own last coefficient (61 more than without the look-ahead). The last precinct then reads position ``i`` within 3,144 + 1 + 1,024 + ``i`` cycles of its last coefficient, while the next frame's writer reaches that position no earlier than 8,192 + ``i`` cycles, since it starts with that frame's rows 4 and 5. That is about 4,000 cycles of margin. The last precinct ends, with its filler and 1,024 stall cycles, within 3,144 + 1 + 4,096 + 61 + 2,048 + 1,024 = 10,374 cycles, before the next frame's first precinct needs the coder at 8,192 + 4,096 + 10 = 12,298 cycles. The output FIFO holds 8 words.
 
 ``out_ready`` may be low, while ``out_valid`` is high, for at most 16 cycles in total from the header of precinct ``P-2`` until its last body word has been sent, and at most 1,024 cycles in total for every precinct, ``P-2`` included (from its header to the next header). Stalls add up, so the limit is on their sum. A stall beyond these limits lets the writer overwrite unread coefficients, and the precinct's body is then wrong. The store detects such a write and reports it in ``STATUS.overrun`` (section 11). The bench runs at both limits.
+
+Beyond the limits the coder still holds every precinct to its command. Overwritten coefficients can code to another length than the estimator measured, so the coder counts the body words that it sends. Once the command's count has been sent, the packer drops every further body word of the precinct (the packing runs on to the precinct's last chunk, which leaves it empty for the next precinct, but those words are not written into the output FIFO), and ``out_last`` follows the count alone. A body that ends short is padded in ``DRAIN`` with zero words up to the count, one a cycle within the FIFO's credit, through the packer's pad word. Every precinct therefore has its header's length, and every frame the size of section 5.2.
+
+The command queue holds two commands, and its count never passes 2. A command that arrives while both entries are taken and none leaves is dropped: its precinct is not sent, the coder pulses ``rd_skip`` for it so that the store counts its 1,024 words as read, and the drop pulses ``STATUS.overrun`` as an overwrite does (section 11). A dropped command's ``frame_last`` is moved to the last waiting command, so that the frame still ends with ``out_last``, and a dropped command's ``frame_first`` is moved to the next command that the queue takes. The queue fills only when the coder is held on one precinct until three more precincts have been written. At a pixel a cycle four commands come at least 8,192 + 8,192 + 4,096 = 20,480 cycles apart from the first to the last (section 6, with the back-to-back pair), and a precinct takes the coder at most 10 + 1 + 4,096 + 61 + 2,048 = 6,216 cycles without stalls, so a drop needs stalls that add up to more than 14,264 cycles since the coder last waited for a command. Because a dropped precinct counts as read, the writer never leads the coder by more than the precinct being written, the two waiting and the one being read, 4,096 words, and the store's 13-bit count never wraps.
 
 9. Rate loop
 ------------
@@ -360,9 +364,9 @@ Reset of one domain alone:
 - ``rst_n`` alone empties the datapath, drops ``out_valid`` and ``ft_out_valid``, and clears the core's copies of the settings. The ring and its registers keep their values. The pixel input ignores pixels until a full transfer of the settings has completed after the reset and a frame marker then arrives.
 - ``ring_rst_n`` alone returns the ring registers to their defaults and drops ``ring_out_valid``. The next transfer carries the defaults to the core. Frames already started keep their copies.
 
-``STATUS.overrun`` reports single events, so it takes a path of its own across the handshake. The fabric can hold ``out_ready`` low beyond the limits of section 8.3 and the block cannot prevent it, so the block must at least tell software when it happened. The coefficient store keeps the words read less the words written in a 13-bit count, two ``clk`` cycles behind the macro ports, with a skipped precinct counted as 1,024 words read. The count steps by one word at most in its ten low bits, so each of them toggles on an AND of the bits below it, because a carry chain through all 13 bits would not fit in a cycle. A write issued while the count is at -1,024 or below overwrites a word that the coder has not read (section 8.2), and the store pulses ``overrun`` three cycles after issuing it, two cycles after the macro takes the word. The pulse sets a pending flag on the core side. The next status load moves the flag into the holding register and clears it, so each event rides exactly one transfer, and a pulse in the cycle of a load stays pending for the next one. On the ring side the copied flag sets the sticky bit in the cycle after the copy, as a changed marker count sets ``STATUS.marker``, and a clearing write in that cycle loses to it. The core reset clears the store's count and the pending flag, and the ring reset clears the ring side's copy along with the sticky bit.
+``STATUS.overrun`` reports single events, so it takes a path of its own across the handshake. The fabric can hold ``out_ready`` low beyond the limits of section 8.3 and the block cannot prevent it, so the block must at least tell software when it happened. The coefficient store keeps the words read less the words written in a 13-bit count, two ``clk`` cycles behind the macro ports, with a skipped precinct counted as 1,024 words read. The count steps by one word at most in its ten low bits, so each of them toggles on an AND of the bits below it, because a carry chain through all 13 bits would not fit in a cycle. A write issued while the count is at -1,024 or below overwrites a word that the coder has not read (section 8.2), and the store pulses ``overrun`` three cycles after issuing it, two cycles after the macro takes the word. The coder pulses its own ``cmd_dropped`` in the cycle after it drops a command (section 8.3). Either pulse sets a pending flag on the core side. The next status load moves the flag into the holding register and clears it, so each event rides exactly one transfer, and a pulse in the cycle of a load stays pending for the next one. On the ring side the copied flag sets the sticky bit in the cycle after the copy, as a changed marker count sets ``STATUS.marker``, and a clearing write in that cycle loses to it. The core reset clears the store's count, the coder's command queue and the pending flag, and the ring reset clears the ring side's copy along with the sticky bit.
 
-We use a pending flag rather than an event count compared between copies, as for the marker. Such a count wraps, so a number of events equal to its range between two copies would look like none, and the first copy after a core reset only sets the reference, which would drop the events it carries. The store's own count wraps as well, at 8,192, so a write at a lead of 4,097 to 9,215 words finds it outside the range that reports. The writer's lead grows by one word a write, so it passes 1,024 to 4,096 words first and the bit is set on the way.
+We use a pending flag rather than an event count compared between copies, as for the marker. Such a count wraps, so a number of events equal to its range between two copies would look like none, and the first copy after a core reset only sets the reference, which would drop the events it carries. The store's own count would wrap as well, at 8,192, but the writer's lead never passes 4,096 words (section 8.3), so the count stays in the range that reports.
 
 A round of the status handshake takes exactly six ``ring_clk`` cycles. The ring side copies two cycles after it first samples the request and raises the acknowledge at once, then lowers it three cycles later, when the request's fall has passed its synchronizer. The core answers each edge of the acknowledge within four ``clk`` cycles (3.6 ns), well inside a ring cycle, so the request always settles long before the next ring edge samples it. An overrun pulse in the cycle of a load misses that load and rides the next, which is copied six ring cycles after the missed one, and the bit is set one cycle after the copy. From the edge at which the macro takes the word to the set bit this is at most ten ``ring_clk`` cycles (50 ns). After a ring reset, the two cycles of its synchronizer come first, so an event held on the core side is reported within twelve ``ring_clk`` cycles (60 ns) of the release.
 
