@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, by reading it against the requirements and working concrete cases through it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second, S7 from the reference model, which found a fault in the code while the RTL was being written, S8 from the first sign-off of a routed layout, and S9 to S15 from the review of the run mode of the code. That review was made on the requirements and the changed sections of the specification alone, by working concrete cases with an encoder and decoder written for it (7,046 whole precincts and 1.9 million single-band patterns, all of which decoded to their own coefficients with the estimated length). Rows S16 onwards come from a review of the ``STATUS.overrun`` change (ECO 1) against the requirements and the changed sections of the interface document, the specification and the integration notes, in which the RTL was read and ``rce_regs``, ``rce_coef_store`` and the whole block were simulated in Verilator. Each row names the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. Where a row says "open", the covering test has not yet passed on the integrated design.
+The plan was reviewed twice before the RTL was written, by reading it against the requirements and working concrete cases through it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second, S7 from the reference model, which found a fault in the code while the RTL was being written, S8 from the first sign-off of a routed layout, and S9 to S15 from the review of the run mode of the code. That review was made on the requirements and the changed sections of the specification alone, by working concrete cases with an encoder and decoder written for it (7,046 whole precincts and 1.9 million single-band patterns, all of which decoded to their own coefficients with the estimated length). Rows S16 to S22 come from a review of the ``STATUS.overrun`` change (ECO 1) against the requirements and the changed sections of the interface document, the specification and the integration notes, in which the RTL was read and ``rce_regs``, ``rce_coef_store`` and the whole block were simulated in Verilator. Rows S23 onwards come from the same kind of review of ECO 2, which mends S16 and S17: a probe bench traced every command through the coder's queue and judged about 60 whole-block Verilator runs with the design's assertions on, against runs of the same stimulus without stalls. Each row names the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. Where a row says "open", the covering test has not yet passed on the integrated design.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,18 @@ The plan was reviewed twice before the RTL was written, by reading it against th
      - minor
      - The interface document ("Registers", "Overrun") now says when a clear at such a lead is followed by a new report. No RTL change of its own, because the queue fix of S17 keeps the writer's lead at 4,096 words or below, and the count then never wraps.
      - no test covers it yet (the review's run of the store alone only)
+   * - S23
+     - The drop threshold was stated one precinct period too high. The interface document and the specification first said that no precinct is dropped unless the stalls since the coder last waited add up to more than 16,384 cycles, assuming a command every 8,192 cycles. The back-to-back pair brings the last precinct's command 4,096 cycles after P-2's, so four commands can come within 20,480 cycles. With ``TARGET`` 16,384 and one flat level a precinct (about 120 body words and 1,925 filler words), 14,600 cycles of ``out_ready`` low from the header of frame 1's precinct 4 dropped precinct 7; 14,500 dropped nothing.
+     - moderate
+     - Documents: the bound is 20,480 - 6,216 = 14,264 stall cycles (interface "Coded output", "Dropped precincts", and specification section 8.3). No RTL change.
+     - the review's probe runs (a drop at 14,600 cycles, none at 14,500); ``drop`` runs of the top-level bench
+   * - S24
+     - After a drop the next frame is not always coded from its own coefficients, as the interface document first said. With the same settings, 24,000 cycles of stall from the header of frame 1's precinct 4, wholly inside frame 1, dropped frame 1's last precinct, and frame 2, which had no stall, came out with precincts 0 to 2 changed (right headers and lengths, other body words). The coder still holds two overwritten precincts after a drop and gains on the writer only in the store rows and the frame gap, so its lag can carry across the frame boundary. The store reports those overwrites.
+     - moderate
+     - Documents: the interface says that every precinct sent before the coder has caught up may be corrupt, in the next frame too, and that each such overwrite sets ``STATUS.overrun``. No RTL change: discarding the waiting commands at a drop would let the coder catch up at once, but it drops more precincts and changes the queue further.
+     - the review's probe runs; ``drop`` runs judge every frame after a drop by ``STATUS.overrun`` unless it matches the model
+   * - S25
+     - The coder's body-length assertion fired on every body that ECO 2 cuts or pads, because it compared the words made, dropped ones included, in every ``DRAIN`` cycle with the pipeline empty, also before the pad words. A bench that keeps the design's assertions on then stops at a correct stream.
+     - minor
+     - RTL, simulation only: the assertion counts the body words pushed into the FIFO and is judged when ``DRAIN`` ends with the body full.
+     - every run past a limit with the design's assertions on (the review's probe bench; the back-end unit bench)
