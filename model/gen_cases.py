@@ -83,6 +83,13 @@ def mixed(seed, height=ROWS):
 
 # Cases
 
+def intact_scene(seed, height=ROWS):
+    """Mid-grey rows with noise in rows 24 on, so that the last precincts escape at a tight target."""
+    image = flat(2048, height)
+    image[24:] = noise(seed, height)[24:]
+    return image
+
+
 def default_settings(**changes):
     settings = model.Settings(height=ROWS)
     for name, value in changes.items():
@@ -129,6 +136,8 @@ def case_list():
         "gaps": [(natural(1001), default_settings())],
         "ring": [(natural(1101), default_settings()), (natural(1102), default_settings())],
         "escape": [(mixed(1201), default_settings(target=1400))],
+        "drop": [(noise(1401 + frame), default_settings(target=16384)) for frame in range(6)],
+        "intact": [(intact_scene(1501), default_settings(target=2000)), (flat(0), default_settings())],
     }
 
 
