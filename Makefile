@@ -38,6 +38,7 @@ include flow/route.mk
 include tools/tools.mk
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/eco2.mk
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -111,14 +112,15 @@ own-checks:
 	@$(run_steps); for step in $(OWN_CHECKS); do run $$step || true; done; \
 	echo "own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The release's layout and the ECO's are both signed off. The hand-off views, the own checks and the checks
-# of the views are the ECO's, whose layout is the one that ships.
-signoff: eco-layout
-	status=0; $(MAKE) --no-print-directory eco-handoff || status=1; \
+# The release's layout, ECO 1's and ECO 2's are all signed off, one run at a time. The hand-off views, the
+# own checks and the checks of the views are ECO 2's, whose layout is the one that ships.
+signoff: eco-layout eco2-layout
+	status=0; $(MAKE) --no-print-directory eco2-handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-handoff-checks || status=1; exit $$status
+	signoff run $(ECO2_SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-handoff-checks || status=1; exit $$status
 
 # continuous integration
 # Each step runs on its own, so one failure does not hide the others. A step whose input another step
@@ -137,6 +139,7 @@ ci:
 	skip() { failed=$$((failed + 1)); echo "=== $$1: FAILED, not run because $$2 failed"; }; \
 	run signoff-function; \
 	run signoff-eco-bench; \
+	run signoff-eco2-bench; \
 	if run synth; then \
 	  if run $(PLACE_TARGET); then \
 	    run eq-placed; \

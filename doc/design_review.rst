@@ -160,18 +160,18 @@ The plan was reviewed twice before the RTL was written, by reading it against th
    * - S16
      - An overwrite changes the coefficients that the coder codes, and the coder sends the body that they give, whatever length its header states. In whole-block Verilator runs of this review (32-row frames of random pixels, ``TARGET`` 16,384), ``out_ready`` low for 100 cycles from the header of frame 1's precinct P-2 gave a body of 1,531 words where the header says 1,535, and 4,500 cycles from the header of frame 1's precinct 3 gave 1,533 against 1,529. At ``TARGET`` 1,000, where the last precinct has no filler, 9,000 cycles from its body word 10 gave 136 words against 127, with ``out_last`` on body word 127 and the other 9 words counted in the next frame. The run ``overrun_long`` ends frame 1 at 4,121 words, above its target of 4,096. The interface document ("Coded output") and the integration notes ("Frame status") say that every length and the frame's size stay as stated.
      - serious
-     - RTL fix proposed, not applied. The coder holds every body to its header. The packer takes no more of a precinct's chunks once ``body_count`` has reached ``body_words``, and a body that ends short is padded with zero words up to that count after ``DRAIN``, within the FIFO credit. ``out_last`` is set by the count alone, on a padded word too. Lengths, frame sizes and ``out_last`` then stay as the documents state, and only the content of the body is wrong, which ``STATUS.overrun`` reports.
-     - ``overrun_long`` (open, it fails on the RTL until the fix is made)
+     - Mended by ECO 2 (release 1.4). The coder holds every body to its header: once ``body_count`` has reached ``body_words`` the packer pushes no more of the precinct's body words into the FIFO (the packing runs on to the precinct's last chunk, which leaves it empty), a body that ends short is padded with zero words in ``DRAIN`` up to that count within the FIFO credit, and ``out_last`` is set by the count alone, on a padded word too (specification section 8.3). Lengths, frame sizes and ``out_last`` stay as the documents state, and only the content of the body is wrong, which ``STATUS.overrun`` reports.
+     - ``overrun_long`` (a phase of ``ring``), which fails on ECO 1's RTL; back-end unit bench ``dense_toggle``
    * - S17
      - The coder's command queue holds two precincts and its 2-bit count wraps. With one stall from body word 100 of frame 0's precinct 1 (same runs, six frames), 20,000 cycles left three commands waiting, the third overwrote the second, and frame 0 left as precincts 0, 1, 2, 4, 4, 5, 6 and 7. At 30,000 cycles the count wrapped to 0 with four waiting, frame 0 left as precincts 0, 1, 6 and 7, and the store's count of words read less words written stayed at -4,096 instead of returning to 0. Frames 1 to 5 then matched the unstalled run word for word, yet each of frames 1 to 4 reported 7 overwrites and set ``STATUS.overrun`` again, and only a core reset ends this.
      - serious
-     - RTL fix proposed, not applied. ``queue_count`` saturates at 2. A command that finds the queue full is dropped, the coder pulses ``rd_skip`` for it so that the store credits its 1,024 words, and the drop pulses ``STATUS.overrun`` as an overwrite does. A dropped command that carries ``frame_last`` hands that flag to the last entry of the queue, so that the frame still ends with ``out_last``. The interface document must then say that a stall of about 20,000 cycles drops precincts from the stream.
-     - no test covers it yet
+     - Mended by ECO 2 (release 1.4). ``queue_count`` saturates at 2. A command that finds the queue full is dropped, the coder pulses ``rd_skip`` for it so that the store credits its 1,024 words, and ``cmd_dropped`` pulses ``STATUS.overrun`` as an overwrite does. A dropped ``frame_last`` goes to the last entry of the queue, so that the frame still ends with ``out_last``, and a dropped ``frame_first`` to the next command that the queue takes. The interface document ("Coded output", "Dropped precincts") says what a receiver sees and from which stall a drop can happen (S23).
+     - ``drop`` and ``drop_wrap`` (phases of ``noise``: 20,000 and 30,000 cycles from body word 100 of frame 0's precinct 1, frames 1 to 5 word for word, the bit clear after one clear), ``drop_resets`` (a phase of ``resets``), all failing on ECO 1's RTL; back-end unit bench runs with drops
    * - S18
      - The bit can be set while every body is intact. With rows 0 to 23 flat and rows 24 to 31 random at ``TARGET`` 2,000, precincts 5 and 6 (P-2) escape. ``out_ready`` low for 8,000 cycles from filler word 10 of precinct 5 made the coder take P-2's escape after P-1's writer had started, and the store reported 7 overwrites of P-2's words, which are never read (7,950 cycles reported none). Every frame matched the unstalled run. Flat frames at ``TARGET`` 4,096 with 6,000 cycles from body word 10 of frame 1's precinct 3 reported 158 overwrites of zeros by zeros, and the frames were intact.
      - minor
      - The interface document ("Registers", "Overrun") now says that the bit tells of an overwritten word, not of a changed body, and gives both cases. No RTL change, because such a report only costs one dropped frame after a stall that was beyond the limits anyway.
-     - no test covers it yet, and a bench that reads an intact body as no overwrite would fail on both cases
+     - ``overrun_intact`` (a phase of ``flat``, case ``intact``): both stalls, every body intact and the bit set
    * - S19
      - The interface document said that a stall only a little past a limit may overwrite nothing. The margin is far wider and depends on the data. In the same runs P-2's first overwrite needed 91 to 100 stall cycles from its header, 46 to 50 from body word 1,400 and 41 to 45 from body word 100. Frame 1's precinct 3 took 4,000 cycles from its header without an overwrite and overwrote at 4,500, and the last precinct took 6,000 and overwrote at 8,000. A verification engineer could not tell from the documents which stall past a limit must set the bit.
      - minor
@@ -180,18 +180,18 @@ The plan was reviewed twice before the RTL was written, by reading it against th
    * - S20
      - A clear also takes an overrun that reached the bit after software's read. In a Verilator run of ``rce_regs`` alone, a clear in the ring cycle after an overrun had reached the bit left it clear in 40 of 40 trials. Software that reads 1 for one frame and then clears can therefore lose the report of the next frame (S21). A clear in the same cycle kept the bit (40 of 40, with bit 4 set in the response), and a clear before the ring side's copy was followed by the set bit (40 of 40), as the interface document states.
      - moderate
-     - None in the documents, which state it (interface document, "Registers", and integration notes, "Frame status"). The RTL fix proposed in S21 makes the clear unnecessary.
+     - None in the documents, which state it (interface document, "Registers", and integration notes, "Frame status"). The RTL fix proposed in S21 makes the clear unnecessary; it is not taken by ECO 2, so the row stays open with the behaviour that the documents state.
      - ``overrun`` (a clear before the copy), ``overrun_resets`` (clears against every cycle of a status round)
    * - S21
      - The bit is not tied to a frame. With ``out_ready`` low for 12,000 cycles on the last word of frame 0 (random pixels, ``TARGET`` 16,384), frame 0 was intact and frame 1's precinct 0 was overwritten (1,193 body words against 1,204). The first overwrite came at cycle 82,458 and frame 0's last word was sent at cycle 83,235, after 195 overwrites. Software that reads ``STATUS`` once ``FRAMES`` counts frame 0 drops that intact frame, and its clear can take frame 1's report (S20). The documents did not say which frame a set bit belongs to.
      - moderate
-     - The interface document ("Registers", "Overrun") now says that an overrun which corrupts a frame reaches the bit before ``FRAMES`` counts that frame, and that one in the next frame's first precinct can reach it earlier. RTL fix proposed, not applied. A read-only ``STATUS`` bit 5, ``frame_overrun``, describes the last complete frame as ``SIZE`` does. The coder ORs each store overrun into a flag of the frame that owns the overwritten word (the active precinct's frame while its reads are outstanding and the write address is at or past its read address, otherwise the next command's frame), and the packer moves that frame's flag into the status word with its ``out_last``. Software then reads ``FRAMES``, ``SIZE`` and ``frame_overrun`` together and never clears.
-     - no test covers it yet
+     - The interface document ("Registers", "Overrun") now says that an overrun which corrupts a frame reaches the bit before ``FRAMES`` counts that frame, and that one in the next frame's first precinct can reach it earlier. RTL fix proposed, not applied, and not taken by ECO 2: a read-only ``STATUS`` bit 5, ``frame_overrun``, describes the last complete frame as ``SIZE`` does. The coder ORs each store overrun into a flag of the frame that owns the overwritten word (the active precinct's frame while its reads are outstanding and the write address is at or past its read address, otherwise the next command's frame), and the packer moves that frame's flag into the status word with its ``out_last``. Software then reads ``FRAMES``, ``SIZE`` and ``frame_overrun`` together and never clears. Open.
+     - ``stall_last_word`` (a phase of ``backtoback``): frame 0 intact, the bit read 1 while ``FRAMES`` still reads 0, as the interface allows
    * - S22
      - The store's count of words read less words written has 13 bits. In a Verilator run of ``rce_coef_store`` alone, with ten precincts written and none read, the overwrites reported in each precinct were 0, 1,024, 1,024, 1,024, 1 (the write at a lead of 4,096), 0, 0, 0, 0 and 1,024, so writes at a lead of 4,097 to 9,215 words are not reported, as the interface document states. After a clear at such a lead the rest of the stall sets nothing until the writer's lead is back at 4,096 words, which the document did not say. In the block the writer's lead passes 4,096 words only in a stall of more than about 20,000 cycles, which also overfills the command queue (S17).
      - minor
-     - The interface document ("Registers", "Overrun") now says when a clear at such a lead is followed by a new report. No RTL change of its own, because the queue fix of S17 keeps the writer's lead at 4,096 words or below, and the count then never wraps.
-     - no test covers it yet (the review's run of the store alone only)
+     - No RTL change of its own: with the queue fix of S17 (ECO 2) a dropped precinct counts as read, the writer's lead stays at 4,096 words or below, and the count never wraps. The interface document now says that every overwrite is reported. The store carries a simulation check of the lead.
+     - back-end unit bench (the store's lead, at most 4,096 words, checked in every run, drops included) and the unit bench of ``rce_coef_store``; the review's probe runs (largest lead 4,054 words)
    * - S23
      - The drop threshold was stated one precinct period too high. The interface document and the specification first said that no precinct is dropped unless the stalls since the coder last waited add up to more than 16,384 cycles, assuming a command every 8,192 cycles. The back-to-back pair brings the last precinct's command 4,096 cycles after P-2's, so four commands can come within 20,480 cycles. With ``TARGET`` 16,384 and one flat level a precinct (about 120 body words and 1,925 filler words), 14,600 cycles of ``out_ready`` low from the header of frame 1's precinct 4 dropped precinct 7; 14,500 dropped nothing.
      - moderate

@@ -51,15 +51,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "scan mode holds both synchronizers' outputs released, so the resets reach only the synchronizers' own clears in shift"
 
-# hand-off views, committed from the signed-off layout and written again by make handoff
-[[rebuilt]]
-committed = "handoff/cepheus_rce.lef"
-built = "build/handoff/cepheus_rce.lef"
-
-[[rebuilt]]
-committed = "handoff/cepheus_rce.*.lib"
-built = "build/handoff/cepheus_rce.*.lib"
-
-[[rebuilt]]
-committed = "handoff/cepheus_rce.pins.txt"
-built = "build/handoff/cepheus_rce.pins.txt"
+# No hand-off views are judged here. The committed views are written from ECO 2's layout, the one that
+# ships, and make builds the views only from that layout, so a comparison in this configuration would
+# judge another layout's views. The sign-off of ECO 2's configuration compares them.

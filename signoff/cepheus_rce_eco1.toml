@@ -58,18 +58,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_coef_store.overrun*", "u_regs.overrun*", "u_regs.status_copy_overrun*", "u_regs.status_hold_overrun*"]
 reason = "the ECO's 22 new flip-flops are sinks that join leaves of the released clock tree; the tree's own cells, their places and the released sinks stay as they were"
 
-# hand-off views, written from the ECO's database by make handoff
-[[rebuilt]]
-committed = "handoff/cepheus_rce.lef"
-built = "build/handoff/cepheus_rce.lef"
-
-[[rebuilt]]
-committed = "handoff/cepheus_rce.*.lib"
-built = "build/handoff/cepheus_rce.*.lib"
-
-[[rebuilt]]
-committed = "handoff/cepheus_rce.pins.txt"
-built = "build/handoff/cepheus_rce.pins.txt"
+# No hand-off views are judged here. The committed views are written from ECO 2's layout, the one that
+# ships, and make builds the views only from that layout, so a comparison in this configuration would
+# judge another layout's views. The sign-off of ECO 2's configuration compares them.
 
 # ECO 1's own targets, derived from the patch: the patched synthesis adds 22 flip-flops and 96 gates
 # of their cones, the OR into ring data bit 4 takes 12 gates, and each released net that the new
