@@ -73,13 +73,15 @@ endef
 # differ and the registers without a partner. That is a difference (exit 1) or, with new registers, no
 # verdict (exit 2); a pass would mean that the patch changed nothing.
 # $(1): job folder, $(2): released netlist, $(3): patched netlist
+COMPARE_JOB := tools/eqcheck/compare.yaml
+
 define compare_syntheses
 	rm -rf $(1)
 	mkdir -p $(1)/in
 	cp $(2) $(1)/in/released.v
 	cp $(3) $(1)/in/patched.v
 	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))|' -e 's|@BUDGET@|$(EQ_BUDGET_S)|' \
-	  -e 's|@THREADS@|$(TOOL_THREADS)|' tools/eqcheck/compare.yaml >$(1)/job.yaml
+	  -e 's|@THREADS@|$(TOOL_THREADS)|' $(COMPARE_JOB) >$(1)/job.yaml
 	cd $$(realpath $(1)) && timeout $$(( $(EQ_BUDGET_S) + 120 )) $(EQUIVALENCE) --config job.yaml >run.log 2>&1; \
 	  status=$$?; grep -h 'Verdict' run.log | tail -1; test $$status -eq 1 -o $$status -eq 2 && test -s report.json
 endef
