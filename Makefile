@@ -140,6 +140,7 @@ ci:
 	run signoff-function; \
 	run signoff-eco-bench; \
 	run signoff-eco2-bench; \
+	run eco2-unit-benches; \
 	if run synth; then \
 	  if run $(PLACE_TARGET); then \
 	    run eq-placed; \

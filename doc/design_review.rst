@@ -190,7 +190,7 @@ The plan was reviewed twice before the RTL was written, by reading it against th
    * - S22
      - The store's count of words read less words written has 13 bits. In a Verilator run of ``rce_coef_store`` alone, with ten precincts written and none read, the overwrites reported in each precinct were 0, 1,024, 1,024, 1,024, 1 (the write at a lead of 4,096), 0, 0, 0, 0 and 1,024, so writes at a lead of 4,097 to 9,215 words are not reported, as the interface document states. After a clear at such a lead the rest of the stall sets nothing until the writer's lead is back at 4,096 words, which the document did not say. In the block the writer's lead passes 4,096 words only in a stall of more than about 20,000 cycles, which also overfills the command queue (S17).
      - minor
-     - No RTL change of its own: with the queue fix of S17 (ECO 2) a dropped precinct counts as read, the writer's lead stays at 4,096 words or below, and the count never wraps. The interface document now says that every overwrite is reported. The store carries a simulation check of the lead.
+     - No RTL change of its own: with the queue fix of S17 (ECO 2) a dropped precinct counts as read, the writer's lead stays at 4,096 words or below, and the count never wraps. The interface document now says that every overwrite is reported. The store carries a simulation check of the writer's lead.
      - back-end unit bench (the store's lead, at most 4,096 words, checked in every run, drops included) and the unit bench of ``rce_coef_store``; the review's probe runs (largest lead 4,054 words)
    * - S23
      - The drop threshold was stated one precinct period too high. The interface document and the specification first said that no precinct is dropped unless the stalls since the coder last waited add up to more than 16,384 cycles, assuming a command every 8,192 cycles. The back-to-back pair brings the last precinct's command 4,096 cycles after P-2's, so four commands can come within 20,480 cycles. With ``TARGET`` 16,384 and one flat level a precinct (about 120 body words and 1,925 filler words), 14,600 cycles of ``out_ready`` low from the header of frame 1's precinct 4 dropped precinct 7; 14,500 dropped nothing.

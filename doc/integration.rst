@@ -36,15 +36,15 @@ Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF in the constr
 Clock at each edge
 ------------------
 
-``clk`` runs at 1.125 GHz (888 ps) and ``ring_clk`` at 200 MHz, asynchronous to it. Inside the block the clock enters on the west edge and runs east in a trunk with balanced taps, so that the port registers of both short edges see the same mean arrival. Every port budget counts from that mean arrival, which is the insertion delay that the SoC's tree must allow for at each copy. The figures are from ECO 1's routed layout of release 1.3, with extracted parasitics and one corner a session (``make clock-ends-check`` in ``make signoff`` on a clean clone of the release commit):
+``clk`` runs at 1.125 GHz (888 ps) and ``ring_clk`` at 200 MHz, asynchronous to it. Inside the block the clock enters on the west edge and runs east in a trunk with balanced taps, so that the port registers of both short edges see the same mean arrival. Every port budget counts from that mean arrival, which is the insertion delay that the SoC's tree must allow for at each copy. The figures are from ECO 2's routed layout of release 1.4, with extracted parasitics and one corner a session (``make clock-ends-check`` in the own checks of ECO 2's layout, ``make eco2-own-checks``):
 
 ============  ======  ==================  ==================  ========================
 clock         corner  west mean (ps)      east mean (ps)      largest spread at an edge
 ============  ======  ==================  ==================  ========================
-``clk``       SS      386.4               385.9               22.9 ps
-``clk``       FF      240.1               241.5               12.9 ps
-``ring_clk``  SS      204.9               204.8               0.9 ps
-``ring_clk``  FF      130.6               130.4               0.6 ps
+``clk``       SS      386.4               386.4               23.1 ps
+``clk``       FF      240.1               241.7               13.0 ps
+``ring_clk``  SS      205.2               205.0               1.0 ps
+``ring_clk``  FF      130.7               130.5               0.6 ps
 ============  ======  ==================  ==================  ========================
 
 Deliver ``clk`` to the four copies with matched insertion delay, so that the chained feedthrough and ring see the same clock at both sides of each abutment. A copy whose clock arrives late by ``t`` takes ``t`` from the budget of the copy west of it.
@@ -70,23 +70,24 @@ Software reads ``STATUS`` after each frame. A set ``overrun`` (bit 4) means that
 Scan
 ----
 
-The block has 16 chains, from ``scan_in[15:0]`` on the west edge to ``scan_out[15:0]`` on the east edge. In ``shift`` both clocks run at 100 MHz, and ``scan_mode`` and ``scan_en`` are held at 1. Chains 0 to 14 are clocked by ``clk`` and chain 15, which holds every ``ring_clk`` flip-flop, by ``ring_clk``. The reset synchronizers are in no chain, and ``scan_mode`` holds their outputs released. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at each flip-flop, and the scan flush (``make scan-flush``) shifts through every chain with that in mind. In ECO 1's layout of release 1.3 the chains hold (scan flush of its final netlist, ``make scan-flush``):
+The block has 16 chains, from ``scan_in[15:0]`` on the west edge to ``scan_out[15:0]`` on the east edge. In ``shift`` both clocks run at 100 MHz, and ``scan_mode`` and ``scan_en`` are held at 1. Chains 0 to 14 are clocked by ``clk`` and chain 15, which holds every ``ring_clk`` flip-flop, by ``ring_clk``. The reset synchronizers are in no chain, and ``scan_mode`` holds their outputs released. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at each flip-flop, and the scan flush (``make scan-flush``) shifts through every chain with that in mind. In ECO 2's layout of release 1.4 the chains hold (scan flush of its final netlist, ``make scan-flush`` in ``make eco2-own-checks``):
 
 =========================  ============  ==================
 chains                     clock         flip-flops a chain
 =========================  ============  ==================
-0 to 12                    ``clk``       1,009 or 1,010
+0 to 8, 10, 11             ``clk``       1,009 or 1,010
+9, 12                      ``clk``       1,012 and 1,011
 13                         ``clk``       1,024
 14                         ``clk``       1,012
 15                         ``ring_clk``  331
 =========================  ============  ==================
 
-ECO 1 stitched its 22 flip-flops into the chain of the nearest released flip-flop of their clock, so chain 13 took 15 of them and is now the longest. If the four copies are chained through the abutments, chain ``i`` of the row is chain ``i`` of each copy in turn, at most 4,096 flip-flops (1,324 for chain 15), and chain 15 stays on ``ring_clk`` throughout.
+ECO 1 stitched its 22 flip-flops into the chain of the nearest released flip-flop of their clock, so chain 13 took 15 of them and is now the longest. ECO 2 stitched its three the same way, two into chain 9 and one into chain 12, 15,492 flip-flops in all. If the four copies are chained through the abutments, chain ``i`` of the row is chain ``i`` of each copy in turn, at most 4,096 flip-flops (1,324 for chain 15), and chain 15 stays on ``ring_clk`` throughout.
 
 Power
 -----
 
-The block has one supply and one ground. The SoC feeds them at the supply points of the hand-off (the M6 straps of the block's grid, 374 for VDD and 396 for VSS, listed in ``signoff/cepheus_rce.supply.toml``). The specification allows a static IR drop of 3% on each rail, and the drops of the SoC's grid and the block's grid add. With the supply points held ideal, the block's own drop is 0.50% on VDD and 0.56% on VSS in the sign-off of release 1.3 (ECO 1's layout, in ``make signoff`` on a clean clone of the release commit), at 110.7 mW with each SRAM counted at 2 mW. Release 1.2 gave the same drops at 110.6 mW. The SoC's grid must therefore keep its own drop at the supply points within 2.4% of the supply on each rail, which leaves the block about 0.04% of margin over its measured figure.
+The block has one supply and one ground. The SoC feeds them at the supply points of the hand-off (the M6 straps of the block's grid, 374 for VDD and 396 for VSS, listed in ``signoff/cepheus_rce.supply.toml``). The specification allows a static IR drop of 3% on each rail, and the drops of the SoC's grid and the block's grid add. With the supply points held ideal, the block's own drop is 0.56% in the sign-off of ECO 2's layout (release 1.4), at 110.7 mW with each SRAM counted at 2 mW. Release 1.3 gave 0.50% on VDD and 0.56% on VSS at the same power, and release 1.2 the same drops at 110.6 mW. The SoC's grid must therefore keep its own drop at the supply points within 2.4% of the supply on each rail, which leaves the block about 0.04% of margin over its measured figure.
 
 SRAM macros
 -----------
@@ -105,7 +106,7 @@ pins, size and the rest of the supply                  as the kit's view
 
 A memory supplier can check a real macro against this table. If its pins cannot be reached this way, the pin access has to be drawn again.
 
-The layout clocks each SRAM early against the registers beside it, by what the view's 50 ps of hold at its inputs asks: in release 1.3, whose clock tree is release 1.2's with ECO 1's flip-flops added as sinks, 14 of the 16 SRAMs stand 14.5 to 38.4 ps ahead of their neighbours at FF, as measured on the thirty-third pass (floorplan notes, "Clock tree"). The clock tree stage measures that lead afresh from the macro's view on every build, so a real macro with other hold and setup times gets its own lead, and its hold buffers change with it.
+The layout clocks each SRAM early against the registers beside it, by what the view's 50 ps of hold at its inputs asks: in release 1.4, whose clock tree is release 1.2's with the flip-flops of ECO 1 and ECO 2 added as sinks, 14 of the 16 SRAMs stand 14.5 to 38.4 ps ahead of their neighbours at FF, as measured on the thirty-third pass (floorplan notes, "Clock tree"). The clock tree stage measures that lead afresh from the macro's view on every build, so a real macro with other hold and setup times gets its own lead, and its hold buffers change with it.
 
 What rests on estimates
 -----------------------

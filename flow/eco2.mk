@@ -40,7 +40,7 @@ eco2-synth: $(ECO2_SYNTH_NETLIST)
 # register inputs that differ, the new registers and the registers that read them.
 ECO2_COMPARISON := $(ECO2_DIR)/compare/report.json
 
-$(ECO2_COMPARISON): $(ECO_SYNTH_NETLIST) $(ECO2_SYNTH_NETLIST) tools/eqcheck/compare.yaml
+$(ECO2_COMPARISON): $(ECO_SYNTH_NETLIST) $(ECO2_SYNTH_NETLIST) $(COMPARE_JOB)
 	$(call compare_syntheses,$(ECO2_DIR)/compare,$(ECO_SYNTH_NETLIST),$(ECO2_SYNTH_NETLIST))
 
 eco2-compare: $(ECO2_COMPARISON)
@@ -128,3 +128,21 @@ signoff-eco2-bench: eco2-copy
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco2-bench
 
 .PHONY: eco2-handoff eco2-own-checks eco2-handoff-checks signoff-eco2-bench
+
+# unit benches of ECO 2 (store and coder, the store alone, the registers), on the patched copy
+# The vectors come from the project's own generator, which finds the reference model beside it.
+ECO2_UNIT_DIR := $(ECO2_DIR)/unit
+
+eco2-unit-benches: eco2-copy
+	mkdir -p $(ECO2_UNIT_DIR)/vectors
+	test -s $(ECO2_UNIT_DIR)/vectors/dense/meta.hex || \
+	  timeout 600 $(PYTHON) tb/unit/back_vectors.py --dense $(ECO2_UNIT_DIR)/vectors/dense >$(ECO2_UNIT_DIR)/vectors_dense.log
+	test -s $(ECO2_UNIT_DIR)/vectors/natural/meta.hex || \
+	  timeout 600 $(PYTHON) tb/unit/back_vectors.py $(ECO2_UNIT_DIR)/vectors/natural >$(ECO2_UNIT_DIR)/vectors_natural.log
+	JOBS=$(TOOL_THREADS) sh $(ECO2_DIR)/tb/unit/run_back.sh $(abspath $(ECO2_UNIT_DIR)/runs) $(abspath $(ECO2_UNIT_DIR)/vectors)
+
+# the hand-made mutants of both ECOs' logic on those benches (about 20 minutes, not in CI)
+eco2-unit-mutants: eco2-unit-benches
+	$(PYTHON) $(ECO2_DIR)/tb/unit/eco2_mutants.py --jobs 2 --vectors $(ECO2_UNIT_DIR)/vectors $(ECO2_DIR)/mutants
+
+.PHONY: eco2-unit-benches eco2-unit-mutants

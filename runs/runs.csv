@@ -159,3 +159,5 @@ thirty_third_full_pass,final,final,30.4,0.0,8.3,,0,,10768.4,70539
 thirty_third_full_pass,signoff,final,41.4,,7.8,,0,0,10685.0,67682
 eco1,final,final,30.4,0.0,6.0,,0,,10788.2,70697
 eco1,signoff,final,41.4,,6.1,,0,0,10704.9,67840
+eco2,final,final,30.6,0.0,6.0,,0,,10811.1,70957
+eco2,signoff,final,41.6,,6.1,,0,0,10727.8,68100

@@ -35,3 +35,21 @@ cepheus_rce_eco1,setup_slack_ns,0.041434
 cepheus_rce_eco1,synth_cells,59801
 cepheus_rce_eco1,timed_endpoints,64570
 cepheus_rce_eco1,wire_length_um,456588
+cepheus_rce_eco2,bench_cycles,70880
+cepheus_rce_eco2,bench_feedthrough_cycles,4
+cepheus_rce_eco2,bench_frame_size_pct,99.12
+cepheus_rce_eco2,bench_pixels_per_cycle,1
+cepheus_rce_eco2,bench_rate_loop_cycles,8
+cepheus_rce_eco2,cell_area_um2,10727.8
+cepheus_rce_eco2,core_area_um2,42813
+cepheus_rce_eco2,die_area_um2,44016.3
+cepheus_rce_eco2,excepted_endpoints,748
+cepheus_rce_eco2,exceptions,24
+cepheus_rce_eco2,hold_slack_ns,0.006068
+cepheus_rce_eco2,max_delays_ns,15.888
+cepheus_rce_eco2,period_ns,0.888
+cepheus_rce_eco2,power_mw,110.701
+cepheus_rce_eco2,setup_slack_ns,0.04159
+cepheus_rce_eco2,synth_cells,60030
+cepheus_rce_eco2,timed_endpoints,64582
+cepheus_rce_eco2,wire_length_um,464690

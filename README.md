@@ -4,58 +4,70 @@ Cepheus-RCE is the raw Bayer wavelet encoder of a cinema camera SoC, one copy fo
 
 ![layout](runs/layout.png)
 
-ECO 1's routed layout of release 1.3, drawn by `flow/overview.py` from its final DEF (die 464.454 x 94.770 um, west on the left). Grey is the standard-cell density (fill, decap and tap cells left out, darker is denser). The blue blocks are the 16 SRAM macros in two rows along the long edges, the line store in the west and the coefficient store in the middle. The coloured columns are the station regions of the bus plan: red for the four feedthrough stations, orange for the three lane stations, green for the ladder station and purple for the lengths station. The thin lines are wires longer than 20 um on M4 (tan) and M6 (teal). The ticks on both short edges are the pins, coloured by interface. The 158 cells of ECO 1 stand among the coefficient store's logic and beside the ring node, and do not show at this scale.
+ECO 2's routed layout of release 1.4, drawn by `flow/overview.py` from its final DEF (die 464.454 x 94.770 um, west on the left). Grey is the standard-cell density (fill, decap and tap cells left out, darker is denser). The blue blocks are the 16 SRAM macros in two rows along the long edges, the line store in the west and the coefficient store in the middle. The coloured columns are the station regions of the bus plan: red for the four feedthrough stations, orange for the three lane stations, green for the ladder station and purple for the lengths station. The thin lines are wires longer than 20 um on M4 (tan) and M6 (teal). The ticks on both short edges are the pins, coloured by interface. The cells of both ECOs stand among the coder's, the packer's and the coefficient store's logic and beside the ring node, and do not show at this scale.
 
 ## Status
 
-Release 1.3 is release 1.2 changed by ECO 1, which adds `STATUS.overrun` (bit 4 of `STATUS`). The fabric can hold `out_ready` low beyond the interface's stall limits, and the coefficient store then writes over words that the coder has not read. The store now counts words read against words written, as its simulation check did, and reports such a write. The report crosses to the ring side with the rest of the status and sets a sticky bit that software clears by writing 1 (interface document, "Registers" and "Resets"; specification, section 11). The change was made the way a block owner changes a released block: as an ECO on release 1.2's routed database, not by a new build from changed RTL (`eco/README.rst`, run record `runs/eco1.rst`). The released RTL, bench, constraints and layout stages are unchanged, so `make` still rebuilds release 1.2's database, and two patches in `eco/` carry the new RTL and tests. The layout script adds 158 cells, moves and removes none, and routes 247 nets again. LEF and pin order are release 1.2's byte for byte.
+Release 1.4 is release 1.3 changed by ECO 2, which mends the two serious faults that the review of release 1.3 left open (design review, rows S16 and S17). Far beyond the stall limits the coder used to send a body of another length than its header states, and a stall of about 20,000 cycles overfilled its two-entry command queue. Now every precinct that is sent has its header's length: the packer pushes no body word once the header's count has been sent and pads a body that ends short with zero words, and `out_last` follows the count. A command that finds the queue full is dropped, the coefficient store is credited with its words, the drop is reported in `STATUS.overrun`, and the frame flags move to the precincts that are sent, so that every frame ends with `out_last` and no frame exceeds its target. The interface document ("Coded output", "Dropped precincts") states what a receiver then sees and from which stall a drop can happen (more than 14,264 stall cycles since the coder last waited). The specification (sections 7.1, 8.3 and 11) and the integration notes ("Frame status") follow.
 
-Both layouts are signed off, each with its own configuration: `signoff/cepheus_rce.toml` for release 1.2's layout and `signoff/cepheus_rce_eco1.toml` for ECO 1's, which compares its netlist with the patched RTL and its layout with release 1.2's final database (ports, pins, pin order, outline, placement and clock tree frozen) and carries the ECO's goals on the cells added, removed and moved and the nets routed again. The hand-off views, the own checks and the checks of the views are those of ECO 1's layout, which is the one that ships.
+Like ECO 1, ECO 2 is a change of the routed database that ships, not a new build (`eco/README.rst`, run record `runs/eco2.rst`). Its RTL and bench changes are patches in `eco/` applied after ECO 1's, so `rtl/`, `tb/`, ECO 1's patches and the stages of both earlier layouts are unchanged and `make` still rebuilds both earlier databases byte for byte. The registers that the patch changes (78, and 3 new) come from a register-by-register comparison of ECO 1's and ECO 2's syntheses by the equivalence checker. `flow/eco2.tcl` joins their new cones to the nets of ECO 1's layout, removes the 156 released cells of their old D logic that nothing else reads, adds 416 cells, moves and resizes none, and routes 960 nets again. LEF and pin order are release 1.3's byte for byte, and the Liberty models were renewed from ECO 2's layout.
 
-Release 1.3 (commit 732f351, tag `v1.3`) is one clean build: a fresh clone with the build folder under `/var/cache`, in which `make signoff` rebuilt release 1.2's layout (the final DEF byte for byte as release 1.2's), applied ECO 1 (its final DEF byte for byte as in the ECO's own run) and signed off both configurations. Release 1.2's layout ended with **SIGNOFF PASS** (30 passed, `rebuilt` and `record` among them), and ECO 1's with **SIGNOFF PASS** (31 passed, among them `frozen` at 7 of 7, `goals` at 16 of 16 and `record` against its recorded figures). The own checks on ECO 1's layout passed 13 of 13 and the checks of its views 12 of 12, so `make signoff` ended without an error. `signoff run --release` on the same build ended with SIGNOFF PASS on both configurations (30 passed on release 1.2's layout, 31 on ECO 1's). The first `make signoff` in that clone lost its first sign-off run to the machine's memory, because a `--release` run had been started beside it. It was run again in the same clone, alone, and rebuilt nothing but the hand-off views, which it always makes afresh. Excerpts of the runs are in `runs/release_1_3_signoff.txt`.
+All three layouts are signed off, each with its own configuration: `signoff/cepheus_rce.toml` (release 1.2), `signoff/cepheus_rce_eco1.toml` (ECO 1) and `signoff/cepheus_rce_eco2.toml` (ECO 2), which compares its netlist with the RTL of both patches and its layout with ECO 1's final database (ports, pins, pin order, outline, placement and clock tree frozen, with each removed cell and each new sink named) and carries ECO 2's goals. The hand-off views, the own checks and the checks of the views are those of ECO 2's layout, which is the one that ships, and only ECO 2's configuration compares the committed views with the built ones; the other two say in their files why they leave that check out.
 
-A review of the change against the requirements (design review, rows S16 to S22) found two serious faults that ECO 1 does not mend, both older than it. Far beyond the stall limits the coder sends a body of another length than its header states, so the frame's size changes (S16), and a stall of about 20,000 cycles overfills the coder's two-entry command queue (S17). The interface states that lengths and the frame's size stay as stated beyond the limits, so these are open faults of the design. The integration notes tell software to drop a frame whole when the bit is set. RTL fixes are proposed in the review's rows and are not applied.
+The figures of this README come from the sign-off of ECO 2's configuration on the layout of commit fc86de7 and the own checks and checks of the views on the same layout (`runs/eco2.rst`). The release build of release 1.4, one clean clone in which `make signoff` rebuilds all three layouts and signs each off, is recorded in the commit after the release commit.
 
-`signoff/pending` lists two open items, both of the bench and both the fault of S16: the bench run `overrun_long` (stalls far past the limits) fails on body lengths and frame sizes and is kept out of the sign-off's bench list, and the back-end unit bench's `dense_toggle` run, now judged as the interface states beyond the limits, fails on the frame size by one word. The testbench notes list both with the two surviving mutants of the release draw and the four hand-made mutants of the overrun logic that no test catches.
+A review of ECO 2 by working concrete cases against the requirements and the changed sections found no fault of its function and three faults of its documents and checks (design review, rows S23 to S25: the drop threshold first stated one precinct period too high, the next frame after a drop not always intact, and the coder's body-length assertion firing on cut and padded bodies), all mended. The bench's runs of the cases from the review (S17's stalls of 20,000 and 30,000 cycles, resets during a drop, the rows S18, S21 and S22) pass on ECO 2's RTL and fail on ECO 1's where ECO 2 changes the behaviour (`tb/README.rst`).
 
-Earlier releases: 1.2 (commit f7a61d7, tag `v1.2`), the thirty-third full pass rebuilt by `make signoff` with SIGNOFF PASS (`runs/release_1_2_signoff.txt`); 1.1 (commit 992511c, tag `v1.1`) and 1.0 (commit 29719cf, tag `v1.0`), with excerpts in `runs/release_1_1_signoff.txt` and `runs/release_1_0_signoff.txt`.
+What stays open:
 
-The requirements' three exit criteria, on ECO 1's layout of release 1.3:
+- Design review rows S20 and S21 are not taken by ECO 2. A clear of `STATUS.overrun` also takes an overrun that reached the bit after software's read, and the bit is not tied to a frame. The documents state both behaviours, and the integration notes tell software how to read the bit.
+- After a drop the coder catches up with the store's writer only in the store rows and the frame gap, so precincts of the next frame can also come out corrupt (row S24). They keep their lengths, and each of their overwrites sets the bit.
+- Mutants: the sign-off's draw on ECO 2's RTL put one mutant into ECO 2's logic, and the benches caught it. Of 47 hand-made mutants of both ECOs' logic the unit benches catch 45; `copy_no_ring_reset` and `full_zero_body` survive, each argued in `tb/README.rst` from the RTL, not by proof, and the `cmd_dropped` term of the OR into `STATUS.overrun` was mutated by no one and is reached by no unit bench (a drop always comes with overwrites of the store, so no port shows it alone). Survivors 93 and 108 of the release draw stay as before.
+- The review could not place a cut whose dropped word is the remainder pad of the body's last chunk, and did not simulate a netlist, blanking or heights other than 32. The unit benches have not been run on a netlist. The twelve top-level runs, with the new phases inside them, pass on the synthesized and final netlists in the sign-off's `gatesim`.
+- The checks of the hand-off SDC cannot see a difference that shows only through common-clock pessimism removal (10.4 ps on ring outputs, `handoff/README.rst`).
+- `flow/eco1.tcl` keeps its own copies of the procedures that ECO 2's script takes from `flow/eco_common.tcl`, since it is an input of release 1.3's build.
+- `signoff/pending` is empty. No locked limit was found to misstate the requirements, and no item stands open for the sign-off tool.
+- The tags `v1.0` to `v1.4` exist in the local repository only.
+
+Earlier releases: 1.3 (commit 732f351, tag `v1.3`), ECO 1's layout (`runs/release_1_3_signoff.txt`); 1.2 (commit f7a61d7, tag `v1.2`), the thirty-third full pass (`runs/release_1_2_signoff.txt`); 1.1 (commit 992511c, tag `v1.1`) and 1.0 (commit 29719cf, tag `v1.0`), with excerpts in `runs/release_1_1_signoff.txt` and `runs/release_1_0_signoff.txt`.
+
+The requirements' three exit criteria, on ECO 2's layout of release 1.4:
 
 | criterion | result |
 |---|---|
-| flat sign-off is clean against the targets | met: SIGNOFF PASS on ECO 1's layout, and on release 1.2's |
-| the 32-row workload at one pixel a cycle, with the frame inside its size window | 1.000 pixel a cycle, 4,060 of 4,096 words (99.12%, window 98.4% to 100%), bench `workload` on the patched RTL |
-| the routed design matches the bus plan | met: every bus, the scan chains included, passes every item of `make bus-plan-check-routed` on ECO 1's layout |
+| flat sign-off is clean against the targets | met: SIGNOFF PASS on ECO 2's layout, and on release 1.2's and ECO 1's |
+| the 32-row workload at one pixel a cycle, with the frame inside its size window | 1.000 pixel a cycle, 4,060 of 4,096 words (99.12%, window 98.4% to 100%), bench `workload` on the RTL of both patches |
+| the routed design matches the bus plan | met: every bus, the scan chains included, passes every item of `make bus-plan-check-routed` on ECO 2's layout (46 of 46) |
 
 The layout reads a view of the SRAM with a notch of room around each pin, written from the kit's view at every build (floorplan notes, "Pin access"). The macro that is finally used must leave the same room, and the layout clocks it early by what the view's hold asks (integration notes).
 
-Closed: the specification and interface, with the run mode of the code and `STATUS.overrun` and their reviews; the reference model; the RTL of every unit at full size with eleven candidates; the testbench (twelve runs, passing on the RTL and both netlists); the constraints of both modes; the flow from synthesis to GDS and ECO 1 on its routed database; the bus plan in every row; the hand-off views with their checks; and CI (`bash .ci/run` on a clean clone with an empty HOME; last recorded on commit 0a80138: 7 passed, 0 failed).
+Closed: the specification and interface, with the run mode of the code, `STATUS.overrun`, bodies held to their headers and dropped precincts, and their reviews; the reference model; the RTL of every unit at full size with eleven candidates; the testbench (twelve runs, passing on the RTL and both netlists); the constraints of both modes; the flow from synthesis to GDS and both ECOs on the routed databases; the bus plan in every row; the hand-off views with their checks; and CI (`bash .ci/run` on a clean clone with an empty HOME; last recorded on commit 0a80138: 7 passed, 0 failed; CI now has nine steps).
 
 ## Targets
 
-Figures are from the sign-off of ECO 1's layout in release 1.3 (`make signoff` on a clean clone of commit 732f351), unless the last column says otherwise. Flow and check figures are from the same layout. Release 1.2's figures are in `runs/eco1.rst` beside them.
+Figures are from the sign-off of ECO 2's layout in release 1.4 (the sign-off of ECO 2's configuration on the layout of commit fc86de7, repeated by its run with `--record`), unless the last column says otherwise. Flow and check figures are from the same layout. ECO 1's figures are in `runs/eco2.rst` beside them, and release 1.2's in `runs/eco1.rst`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 888 ps, setup slack at least 0 | +41.4 ps worst setup slack, both modes, all corners | sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C | 888 ps, setup slack at least 0 | +41.6 ps worst setup slack, both modes, all corners (release 1.3: +41.4 ps) | sign-off `slack` |
 | hold | at least 0, 10 ps uncertainty | +6.1 ps worst hold slack (release 1.2: +7.8 ps) | sign-off `slack` |
 | throughput | 1 pixel a cycle, sustained | 1.000 pixel a cycle | bench `workload` |
 | frame size | 98% to 100% of target | 99.12% | bench `workload` |
 | rate loop | at most 10 cycles | 8 cycles | bench `workload` (`LOOP_MAX`) |
 | feedthrough | at most 4 cycles | 4 cycles | bench `workload` |
-| cells | about 50,000 planned, 100,000 ceiling | 59,801 synthesized from the patched RTL, 67,840 placed cells after layout (release 1.2: 59,770 and 67,682) | sign-off `size`, `placement` |
-| SLVT share | at most 35% of cells | 5.2% of 70,697 cells (taps included, fill apart) | `make floorplan-check-final` |
-| starting utilization | 46%, outline fixed at the RTL freeze | 45.7% at the freeze (commit 6c74e1a); 49.5% at the floorplan with the run mode, 51.4% final | floorplan notes, sign-off `placement` |
+| cells | about 50,000 planned, 100,000 ceiling | 60,030 synthesized from the RTL of both patches, 68,100 placed cells after layout (release 1.3: 59,801 and 67,840) | sign-off `size`, `placement` |
+| SLVT share | at most 35% of cells | 5.3% of 70,957 cells (taps included, fill apart) | `make floorplan-check-final` |
+| starting utilization | 46%, outline fixed at the RTL freeze | 45.7% at the freeze (commit 6c74e1a); 49.5% at the floorplan with the run mode, 51.5% final | floorplan notes, sign-off `placement` |
 | outline | 5:1 strip, pins on the short edges | core 462.294 x 92.610 um, die 464.454 x 94.770 um | sign-off `goals`, floorplan check |
-| static IR drop | at most 3% a rail | 0.56% (VDD 0.50%, VSS 0.56%) | sign-off `ir` |
+| static IR drop | at most 3% a rail | 0.56% | sign-off `ir` |
 | power on the workload | (none) | 111 mW, SRAMs at 2 mW each, estimate | sign-off `power` |
 | routing layers | signals on M1 to M7 | M1 to M7, no router marker | sign-off `routing` |
 | global routing | no overflow before detailed routing (flow criterion) | none after the first route and none after repair (release 1.2's route) | route stage log |
-| port skew, clock slew | 5% of the period or 30 ps; 60 ps | 20.6 ps; 30.0 ps | sign-off `clocks` |
-| clock at both ends | same mean arrival at the west and east port registers | east minus west -0.5 ps at SS, +1.3 ps at FF | `make clock-ends-check` |
-| bus plan | routed design held to the plan | every bus passes every item, the scan chains included | `make bus-plan-check-routed` |
-| ECO 1 | no released cell moved or removed | 158 cells added, 0 removed, 0 moved, 247 nets routed again | sign-off `frozen`, `goals` |
+| port skew, clock slew | 5% of the period or 30 ps; 60 ps | 20.3 ps; 30.0 ps | sign-off `clocks` |
+| clock at both ends | same mean arrival at the west and east port registers | east minus west +0.0 ps at SS, +1.6 ps at FF | `make clock-ends-check` |
+| bus plan | routed design held to the plan | every bus passes every item, the scan chains included (46 of 46) | `make bus-plan-check-routed` |
+| ECO 1 | no released cell moved or removed | 158 cells added, 0 removed, 0 moved, 247 nets routed again | sign-off `frozen`, `goals` of ECO 1's configuration |
+| ECO 2 | no released cell moved or resized; removed only where the comparison asks | 416 cells added, 156 removed (all named), 0 moved, 0 resized, 960 nets routed again | sign-off `frozen`, `goals` |
 
 Figures that rest on the SRAM's typical-only view (paths through it, its power) are estimates.
 
@@ -89,19 +101,19 @@ A plain Rice code cannot bring a precinct below 131 words, so a flat or dark fra
 | [doc/interface.rst](doc/interface.rst) | ports, registers, the ring packet, the coded stream, resets and stall limits |
 | [doc/floorplan.rst](doc/floorplan.rst) | outline, macro rows, pins, power grid and supply points, stations, clock trunk, scan |
 | [doc/bus_plan.rst](doc/bus_plan.rst) | every bus longer than a third of the strip, with its stations, layers and latency; the routed check reads its tables |
-| [doc/design_review.rst](doc/design_review.rst) | the faults found in the plan, in the run mode and in `STATUS.overrun`, their fixes and the tests that cover them |
-| [eco/README.rst](eco/README.rst) | ECO 1: its patches and how the layout script changes the released database |
+| [doc/design_review.rst](doc/design_review.rst) | the faults found in the plan, in the run mode, in `STATUS.overrun` and in ECO 2, their fixes and the tests that cover them |
+| [eco/README.rst](eco/README.rst) | ECO 1 and ECO 2: their patches and how each layout script changes the routed database |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
 | [handoff/README.rst](handoff/README.rst) | the hand-off views and their checks |
-| [tb/README.rst](tb/README.rst) | the testbench's twelve runs and ECO 1's overrun runs, the unit benches, the mutants and the netlist checks |
+| [tb/README.rst](tb/README.rst) | the testbench's twelve runs, the runs and phases of both ECOs, the unit benches, the mutants and the netlist checks |
 | [model/README.rst](model/README.rst) | the bit-exact reference model and its checks |
 | [runs/](runs/) | the run table and the records of the runs that decided something |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and which runs each step |
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the testbench with its coverage and mutants, ECO 1's patched bench (lock, design and bench of its configuration), synthesis, the layout through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed design and the floorplan check. It ends with a line `N passed, N failed`. Once, on commit c47a2e6, CI's first step stopped inside the sign-off's mutants check with 'Text file busy' as the check started one of its own run scripts: the check writes each script and starts it while its other threads start programs, a race in the check and not in the design. Three repeats of that step on the same commit, in a clean clone, passed. The step is neither retried nor wrapped, so such a failure fails CI as any crash does.
+The test command is `bash .ci/run`, which runs `make ci`: the testbench with its coverage and mutants, the patched benches of ECO 1 and ECO 2 (lock, design and bench of each configuration), ECO 2's unit benches (`make eco2-unit-benches`), synthesis, the layout through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the placed design and the floorplan check. It ends with a line `N passed, N failed`. Once, on commit c47a2e6, CI's first step stopped inside the sign-off's mutants check with 'Text file busy' as the check started one of its own run scripts: the check writes each script and starts it while its other threads start programs, a race in the check and not in the design. Three repeats of that step on the same commit, in a clean clone, passed. The step is neither retried nor wrapped, so such a failure fails CI as any crash does.
 
-`make signoff` rebuilds release 1.2's design from a clean checkout to GDS, applies ECO 1 (`make eco-layout`: the patched copy in `build/eco1`, its synthesis, and the layout script on the released database), builds the hand-off views from ECO 1's layout, runs the whole sign-off on both configurations, then the project's own checks on ECO 1's layout (`make eco-own-checks`: supply points, floorplan at every stage, bus plan, clock ends, scan flush and reset check, each with its test on a bad input) and the checks of its views (`make eco-handoff-checks`), and fails if any of them does. Other targets: `make synth`, `make place`, `make final` (release 1.2's routed layout, GDS and pictures), `make eco-synth`, `make eco-layout`, `make handoff`, `make own-checks`, `make handoff-checks` (the same on release 1.2's layout), `make floorplan-check`, `make bus-plan-check`, `make bus-plan-check-routed`, `make clock-ends-check`, `make eq-synth`, `make eq-placed`, `make scan-flush`, `make reset-check`, `make outline`.
+`make signoff` rebuilds release 1.2's design from a clean checkout to GDS, applies ECO 1 (`make eco-layout`: the patched copy in `build/eco1`, its synthesis, and the layout script on the released database) and ECO 2 (`make eco2-layout`: the copy with both patches in `build/eco2`, its synthesis, the comparison with ECO 1's synthesis, and the layout script on ECO 1's database), builds the hand-off views from ECO 2's layout, runs the whole sign-off on the three configurations one after another, then the project's own checks on ECO 2's layout (`make eco2-own-checks`: supply points, floorplan at every stage, bus plan, clock ends, scan flush and reset check, each with its test on a bad input) and the checks of its views (`make eco2-handoff-checks`), and fails if any of them does. Other targets: `make synth`, `make place`, `make final` (release 1.2's routed layout, GDS and pictures), `make eco-synth`, `make eco-layout`, `make eco2-synth`, `make eco2-compare`, `make eco2-layout`, `make eco2-unit-mutants` (the hand-made mutants of both ECOs on the unit benches, about 20 minutes), `make handoff`, `make own-checks`, `make handoff-checks` (the same on release 1.2's layout), `make floorplan-check`, `make bus-plan-check`, `make bus-plan-check-routed`, `make clock-ends-check`, `make eq-synth`, `make eq-placed`, `make scan-flush`, `make reset-check`, `make outline`.
 
 The build needs the ASAP7 platform of the installed OpenROAD flow scripts (`$FLOW_HOME`), KLayout with its Python module, Verilator, Python 3 with NumPy, and the installed `signoff` command, which is this project's sign-off: only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence tools are named in `tools/`, which is the only place to change when a tool changes.
