@@ -36,7 +36,7 @@ Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF in the constr
 Clock at each edge
 ------------------
 
-``clk`` runs at 1.125 GHz (888 ps) and ``ring_clk`` at 200 MHz, asynchronous to it. Inside the block the clock enters on the west edge and runs east in a trunk with balanced taps, so that the port registers of both short edges see the same mean arrival. Every port budget counts from that mean arrival, which is the insertion delay that the SoC's tree must allow for at each copy. The figures are from ECO 2's routed layout of release 1.4, with extracted parasitics and one corner a session (``make clock-ends-check`` in the own checks of ECO 2's layout, ``make eco2-own-checks``):
+``clk`` runs at 1.125 GHz (888 ps) and ``ring_clk`` at 200 MHz, asynchronous to it. Inside the block the clock enters on the west edge and runs east in a trunk with balanced taps, so that the port registers of both short edges see the same mean arrival. Every port budget counts from that mean arrival, which is the insertion delay that the SoC's tree must allow for at each copy. The figures are from ECO 2's routed layout of release 1.4, with extracted parasitics and one corner a session (``make clock-ends-check`` in the own checks of ECO 2's layout, in ``make signoff`` on a clean clone of the release commit):
 
 ============  ======  ==================  ==================  ========================
 clock         corner  west mean (ps)      east mean (ps)      largest spread at an edge
@@ -70,7 +70,7 @@ Software reads ``STATUS`` after each frame. A set ``overrun`` (bit 4) means that
 Scan
 ----
 
-The block has 16 chains, from ``scan_in[15:0]`` on the west edge to ``scan_out[15:0]`` on the east edge. In ``shift`` both clocks run at 100 MHz, and ``scan_mode`` and ``scan_en`` are held at 1. Chains 0 to 14 are clocked by ``clk`` and chain 15, which holds every ``ring_clk`` flip-flop, by ``ring_clk``. The reset synchronizers are in no chain, and ``scan_mode`` holds their outputs released. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at each flip-flop, and the scan flush (``make scan-flush``) shifts through every chain with that in mind. In ECO 2's layout of release 1.4 the chains hold (scan flush of its final netlist, ``make scan-flush`` in ``make eco2-own-checks``):
+The block has 16 chains, from ``scan_in[15:0]`` on the west edge to ``scan_out[15:0]`` on the east edge. In ``shift`` both clocks run at 100 MHz, and ``scan_mode`` and ``scan_en`` are held at 1. Chains 0 to 14 are clocked by ``clk`` and chain 15, which holds every ``ring_clk`` flip-flop, by ``ring_clk``. The reset synchronizers are in no chain, and ``scan_mode`` holds their outputs released. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at each flip-flop, and the scan flush (``make scan-flush``) shifts through every chain with that in mind. In ECO 2's layout of release 1.4 the chains hold (scan flush of its final netlist, ``make scan-flush`` in ``make signoff`` of release 1.4):
 
 =========================  ============  ==================
 chains                     clock         flip-flops a chain
@@ -87,7 +87,7 @@ ECO 1 stitched its 22 flip-flops into the chain of the nearest released flip-flo
 Power
 -----
 
-The block has one supply and one ground. The SoC feeds them at the supply points of the hand-off (the M6 straps of the block's grid, 374 for VDD and 396 for VSS, listed in ``signoff/cepheus_rce.supply.toml``). The specification allows a static IR drop of 3% on each rail, and the drops of the SoC's grid and the block's grid add. With the supply points held ideal, the block's own drop is 0.56% in the sign-off of ECO 2's layout (release 1.4), at 110.7 mW with each SRAM counted at 2 mW. Release 1.3 gave 0.50% on VDD and 0.56% on VSS at the same power, and release 1.2 the same drops at 110.6 mW. The SoC's grid must therefore keep its own drop at the supply points within 2.4% of the supply on each rail, which leaves the block about 0.04% of margin over its measured figure.
+The block has one supply and one ground. The SoC feeds them at the supply points of the hand-off (the M6 straps of the block's grid, 374 for VDD and 396 for VSS, listed in ``signoff/cepheus_rce.supply.toml``). The specification allows a static IR drop of 3% on each rail, and the drops of the SoC's grid and the block's grid add. With the supply points held ideal, the block's own drop is 0.50% on VDD and 0.56% on VSS in the sign-off of ECO 2's layout (``make signoff`` on a clean clone of release 1.4's commit), at 110.7 mW with each SRAM counted at 2 mW. Release 1.3 gave the same drops at the same power, and release 1.2 at 110.6 mW. The SoC's grid must therefore keep its own drop at the supply points within 2.4% of the supply on each rail, which leaves the block about 0.04% of margin over its measured figure.
 
 SRAM macros
 -----------

@@ -1,7 +1,7 @@
 ECO 2: bodies held to their headers, a queue that cannot overflow
 =================================================================
 
-ECO 2 mends design review rows S16 and S17 by a change of ECO 1's routed database, the layout of release 1.3 (``eco/README.rst``). The RTL with both patches was synthesized with the release's script, the equivalence checker compared that synthesis with ECO 1's register by register, and ``flow/eco2.tcl`` put the new cones into ECO 1's final database, removed the released D logic that they replace and routed the touched nets again. The figures below are from the sign-off of ECO 2's configuration on the layout of commit fc86de7, against the sign-off of ECO 1's configuration in release 1.3's build (``runs/eco1.rst``). The run with ``--record`` that wrote ``runs/signoff.csv`` repeated them on the same layout.
+ECO 2 mends design review rows S16 and S17 by a change of ECO 1's routed database, the layout of release 1.3 (``eco/README.rst``). The RTL with both patches was synthesized with the release's script, the equivalence checker compared that synthesis with ECO 1's register by register, and ``flow/eco2.tcl`` put the new cones into ECO 1's final database, removed the released D logic that they replace and routed the touched nets again. The figures below are from the sign-off of ECO 2's configuration on the layout of commit fc86de7, against the sign-off of ECO 1's configuration in release 1.3's build (``runs/eco1.rst``). The run with ``--record`` that wrote ``runs/signoff.csv`` repeated them on the same layout. Release 1.4 (``make signoff`` on a clean clone of commit 945f4e0) rebuilt the same ECO layout, with a final DEF byte for byte the same, and its sign-off gave every figure of this table again (``record`` 20 of 20).
 
 Registers that the patch changes
 --------------------------------
