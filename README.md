@@ -14,7 +14,7 @@ Like ECO 1, ECO 2 is a change of the routed database that ships, not a new build
 
 All three layouts are signed off, each with its own configuration: `signoff/cepheus_rce.toml` (release 1.2), `signoff/cepheus_rce_eco1.toml` (ECO 1) and `signoff/cepheus_rce_eco2.toml` (ECO 2), which compares its netlist with the RTL of both patches and its layout with ECO 1's final database (ports, pins, pin order, outline, placement and clock tree frozen, with each removed cell and each new sink named) and carries ECO 2's goals. The hand-off views, the own checks and the checks of the views are those of ECO 2's layout, which is the one that ships, and only ECO 2's configuration compares the committed views with the built ones; the other two say in their files why they leave that check out.
 
-Release 1.4 (commit 945f4e0, tag `v1.4`) is one clean build: a fresh clone with the build folder under `/var/cache`, in which one `make signoff` (7,018 s, while a run of the hand-made mutants shared the machine) rebuilt release 1.2's layout, applied ECO 1 and ECO 2 (the three final DEFs byte for byte those of release 1.3's build and of ECO 2's recorded run) and signed off the three configurations one after another. Release 1.2's layout ended with **SIGNOFF PASS** (29 passed), ECO 1's with **SIGNOFF PASS** (30 passed) and ECO 2's with **SIGNOFF PASS** (31 passed, among them `frozen` at 7 of 7, `goals` at 18 of 18, `rebuilt` at 5 of 5 and `record` at 20 of 20 against the recorded figures). The own checks on ECO 2's layout passed 13 of 13 and the checks of its views 12 of 12, so `make signoff` ended without an error. The views built there equal the committed ones byte for byte. `signoff run --release` on ECO 2's configuration in the same build ended with SIGNOFF PASS (31 passed). Excerpts of the runs are in `runs/release_1_4_signoff.txt`. CI (`bash .ci/run` on a clean clone with an empty HOME) passed 9 of 9 steps on the release commit in 826 s.
+Release 1.4 (commit 945f4e0, tag `v1.4`) is one clean build: a fresh clone with the build folder under `/var/cache`, in which one `make signoff` (7,018 s, while a run of the hand-made mutants shared the machine) rebuilt release 1.2's layout, applied ECO 1 and ECO 2 (the three final DEFs byte for byte those of release 1.3's build and of ECO 2's recorded run) and signed off the three configurations one after another. Release 1.2's layout ended with **SIGNOFF PASS** (29 passed), ECO 1's with **SIGNOFF PASS** (30 passed) and ECO 2's with **SIGNOFF PASS** (31 passed, among them `frozen` at 7 of 7, `goals` at 18 of 18, `rebuilt` at 5 of 5 and `record` at 20 of 20 against the recorded figures). The own checks on ECO 2's layout passed 13 of 13 and the checks of its views 12 of 12, so `make signoff` ended without an error. The views built there equal the committed ones byte for byte. `signoff run --release` on ECO 2's configuration in the same build ended with SIGNOFF PASS (31 passed). Excerpts of the runs are in `runs/release_1_4_signoff.txt`. CI (`bash .ci/run` on a clean clone with an empty HOME) passed 9 of 9 steps on the release commit in 826 s, and again on commit 662ee01, the last but this README line (792 s).
 
 A review of ECO 2 by working concrete cases against the requirements and the changed sections found no fault of its function and three faults of its documents and checks (design review, rows S23 to S25: the drop threshold first stated one precinct period too high, the next frame after a drop not always intact, and the coder's body-length assertion firing on cut and padded bodies), all mended. The bench's runs of the cases from the review (S17's stalls of 20,000 and 30,000 cycles, resets during a drop, the rows S18, S21 and S22) pass on ECO 2's RTL and fail on ECO 1's where ECO 2 changes the behaviour (`tb/README.rst`).
 
@@ -41,7 +41,7 @@ The requirements' three exit criteria, on ECO 2's layout of release 1.4:
 
 The layout reads a view of the SRAM with a notch of room around each pin, written from the kit's view at every build (floorplan notes, "Pin access"). The macro that is finally used must leave the same room, and the layout clocks it early by what the view's hold asks (integration notes).
 
-Closed: the specification and interface, with the run mode of the code, `STATUS.overrun`, bodies held to their headers and dropped precincts, and their reviews; the reference model; the RTL of every unit at full size with eleven candidates; the testbench (twelve runs, passing on the RTL and both netlists); the constraints of both modes; the flow from synthesis to GDS and both ECOs on the routed databases; the bus plan in every row; the hand-off views with their checks; and CI (`bash .ci/run` on a clean clone with an empty HOME; on commit 945f4e0: 9 passed, 0 failed).
+Closed: the specification and interface, with the run mode of the code, `STATUS.overrun`, bodies held to their headers and dropped precincts, and their reviews; the reference model; the RTL of every unit at full size with eleven candidates; the testbench (twelve runs, passing on the RTL and both netlists); the constraints of both modes; the flow from synthesis to GDS and both ECOs on the routed databases; the bus plan in every row; the hand-off views with their checks; and CI (`bash .ci/run` on a clean clone with an empty HOME; on commits 945f4e0 and 662ee01: 9 passed, 0 failed).
 
 ## Targets
 
