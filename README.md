@@ -4,7 +4,7 @@ Cepheus-RCE is the raw Bayer wavelet encoder of a cinema camera SoC, one copy fo
 
 ![layout](runs/layout.png)
 
-ECO 2's routed layout of release 1.4, drawn by `flow/overview.py` from its final DEF (die 464.454 x 94.770 um, west on the left). Grey is the standard-cell density (fill, decap and tap cells left out, darker is denser). The blue blocks are the 16 SRAM macros in two rows along the long edges, the line store in the west and the coefficient store in the middle. The coloured columns are the station regions of the bus plan: red for the four feedthrough stations, orange for the three lane stations, green for the ladder station and purple for the lengths station. The thin lines are wires longer than 20 um on M4 (tan) and M6 (teal). The ticks on both short edges are the pins, coloured by interface. The cells of both ECOs stand among the coder's, the packer's and the coefficient store's logic and beside the ring node, and do not show at this scale.
+ECO 2's routed layout of release 1.4, drawn by `flow/overview.py` from its final DEF of the layout of commit fc86de7, byte for byte the release build's (die 464.454 x 94.770 um, west on the left). Grey is the standard-cell density (fill, decap and tap cells left out, darker is denser). The blue blocks are the 16 SRAM macros in two rows along the long edges, the line store in the west and the coefficient store in the middle. The coloured columns are the station regions of the bus plan: red for the four feedthrough stations, orange for the three lane stations, green for the ladder station and purple for the lengths station. The thin lines are wires longer than 20 um on M4 (tan) and M6 (teal). The ticks on both short edges are the pins, coloured by interface. The cells of both ECOs stand among the coder's, the packer's and the coefficient store's logic and beside the ring node, and do not show at this scale.
 
 ## Status
 
@@ -25,7 +25,8 @@ What stays open:
 - Mutants: the sign-off's draw on ECO 2's RTL put one mutant into ECO 2's logic, and the benches caught it. Of 47 hand-made mutants of both ECOs' logic the unit benches catch 45; `copy_no_ring_reset` and `full_zero_body` survive, each argued in `tb/README.rst` from the RTL, not by proof, and the `cmd_dropped` term of the OR into `STATUS.overrun` was mutated by no one and is reached by no unit bench (a drop always comes with overwrites of the store, so no port shows it alone). Survivors 93 and 108 of the release draw stay as before.
 - The review could not place a cut whose dropped word is the remainder pad of the body's last chunk, and did not simulate a netlist, blanking or heights other than 32. The unit benches have not been run on a netlist. The twelve top-level runs, with the new phases inside them, pass on the synthesized and final netlists in the sign-off's `gatesim`.
 - The checks of the hand-off SDC cannot see a difference that shows only through common-clock pessimism removal (10.4 ps on ring outputs, `handoff/README.rst`).
-- `flow/eco1.tcl` keeps its own copies of the procedures that ECO 2's script takes from `flow/eco_common.tcl`, since it is an input of release 1.3's build.
+- Code written twice: `flow/eco1.tcl` keeps its own copies of the procedures that ECO 2's script takes from `flow/eco_common.tcl`, and `flow/eco2.tcl` repeats ECO 1's main sequence (placement of the new cells, buffers on released nets, scan stitching, repair of the new cells, incremental routing, fill and outputs) with its own changes, as `flow/eco2_cones.py` repeats the cone walk of `flow/eco1_cones.py` whose helpers it imports. Folding them into shared procedures changes the inputs of release 1.3's and release 1.4's layouts, so it waits for a build that may rebuild both.
+- The bench still switches off all of the design's assertions during a stall past a limit, although the coder's length assertion no longer fires there (row S25); only the store's overwrite assertion needs it. The store's check of the writer's lead therefore runs in the unit benches only.
 - `signoff/pending` is empty. No locked limit was found to misstate the requirements, and no item stands open for the sign-off tool.
 - The tags `v1.0` to `v1.4` exist in the local repository only.
 
