@@ -25,7 +25,7 @@ What stays open:
 - Mutants: the sign-off's draw on ECO 2's RTL put one mutant into ECO 2's logic, and the benches caught it. Of 47 hand-made mutants of both ECOs' logic the unit benches catch 45; `copy_no_ring_reset` and `full_zero_body` survive, each argued in `tb/README.rst` from the RTL, not by proof, and the `cmd_dropped` term of the OR into `STATUS.overrun` was mutated by no one and is reached by no unit bench (a drop always comes with overwrites of the store, so no port shows it alone). Survivors 93 and 108 of the release draw stay as before.
 - The review could not place a cut whose dropped word is the remainder pad of the body's last chunk, and did not simulate a netlist, blanking or heights other than 32. The unit benches have not been run on a netlist. The twelve top-level runs, with the new phases inside them, pass on the synthesized and final netlists in the sign-off's `gatesim`.
 - The checks of the hand-off SDC cannot see a difference that shows only through common-clock pessimism removal (10.4 ps on ring outputs, `handoff/README.rst`).
-- Code written twice: `flow/eco1.tcl` keeps its own copies of the procedures that ECO 2's script takes from `flow/eco_common.tcl`, and `flow/eco2.tcl` repeats ECO 1's main sequence (placement of the new cells, buffers on released nets, scan stitching, repair of the new cells, incremental routing, fill and outputs) with its own changes, as `flow/eco2_cones.py` repeats the cone walk of `flow/eco1_cones.py` whose helpers it imports. Folding them into shared procedures changes the inputs of release 1.3's and release 1.4's layouts, so it waits for a build that may rebuild both.
+- Code written twice: `flow/eco1.tcl` keeps its own copies of the procedures that ECO 2's script takes from `flow/eco_common.tcl`, and `flow/eco2.tcl` repeats ECO 1's main sequence (placement of the new cells, buffers on released nets, scan stitching, repair of the new cells, incremental routing, fill and outputs) with its own changes, as `flow/eco2_cones.py` repeats the cone walk of `flow/eco1_cones.py` whose functions it imports. Folding them into shared procedures changes the inputs of release 1.3's and release 1.4's layouts, so it waits for a build that may rebuild both.
 - The bench still switches off all of the design's assertions during a stall past a limit, although the coder's length assertion no longer fires there (row S25); only the store's overwrite assertion needs it. The store's check of the writer's lead therefore runs in the unit benches only.
 - `signoff/pending` is empty. No locked limit was found to misstate the requirements, and no item stands open for the sign-off tool.
 - The tags `v1.0` to `v1.4` exist in the local repository only.
