@@ -29,7 +29,7 @@ LAYOUT_LIBS = $(call slow_libs,RVT LVT SLVT) $(SRAM_LIB)
 SYNTH_EFFORT ?= medium
 SYNTH_FLOORPLAN ?=
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(GRADE_INPUTS)))
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/run.json $@
@@ -86,21 +86,23 @@ define compare_syntheses
 	  status=$$?; grep -h 'Verdict' run.log | tail -1; test $$status -eq 1 -o $$status -eq 2 && test -s report.json
 endef
 
+EQ_DIR ?= $(BUILD)/eq
+
 eq-synth: $(SYNTH_NETLIST)
-	$(call prepare_equivalence,$(BUILD)/eq/synth,$(SYNTH_LIBS),)
-	cp $(SYNTH_NETLIST) $(BUILD)/eq/synth/in/netlist.v
-	$(call run_equivalence,$(BUILD)/eq/synth)
+	$(call prepare_equivalence,$(EQ_DIR)/synth,$(SYNTH_LIBS),)
+	cp $(SYNTH_NETLIST) $(EQ_DIR)/synth/in/netlist.v
+	$(call run_equivalence,$(EQ_DIR)/synth)
 
 # The placed netlist has scan. Shift is held off, and the scan outputs leave both designs, because the
 # RTL ties them low while the netlist drives them from the chains.
 EQ_IGNORED_CELLS ?= TAPCELL_ASAP7_75t_R
 
 eq-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
-	$(call prepare_equivalence,$(BUILD)/eq/placed,$(LAYOUT_LIBS),--remove-port scan_out)
+	$(call prepare_equivalence,$(EQ_DIR)/placed,$(LAYOUT_LIBS),--remove-port scan_out)
 	perl -0pe 's/\bscan_out\s*,\s*//; s/,\s*scan_out\s*\)/)/; s/\boutput\s+(\[15:0\]\s*)?scan_out\s*;/wire $$1scan_out;/' \
-	  $(PLACED_NETLIST) >$(BUILD)/eq/placed/in/netlist.v
-	sed -e 's|@IGNORED@|$(EQ_IGNORED_CELLS)|' tools/eqcheck/scan.yaml >>$(BUILD)/eq/placed/job.yaml
-	$(call run_equivalence,$(BUILD)/eq/placed)
+	  $(PLACED_NETLIST) >$(EQ_DIR)/placed/in/netlist.v
+	sed -e 's|@IGNORED@|$(EQ_IGNORED_CELLS)|' tools/eqcheck/scan.yaml >>$(EQ_DIR)/placed/job.yaml
+	$(call run_equivalence,$(EQ_DIR)/placed)
 
 # simulation
 TEST ?= workload
