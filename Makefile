@@ -33,6 +33,7 @@ $(STAMP_DIR)/$(1).sha: $(2) FORCE
 endef
 
 # The layout stages name their results (PLACED_DEF, PLACED_NETLIST, FINAL_DEF) and the targets that CI runs.
+include flow/grade.mk
 include flow/flow.mk
 include flow/route.mk
 include tools/tools.mk
@@ -92,8 +93,10 @@ signoff-bench:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
+EARLY_OUT ?= $(BUILD)/signoff-early
+
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT)
 
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
@@ -112,15 +115,20 @@ own-checks:
 	@$(run_steps); for step in $(OWN_CHECKS); do run $$step || true; done; \
 	echo "own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The release's layout, ECO 1's and ECO 2's are all signed off, one run at a time. The hand-off views, the
-# own checks and the checks of the views are ECO 2's, whose layout is the one that ships.
-signoff: eco-layout eco2-layout
+# The release's layout, ECO 1's, ECO 2's and the 1.25 GHz grade's are all signed off, one run at a time,
+# since two whole sign-offs do not fit in memory side by side. The hand-off views, the own checks and the
+# checks of the views are those of the two layouts that ship, ECO 2's and the grade's.
+signoff: eco-layout eco2-layout grade-layout
 	status=0; $(MAKE) --no-print-directory eco2-handoff || status=1; \
+	$(MAKE) --no-print-directory grade-handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) || status=1; \
 	signoff run $(ECO2_SIGNOFF_CONFIG) || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco2-handoff-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory eco2-handoff-checks || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-handoff-checks || status=1; exit $$status
 
 # continuous integration
 # Each step runs on its own, so one failure does not hide the others. A step whose input another step
@@ -141,6 +149,14 @@ ci:
 	run signoff-eco-bench; \
 	run signoff-eco2-bench; \
 	run eco2-unit-benches; \
+	run signoff-grade-lock; \
+	if run grade-place; then \
+	  run grade-eq-placed; \
+	  run grade-early; \
+	  run grade-floorplan-check; \
+	else \
+	  for step in grade-eq-placed grade-early grade-floorplan-check; do skip $$step grade-place; done; \
+	fi; \
 	if run synth; then \
 	  if run $(PLACE_TARGET); then \
 	    run eq-placed; \

@@ -1,7 +1,11 @@
 # Cepheus-RCE, functional mode (ps, fF)
 
 # clocks
-create_clock -name clk -period 888 [get_ports clk]
+# The core clock's period in ps: 888 (1.125 GHz) for the release, or a speed grade's, which its build and its
+# sign-off give as CORE_PERIOD_PS (800 for the 1.25 GHz grade). The bounds below that follow the period read
+# it from here; the port budgets and the ring clock are absolute and stay as they are.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 888}]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -62,15 +66,15 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # scan ports
 # The tester drives and reads the chains only in shift mode, so in functional mode the chain ends are
 # static and have no clock. A bound of one period stands in for a budget, without a hold check.
-set_max_delay 888 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 888 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # resets
 # rst_n and ring_rst_n are asserted asynchronously at their synchronizers, so they have no clock. The bound
 # of one receiving period keeps the assertion inside a cycle, and hold has no meaning for an unclocked pin.
-set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
@@ -81,7 +85,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # back). The held words and the request therefore need no single-cycle timing. Each is bounded by one period of
 # the receiving clock, so that it settles before the synchronizer releases it, and hold is meaningless between
 # asynchronous clocks.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

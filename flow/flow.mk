@@ -6,7 +6,7 @@ LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 ROUTER_FLAGS ?= -no_init
 PICTURE_TOOL ?= openroad
 LAYOUT_TCL := $(addprefix flow/,settings.tcl setup.tcl trace.tcl floorplan.tcl scan_swap.tcl macros.tcl pins.tcl \
-  stations.tcl pdn.tcl floorplan_checks.tcl place.tcl scan_stitch.tcl scan_hops.tcl report.tcl report_shift.tcl)
+  stations.tcl pdn.tcl floorplan_checks.tcl place.tcl scan_stitch.tcl scan_hops.tcl report.tcl report_shift.tcl) $(GRADE_INPUTS)
 
 PLACED_DEF := $(LAYOUT_DIR)/3_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/3_place.v

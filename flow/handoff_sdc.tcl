@@ -29,6 +29,7 @@ close $sdc_channel
 set arrival_script ""
 set port_clocks [dict create]
 set port_groups [dict create]
+set figures [dict create]
 foreach line $sdc_lines {
   if {[regexp {^\s*source\s+(\S+)\s*$} $line -> file]} {
     set arrival_script $file
@@ -36,6 +37,9 @@ foreach line $sdc_lines {
     dict set port_clocks $name $clock
   } elseif {[regexp {^\s*set\s+(\w+)\s+(\[get_\w+\s.*\])\s*$} $line -> name query]} {
     dict set port_groups $name $query
+  } elseif {[regexp {^\s*set\s+(\w+)\s+(\[expr\s.*\])\s*$} $line -> name expression]} {
+    # a figure that the build sets, such as the core period of a speed grade, written out as this build's value
+    dict set figures $name [subst $expression]
   }
 }
 
@@ -79,6 +83,10 @@ dict for {name clock} $port_clocks {
 dict for {name query} $port_groups {
   lappend replacements "\$$name" $query
 }
+dict for {name value} $figures {
+  puts "figure $name: $value"
+  lappend replacements "\$$name" $value
+}
 # longest names first, so that no name is taken for the start of a longer one
 set replacements [concat {*}[lsort -decreasing -command {apply {{a b} {
   expr {[string length [lindex $a 0]] - [string length [lindex $b 0]]}
@@ -93,7 +101,8 @@ foreach line $sdc_lines {
     puts $out "set_propagated_clock \[all_clocks\]"
     continue
   }
-  if {[regexp {^\s*set\s+(\w+)\s} $line -> name] && ([dict exists $port_clocks $name] || [dict exists $port_groups $name])} {
+  if {[regexp {^\s*set\s+(\w+)\s} $line -> name] && ([dict exists $port_clocks $name] || [dict exists $port_groups $name] ||
+      [dict exists $figures $name])} {
     continue
   }
   set line [string map $replacements $line]

@@ -35,6 +35,31 @@ foreach group [$block getGroups] {
   puts [format "station padding: %-16s %4d cells, %d sites a side" [$group getName] [llength $members] $pad]
 }
 
+# station walls
+# The station's registers still stand in one file against the wall that faces their loads, and the
+# unit's logic packs up to the other side of it. A soft keep-out beside each wall, which repair and
+# legalization may still use, moves that logic back, so that M2 keeps room for the wires that cross
+# the wall (the 1.25 GHz grade ran one gcell edge over at the lengths station's east wall).
+if {$station_wall_keepout > 0} {
+  set keepout [expr {round($station_wall_keepout * [$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    foreach {left right} [list [expr {[$box xMin] - $keepout}] [$box xMin] [$box xMax] [expr {[$box xMax] + $keepout}]] {
+      set left [expr {max($left, [$core xMin])}]
+      set right [expr {min($right, [$core xMax])}]
+      if {$right > $left} {
+        [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]] setSoft
+      }
+    }
+  }
+  puts [format "station walls: soft keep-outs of %.2f um" $station_wall_keepout]
+}
+
 # The chains follow the first placement, so they are stitched between the two.
 global_placement -density $place_density
 source $flow_dir/scan_stitch.tcl

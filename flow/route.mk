@@ -13,7 +13,7 @@ FINAL_SPEF := $(LAYOUT_DIR)/6_final.spef
 
 # scripts that every stage from the clock tree on reads
 ROUTE_STAGE_TCL := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/trace.tcl flow/stage_report.tcl flow/scan_hops.tcl \
-  tools/layout_hooks.tcl $(FUNC_SDC) $(SHIFT_SDC)
+  tools/layout_hooks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_INPUTS)
 
 $(eval $(call content_stamp,cts,$(PLACED_DEF) flow/cts.tcl $(ROUTE_STAGE_TCL)))
 $(eval $(call content_stamp,route,$(LAYOUT_DIR)/4_cts.def flow/route.tcl flow/scan_legs.tcl flow/bus_layers.tcl doc/bus_plan.rst $(ROUTE_STAGE_TCL)))

@@ -126,9 +126,17 @@ set named_stations {
 
 # placement
 set place_density 0.62
+# width of the soft keep-out on either side of each station column's walls, none in the release
+set station_wall_keepout 0.0
 # setup repair once placed; the clock tree stage repairs again with the tree built
 set place_setup_margin 0
 set max_fanout 24
 set min_routing_layer M2
 set max_routing_layer M7
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*DC*}
+
+# A speed grade's own settings (flow/grade_*.tcl, named by LAYOUT_GRADE_SETTINGS) come last and change only
+# what they name. The release's layouts are built without them.
+if {[info exists ::env(LAYOUT_GRADE_SETTINGS)] && $::env(LAYOUT_GRADE_SETTINGS) ne ""} {
+  source $::env(LAYOUT_GRADE_SETTINGS)
+}
