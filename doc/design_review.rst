@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, by reading it against the requirements and working concrete cases through it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second, S7 from the reference model, which found a fault in the code while the RTL was being written, S8 from the first sign-off of a routed layout, and S9 to S15 from the review of the run mode of the code. That review was made on the requirements and the changed sections of the specification alone, by working concrete cases with an encoder and decoder written for it (7,046 whole precincts and 1.9 million single-band patterns, all of which decoded to their own coefficients with the estimated length). Rows S16 to S22 come from a review of the ``STATUS.overrun`` change (ECO 1) against the requirements and the changed sections of the interface document, the specification and the integration notes, in which the RTL was read and ``rce_regs``, ``rce_coef_store`` and the whole block were simulated in Verilator. Rows S23 onwards come from the same kind of review of ECO 2, which mends S16 and S17: a probe bench traced every command through the coder's queue and judged about 60 whole-block Verilator runs with the design's assertions on, against runs of the same stimulus without stalls. Each row names the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. Where a row says "open", the covering test has not yet passed on the integrated design.
+The plan was reviewed twice before the RTL was written, by reading it against the requirements and working concrete cases through it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second, S7 from the reference model, which found a fault in the code while the RTL was being written, S8 from the first sign-off of a routed layout, and S9 to S15 from the review of the run mode of the code. That review was made on the requirements and the changed sections of the specification alone, by working concrete cases with an encoder and decoder written for it (7,046 whole precincts and 1.9 million single-band patterns, all of which decoded to their own coefficients with the estimated length). Rows S16 to S22 come from a review of the ``STATUS.overrun`` change (ECO 1) against the requirements and the changed sections of the interface document, the specification and the integration notes, in which the RTL was read and ``rce_regs``, ``rce_coef_store`` and the whole block were simulated in Verilator. Rows S23 onwards come from the same kind of review of ECO 2, which mends S16 and S17: a probe bench traced every command through the coder's queue and judged about 60 whole-block Verilator runs with the design's assertions on, against runs of the same stimulus without stalls. Rows S26 onwards come from a review of the 1.25 GHz grade's plan (floorplan notes, "1.25 GHz grade"), in which the budgets were worked again from the requirements and checked against the survey of release 1.4's layout at 800 ps, the grade's first layout and the release's sign-off reports. Each row names the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. Where a row says "open", the covering test has not yet passed on the integrated design.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +207,28 @@ The plan was reviewed twice before the RTL was written, by reading it against th
      - minor
      - RTL, simulation only: the assertion counts the body words pushed into the FIFO and is judged when ``DRAIN`` ends with the body full.
      - every run past a limit with the design's assertions on (the review's probe bench; the back-end unit bench)
+   * - S26
+     - The plan held the grade's static IR drop against the whole 3% of the specification, but the integration notes give the SoC's grid 2.4% of it and the block of release 1.4 the remaining 0.6%. With the SoC at 2.4% and the plan's own estimate of 0.62% on VSS, the sum is 3.02%; scaled with the corrected power (S27) the grade's VSS drop is about 0.60%, the whole share with no margin. The block cannot add straps, since they are the LEF's supply ports.
+     - moderate
+     - The plan compares the grade's drop with the block's share, and the integration notes state the grade's measured drop and the share of the SoC's grid that goes with it, apart from the release's.
+     - the grade's sign-off (``ir``), and the integration notes' section on the grade
+   * - S27
+     - The plan scaled all of release 1.4's 110.7 mW but its leakage with the clock (123 mW). The sign-off adds the specification's 2 mW for each SRAM, 32 mW in all, to the SRAM's own Liberty power, which follows the clock (3.17 mW an SRAM at 1.125 GHz, 3.51 mW at 1.25 GHz); only 76.5 mW follows the clock, so the grade should read about 119 mW, and the IR check takes each SRAM at about 5.5 mW, not 2 mW.
+     - minor
+     - Plan corrected (119 mW expected, each SRAM at its view's power and the 2 mW).
+     - the grade's sign-off (``power``, ``ir``)
+   * - S28
+     - The plan gave the sign-off's port skew allowance as the smaller of 5% of the period and 30 ps, 30 ps at both periods. The sign-off's ``clocks`` check holds port registers to 5% of the period: it reported its limit as 0.0444 ns for ``clk`` in release 1.4's sign-off, so 40 ps for the grade. The own check's 30 ps is the tighter one. The floorplan notes' clock tree section said the same.
+     - minor
+     - Plan and clock tree section corrected: the sign-off allows 44.4 ps and 40 ps, the own check 30 ps at both periods.
+     - the grade's sign-off (``clocks``, port skew) and ``make clock-ends-check`` on the grade's layout
+   * - S29
+     - The SLVT cap was counted with the well taps. ``make floorplan-check-final`` counted the 2,857 taps, all RVT and no logic, among the cells, so the cap stood at 25,115 SLVT cells on the grade's first layout against 24,115 on its 68,901 logic cells, and a layout with 24,500 SLVT cells would have passed at 34.1% while being 35.6% of its logic cells.
+     - minor
+     - The check counts the share over logic cells (taps, fill and decap apart), and the plan states the cap on that basis.
+     - ``make floorplan-check-final`` on ECO 2's layout and on the grade's
+   * - S30
+     - The plan gave ``out_ready`` 64 loads. In the RTL it enables the packer's 66 port registers and 65 skid registers and feeds ``skid_valid``, ``sent``, ``sent_last`` and ``frame_closed``, about 135 register inputs behind one pin, and it is the one port group that missed at 800 ps on release 1.4's layout (-7.6 ps).
+     - minor
+     - Plan corrected; the repair buffers the net from the port buffer as a tree.
+     - the grade's sign-off (``slack``, paths from ``out_ready``)

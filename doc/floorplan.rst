@@ -156,7 +156,7 @@ At its neighbours' arrival, though, an SRAM takes more hold than a register does
 
 The tree builder's own balanced tree, which the flow used up to the tenth pass, gave a smaller spread at the fast corner (10 ps against 24 ps in trial runs from the fifth pass's placement), but 65 ps of clock slew at the SRAM pins against 27 ps for the trunk. The trunk costs about 600 more hold buffers (3,862 against 3,281 in the eleventh and tenth passes).
 
-``make clock-ends-check`` (``scripts/check_clock_ends.tcl``) holds the routed tree to that aim, on the final database and its extracted parasitics with one corner loaded in each session. It takes the port registers of each clock, that is the first register behind each input and the last in front of each output, through buffers and inverters (and, for the three valid inputs, the AND gate of their synchronous reset), and sorts them by the edge of their port. Arrivals are taken midway between early and late, as for the port budgets. At each corner the west and east means must lie within 30 ps of each other, and the registers of one edge within 30 ps of one another. That is the smaller of the port skew allowance's two figures (5% of 888 ps is 44.4 ps). A registered port of the interface without its register fails the check, as does a port that the interface lacks. The insertion delay itself has no limit in the specification and is only printed. Note that the west side of ``ring_clk`` has just two registers, and one of them (behind ``ring_in_valid``) also drives ``ring_out_valid`` and counts at both ends, so a late east end of the ring shows only in part. ``make clock-ends-check-test`` puts three ``BUFx4`` cells, in memory only, ahead of the east port registers' clock pins, and the check must then fail on the means (+93.3 ps at SS on the twenty-fourth full pass; the test runs on every layout). On the layout of the thirty-third full pass it gave:
+``make clock-ends-check`` (``scripts/check_clock_ends.tcl``) holds the routed tree to that aim, on the final database and its extracted parasitics with one corner loaded in each session. It takes the port registers of each clock, that is the first register behind each input and the last in front of each output, through buffers and inverters (and, for the three valid inputs, the AND gate of their synchronous reset), and sorts them by the edge of their port. Arrivals are taken midway between early and late, as for the port budgets. At each corner the west and east means must lie within 30 ps of each other, and the registers of one edge within 30 ps of one another, tighter than the sign-off's port skew allowance of 5% of the period (44.4 ps at 888 ps, 40 ps at 800 ps). A registered port of the interface without its register fails the check, as does a port that the interface lacks. The insertion delay itself has no limit in the specification and is only printed. Note that the west side of ``ring_clk`` has just two registers, and one of them (behind ``ring_in_valid``) also drives ``ring_out_valid`` and counts at both ends, so a late east end of the ring shows only in part. ``make clock-ends-check-test`` puts three ``BUFx4`` cells, in memory only, ahead of the east port registers' clock pins, and the check must then fail on the means (+93.3 ps at SS on the twenty-fourth full pass; the test runs on every layout). On the layout of the thirty-third full pass it gave:
 
 ============  ======  ====================  ==============  ==============  ====================  ===================
 clock         corner  registers west, east  west mean (ps)  east mean (ps)  east minus west (ps)  largest spread (ps)
@@ -188,3 +188,123 @@ run time, floorplan / placement      3 s / 40 s
 ===================================  ==============
 
 The worst ``func`` paths end in the estimator's scaling register (``u_scale_l.scaled``). Two runs of the same netlist gave the same DEF. In ``shift`` the registers behind the clock gates have no clock in the router's timer, because a gate whose test enable is held at 1 passes no edge there, so the shift figures cover only the ungated registers.
+
+1.25 GHz grade
+--------------
+
+The SoC's faster bin runs the core clock at 1.25 GHz (800 ps) at the same SS corner, uncertainty and derates. The grade is the released function (the RTL with both ECOs' patches) built afresh at 800 ps on the release's outline, macros, pins and pin order, so that its LEF and pin order are the release's byte for byte. At 1.25 GHz the 8K, 120 fps stripe uses 84.6% of the cycles. Every other limit is the block's.
+
+Release 1.4 at 800 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+Before any layout of the grade, ECO 2's routed database of release 1.4 was timed at 800 ps (``make grade-survey-release``: ``scripts/timing_survey.tcl`` on the final database and its SPEF, one corner a session, and ``scripts/timing_survey.py``; a run of the sign-off's ``slack`` check on the same layout with the grade's period read -46.4 ps at SS, 11 ps better than the flow's own extraction, as at 888 ps):
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4's layout at 800 ps
+   * - setup at SS, worst
+     - -57.4 ps (sign-off's extraction: -46.4 ps)
+   * - endpoints below 0, -20 and -50 ps
+     - 335, 200 and 7 of 32,458 (total -7,809 ps)
+   * - hold at FF, worst
+     - +6.0 ps (11 endpoints under 10 ps)
+   * - port paths, setup at SS
+     - ``out_ready`` -7.6 ps; pixel input +107.5, coded output +101.6, feedthrough in +90.9 and out +132.6 ps
+   * - cells by flavor (taps, fill and decap apart)
+     - RVT 57,632 (84.6%), LVT 6,685 (9.8%), SLVT 3,783 (5.6%)
+
+The worst 20 setup paths fall into four groups by start and end unit, and every group is bound by logic depth: 14 to 26 cell stages, nets at most 1% of the data path's delay, no hop between two cells of a path longer than 28.2 um, and no SRAM arc or port among them.
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (start -> end)
+     - paths
+     - worst
+     - stages
+     - note
+   * - lane station -> estimator's scaling (``u_scale_h``, ``u_scale_l``)
+     - 12
+     - -57.4 ps
+     - 23 to 26
+     - the scaling multiply after the lane bus
+   * - coder -> coder (``s4_len``, ``head`` -> ``chunk_bits``, ``s4_code``)
+     - 6
+     - -52.0 ps
+     - 14 to 23
+     - the stage-4 length and code sums
+   * - estimator -> estimator (candidate ``k`` -> ``length_code``)
+     - 1
+     - -44.6 ps
+     - 17
+     - a candidate's length code
+   * - horizontal lifting, level 2 (``high_l`` -> ``out_lane_l``)
+     - 1
+     - -44.3 ps
+     - 22
+     - the lifting sum
+
+On every one of these paths the launch clock arrives 406 to 420 ps after the clock port at SS, and the constraints' 5% late and 5% early derates on the two clock paths cost 38 to 39 ps, of which common-path pessimism removal gives back about 16 ps; without the derates the launch clock stands 8 to 21 ps after the capture clock. The port paths other than ``out_ready`` keep 90 ps or more, and ``out_ready`` (400 ps outside, into the packer's 64 output registers) misses by 7.6 ps.
+
+Figures that follow the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's constraints are the release's file, in which the period of ``clk`` is one variable: 888 ps, or the grade's ``CORE_PERIOD_PS`` of 800, which its build and its sign-off configuration give. That variable is the only difference.
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release
+     - grade
+   * - ``clk`` period
+     - 888 ps
+     - 800 ps
+   * - ``set_max_delay`` from ``scan_in``, to ``scan_out``
+     - 888 ps
+     - 800 ps
+   * - ``set_max_delay`` from ``rst_n``
+     - 888 ps
+     - 800 ps
+   * - ``set_max_delay`` from ``ring_clk`` to ``clk``
+     - 888 ps
+     - 800 ps
+   * - ``set_max_delay`` from ``clk`` to ``ring_clk``, from ``ring_rst_n``
+     - 5,000 ps
+     - 5,000 ps
+   * - pixel input: budget outside, time inside
+     - 360, 528 ps
+     - 360, 440 ps
+   * - ``out_ready`` and coded output: outside, inside
+     - 400, 488 ps
+     - 400, 400 ps
+   * - feedthrough in and out: outside, inside
+     - 440, 448 ps
+     - 440, 360 ps
+   * - register ring: outside, inside
+     - 2,500, 2,500 ps
+     - unchanged
+   * - port skew allowance of the sign-off (5% of the period)
+     - 44.4 ps
+     - 40 ps
+   * - own clock ends check (the smaller of 5% and 30 ps)
+     - 30 ps
+     - 30 ps
+
+The times inside are before the 27 ps setup uncertainty. The crossing bound stays one period of the receiving clock: the held words settle before the synchronizer releases them two ``clk`` cycles after the request, and 800 ps is still one cycle. The own clock ends check takes its limit from the clock's period, the smaller of 5% and 30 ps, and so stays at 30 ps, tighter than the sign-off's allowance at both periods.
+
+Plan
+~~~~
+
+- Synthesis: the release's script and settings, at 800 ps through the constraints. Synthesis maps for the period and takes faster flavors where the slack asks: at 800 ps it gave 60,260 cells with 7.9% SLVT against 6.2% at 888 ps. Since the paths are bound by logic depth, not by wire, no floorplan is given to synthesis.
+- Threshold voltages: every flavor stays open to synthesis and repair, flip-flops and clock buffers as in the release. The cap is 35% of the logic cells (taps, fill and decap apart), about 24,100 at 69,000 logic cells. The survey's gap of 57 ps over 14 to 26 stages asks for some of the RVT cells on the worst cones to turn LVT or SLVT, a few thousand at most. ``make floorplan-check-final`` counts the share on the same basis (limit 35%).
+- Stations and macros: kept. No path of the survey is bound by wire or by an SRAM arc, the stations' hops are at most 28 um, and the outline, macros and pins must stay for the drop-in. The SRAM arcs rest on the typical-only view with its 10% derate: the worst read path (``u_coef_store.rd_data_l[61]``) keeps +82.1 ps at 800 ps, and with the slow figure that the architecture planned for (about 320 ps from clock to output) it would keep only a few ps.
+- Clock tree and SRAM clock lead: the release's trunk, chains and SRAM lead (goal 12 ps of hold at the SRAM inputs, setup guard 100 ps). The insertion delay (about 410 ps at SS) costs each path about 23 ps net of derate; a shorter tree would earn that back in part, and is the second attempt if the first misses.
+- Repair: the release's margins (setup 10 ps at the clock tree stage and 5 ps after global routing, hold 8 ps at FF). Faster flavors shorten the fast corner's data paths too, so hold at FF loses where the repair swaps cells; the hold repair works at FF with the same 8 ps margin and the hold buffers are counted.
+- ``out_ready``: it enables the packer's 66 port registers and 65 skid registers and feeds ``skid_valid``, ``sent``, ``sent_last`` and ``frame_closed``, about 135 register inputs behind one pin with 400 ps outside. The repair buffers that net as a tree from the port buffer. If it stays short, the RTL would carry it better with a registered ready, which the interface does not allow at the same latency, so the fix stays in layout.
+- Power and IR: release 1.4's sign-off read 110.7 mW at 1.125 GHz. Of that, 32 mW is the specification's 2 mW for each SRAM, which the sign-off adds to the SRAM's own Liberty power, and 2.2 mW is leakage; the remaining 76.5 mW (48.7 mW in the SRAMs' own view, 27.8 mW in the cells) follows the clock. The grade should therefore read about 119 mW, a little more with the faster flavors' leakage, and each SRAM about 5.5 mW (its view's 3.5 mW at 1.25 GHz and the 2 mW). The drop follows the power: from 0.50% and 0.56% (VDD, VSS) to about 0.54% and 0.60%. The 3% of the specification is shared with the SoC's grid, and the integration notes give the block of release 1.4 a share of 0.6%, which the grade's VSS drop would use up. The grade's own share is therefore stated from its sign-off (integration notes, "The 1.25 GHz grade"), and the block's grid cannot grow, since its straps are the LEF's supply ports.

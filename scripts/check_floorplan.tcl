@@ -40,7 +40,8 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } else {
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {
+    # Well taps are all RVT and no logic, so the SLVT share leaves them out.
+    if {[$master getType] ne "CORE_WELLTAP" && [regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {
       dict incr flavors $flavor
     }
   }
@@ -309,10 +310,10 @@ if {$stage ne "floorplan"} {
     "clk chains differ by $spread flops at most"
 }
 
-# SLVT share of all cells
+# SLVT share of the logic cells
 set cell_count [expr {[dict get $flavors R] + [dict get $flavors L] + [dict get $flavors SL]}]
 set slvt_share [expr {$cell_count ? 100.0 * [dict get $flavors SL] / $cell_count : 0.0}]
-result slvt_share [expr {$cell_count > 0 && $slvt_share <= $slvt_limit}] [format "%.1f%% of %d cells, at most %.0f%%" $slvt_share $cell_count $slvt_limit]
+result slvt_share [expr {$cell_count > 0 && $slvt_share <= $slvt_limit}] [format "%.1f%% of %d logic cells (taps, fill and decap apart), at most %.0f%%" $slvt_share $cell_count $slvt_limit]
 
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
