@@ -105,6 +105,7 @@ early-synth: $(SYNTH_NETLIST)
 # project's own checks of what it does not measure, and the checks of the views, which read the sign-off's
 # results. Every check runs, and the target fails if any of them does.
 OWN_CHECKS := supply-points-check supply-points-check-test floorplan-check floorplan-check-final floorplan-check-test \
+  floorplan-check-slvt-test \
   bus-plan-check-routed bus-plan-check-test clock-ends-check clock-ends-check-test \
   scan-flush scan-flush-test reset-check reset-check-test
 

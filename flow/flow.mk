@@ -134,6 +134,17 @@ floorplan-check-test: $(MACRO_VIEW)
 	  timeout 300 $(ROUTER) $(ROUTER_FLAGS) -exit scripts/check_floorplan.tcl >$(LAYOUT_DIR)/check_floorplan.test.log 2>&1; \
 	  test $$? -eq 1 && grep -E '^FAIL macro_orientation: .*u_line_5' $(LAYOUT_DIR)/check_floorplan.test.log
 
+# The SLVT share must fail on a copy of the final DEF whose logic cells are SLVT up to 35.5% of them,
+# which would pass at 34.1% if the taps counted.
+SLVT_TEST_DIR = $(LAYOUT_DIR)/slvt_share_test
+
+floorplan-check-slvt-test: $(FINAL_DEF) $(MACRO_VIEW) tests/cases/slvt_share_raised.awk
+	mkdir -p $(SLVT_TEST_DIR)
+	awk -v share=0.355 -f tests/cases/slvt_share_raised.awk $(FINAL_DEF) $(FINAL_DEF) >$(SLVT_TEST_DIR)/raised.def
+	$(LAYOUT_ENV) CHECK_DEF=$(SLVT_TEST_DIR)/raised.def CHECK_STAGE=final timeout 600 $(ROUTER) $(ROUTER_FLAGS) \
+	  -exit scripts/check_floorplan.tcl >$(SLVT_TEST_DIR)/check.log 2>&1; \
+	  test $$? -eq 1 && grep -E '^FAIL slvt_share: 35\.5% of [0-9]+ logic cells' $(SLVT_TEST_DIR)/check.log
+
 outline: $(SYNTH_NETLIST)
 	mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_ENV) timeout 300 $(ROUTER) $(ROUTER_FLAGS) -exit scripts/outline.tcl >$(LAYOUT_DIR)/outline.log 2>&1 \
@@ -141,7 +152,7 @@ outline: $(SYNTH_NETLIST)
 	grep -E '^outline' $(LAYOUT_DIR)/outline.log
 
 .PHONY: floorplan place floorplan-check bus-plan-check bus-plan-check-routed bus-plan-check-test bus-plan-table-test \
-  floorplan-check-test outline
+  floorplan-check-test floorplan-check-slvt-test outline
 
 ir-estimate: $(PLACED_DEF)
 	$(LAYOUT_ENV) timeout 900 $(ROUTER) $(ROUTER_FLAGS) -exit scripts/ir_estimate.tcl >$(LAYOUT_DIR)/ir_estimate.log 2>&1 \
