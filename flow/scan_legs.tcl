@@ -82,6 +82,11 @@ proc scan_legs_pull {} {
 # chains' layers. The ECO stage repairs the shift-mode hold that this moves.
 set ::scan_leg_buffer_master BUFx2_ASAP7_75t_R
 set ::scan_leg_count 0
+# An SI pin far out on a functional net that is no bus also gets a buffer of its own where the settings
+# ask for it: the router may take such a net up to M5 or M6 on the way north or south to the pin (the
+# 1.25 GHz grade, 9.6 um on M5 from u_regs.status_copy[3] to status_copy[26]). The release's layouts
+# were routed without it.
+set ::scan_leg_buffer_functional $scan_leg_buffer_functional
 
 proc scan_leg_inverting {inst} {
   return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
@@ -179,7 +184,7 @@ proc scan_legs_split {} {
       $leg_input connect $root
       incr rehung
       lappend legs "[$head getName] onto [$root getName]"
-    } elseif {$root ne $shared || ($head eq "NULL" && $on_bus)} {
+    } elseif {$root ne $shared || ($head eq "NULL" && ($on_bus || $::scan_leg_buffer_functional))} {
       scan_leg_buffer $root $si [$source getInst]
       incr buffered
       lappend legs "[$inst getName]/SI onto [$root getName]"

@@ -105,6 +105,8 @@ set scan_bus_registers {
   u_coef_store.rd_data_* u_coder.current_* u_ring_node.ring_out_*
 }
 set scan_long_net 20.0
+# SI pins beyond that reach on functional nets that are no bus keep their place on the net in the release
+set scan_leg_buffer_functional 0
 set scan_untangle_window 40
 set reset_sync_flop_limit 4
 
