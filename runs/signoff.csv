@@ -17,6 +17,24 @@ cepheus_rce,setup_slack_ns,0.041444
 cepheus_rce,synth_cells,59770
 cepheus_rce,timed_endpoints,64482
 cepheus_rce,wire_length_um,452495
+cepheus_rce_1250,bench_cycles,70971
+cepheus_rce_1250,bench_feedthrough_cycles,4
+cepheus_rce_1250,bench_frame_size_pct,99.12
+cepheus_rce_1250,bench_pixels_per_cycle,1
+cepheus_rce_1250,bench_rate_loop_cycles,8
+cepheus_rce_1250,cell_area_um2,10883
+cepheus_rce_1250,core_area_um2,42813
+cepheus_rce_1250,die_area_um2,44016.3
+cepheus_rce_1250,excepted_endpoints,748
+cepheus_rce_1250,exceptions,24
+cepheus_rce_1250,hold_slack_ns,0.005184
+cepheus_rce_1250,max_delays_ns,15.8
+cepheus_rce_1250,period_ns,0.8
+cepheus_rce_1250,power_mw,119.578
+cepheus_rce_1250,setup_slack_ns,0.021719
+cepheus_rce_1250,synth_cells,60260
+cepheus_rce_1250,timed_endpoints,64582
+cepheus_rce_1250,wire_length_um,467175
 cepheus_rce_eco1,bench_cycles,70880
 cepheus_rce_eco1,bench_feedthrough_cycles,4
 cepheus_rce_eco1,bench_frame_size_pct,99.12
