@@ -201,7 +201,7 @@ handoff-sdc-check-test: $(HANDOFF_DIR)/cepheus_rce.func.sdc $(FUNC_SDC) $(HANDOF
 	done; \
 	grep -E '^FAIL endpoints slow: func, [0-9]+ setup endpoints timed with the committed SDC only' \
 	  $(HANDOFF_TEST_DIR)/unconstrained.log || status=1; \
-	grep -E '^FAIL setup slow: func, [0-9]+ of [0-9]+ setup slacks .*: out_' $(HANDOFF_TEST_DIR)/reference.log || status=1; \
+	grep -E '^FAIL setup slow: func, [0-9]+ of [0-9]+ setup slacks .*: (ft_)?out_' $(HANDOFF_TEST_DIR)/reference.log || status=1; \
 	exit $$status
 
 handoff-pin-order-check: $(HANDOFF_DIR)/cepheus_rce.pins.txt $(HANDOFF_DIR)/cepheus_rce.lef
