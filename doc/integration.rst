@@ -108,6 +108,44 @@ A memory supplier can check a real macro against this table. If its pins cannot 
 
 The layout clocks each SRAM early against the registers beside it, by what the view's 50 ps of hold at its inputs asks: in release 1.4, whose clock tree is release 1.2's with the flip-flops of ECO 1 and ECO 2 added as sinks, 14 of the 16 SRAMs stand 14.5 to 38.4 ps ahead of their neighbours at FF, as measured on the thirty-third pass (floorplan notes, "Clock tree"). The clock tree stage measures that lead afresh from the macro's view on every build, so a real macro with other hold and setup times gets its own lead, and its hold buffers change with it.
 
+The 1.25 GHz grade
+------------------
+
+The faster bin of the SoC takes the grade, built from the same RTL at 800 ps (README, floorplan notes "1.25 GHz grade"). Its LEF abstract and pin order are the release's byte for byte, so each copy drops into the same slot, abuts its neighbours in the same way and is fed at the same supply points. The port budgets in absolute time are the same too, so a neighbour of either grade meets the other. What differs for the SoC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4
+     - 1.25 GHz grade
+   * - ``clk``
+     - 888 ps
+     - 800 ps
+   * - timing models and hand-off SDC
+     - ``handoff/``
+     - ``handoff/1250/``, and the grade's hand-off SDC with the clock and the bounds that follow it at 800 ps
+   * - clock arrival at the port registers, SS, west and east mean
+     - 386.4, 386.4 ps
+     - 391.7, 392.4 ps
+   * - the same at FF
+     - 240.1, 241.7 ps
+     - 244.4, 242.0 ps
+   * - largest spread of the port registers of one edge, SS
+     - 23.1 ps
+     - 26.5 ps
+   * - power on the workload, each SRAM at its view's power and 2 mW
+     - 110.7 mW
+     - 119.6 mW
+   * - static IR drop of the block, VDD and VSS
+     - 0.50%, 0.56%
+     - 0.55%, 0.61%
+   * - share of the 3% left to the SoC's grid
+     - 2.4%
+     - 2.35%
+
+The grade's clock arrives 5 to 6 ps later at its port registers than the release's at SS and about 4 ps later at FF, so an SoC that carries both grades balances its tree to each grade's own figures. Its faster flavours and higher clock raise its power, and its own drop takes more of the 3%: the SoC's grid must keep its drop at the grade's supply points within 2.35% on each rail (row S26 of the design review). The figures are from the grade's sign-off run with ``--record`` on its layout and from ``make clock-ends-check`` on the same layout (run record of the grade).
+
 What rests on estimates
 -----------------------
 

@@ -161,3 +161,17 @@ eco1,final,final,30.4,0.0,6.0,,0,,10788.2,70697
 eco1,signoff,final,41.4,,6.1,,0,0,10704.9,67840
 eco2,final,final,30.6,0.0,6.0,,0,,10811.1,70957
 eco2,signoff,final,41.6,,6.1,,0,0,10727.8,68100
+grade_1250_attempt_0,place,final,-10.1,-13.6,0.9,,,,10534.3,68770
+grade_1250_attempt_0,cts,final,21.1,0.0,4.4,,,,10807.5,70533
+grade_1250_attempt_0,global_route,final,13.8,0.0,8.3,1,,,10895.4,71758
+grade_1250_attempt_0,final,final,17.6,0.0,7.1,,0,,10895.4,71758
+grade_1250_attempt_1,place,final,15.1,0.0,1.3,,,,10535.4,68850
+grade_1250_attempt_1,cts,final,7.2,0.0,8.0,,,,10847.9,70842
+grade_1250_attempt_1,global_route,final,17.9,0.0,4.3,0,,,10945.1,72157
+grade_1250_attempt_1,final,final,16.5,0.0,7.8,,0,,10945.1,72157
+grade_1250_attempt_1,signoff,final,23.6,,4.4,,0,0,10862.0,
+grade_1250_attempt_2,place,final,15.1,0.0,1.3,,,,10535.4,68850
+grade_1250_attempt_2,cts,final,7.2,0.0,8.0,,,,10847.9,70842
+grade_1250_attempt_2,global_route,final,17.8,0.0,4.3,0,,,10966.3,72447
+grade_1250_attempt_2,final,final,15.0,0.0,8.3,,0,,10966.3,72447
+grade_1250_attempt_2,signoff,final,21.7,,5.2,,0,0,10883.0,69590
