@@ -308,3 +308,13 @@ Plan
 - Repair: the release's margins (setup 10 ps at the clock tree stage and 5 ps after global routing, hold 8 ps at FF). Faster flavors shorten the fast corner's data paths too, so hold at FF loses where the repair swaps cells; the hold repair works at FF with the same 8 ps margin and the hold buffers are counted.
 - ``out_ready``: it enables the packer's 66 port registers and 65 skid registers and feeds ``skid_valid``, ``sent``, ``sent_last`` and ``frame_closed``, about 135 register inputs behind one pin with 400 ps outside. The repair buffers that net as a tree from the port buffer. If it stays short, the RTL would carry it better with a registered ready, which the interface does not allow at the same latency, so the fix stays in layout.
 - Power and IR: release 1.4's sign-off read 110.7 mW at 1.125 GHz. Of that, 32 mW is the specification's 2 mW for each SRAM, which the sign-off adds to the SRAM's own Liberty power, and 2.2 mW is leakage; the remaining 76.5 mW (48.7 mW in the SRAMs' own view, 27.8 mW in the cells) follows the clock. The grade should therefore read about 119 mW, a little more with the faster flavors' leakage, and each SRAM about 5.5 mW (its view's 3.5 mW at 1.25 GHz and the 2 mW). The drop follows the power: from 0.50% and 0.56% (VDD, VSS) to about 0.54% and 0.60%. The 3% of the specification is shared with the SoC's grid, and the integration notes give the block of release 1.4 a share of 0.6%, which the grade's VSS drop would use up. The grade's own share is therefore stated from its sign-off (integration notes, "The 1.25 GHz grade"), and the block's grid cannot grow, since its straps are the LEF's supply ports.
+
+Settings of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade runs the release's stages with two settings of its own (``flow/grade_1250.tcl``), each taken from a run that missed a flow criterion (run record of the grade):
+
+- A soft placement keep-out of 0.54 um on either side of every station column's walls. The release's flow at 800 ps left one gcell edge one track over its capacity on M2 at the lengths station's east wall, where the station's registers stand in one file towards their loads and the estimator's logic, sized up for 800 ps, packs against the other side. With the keep-out, global routing ends without overflow after the first route and after repair.
+- An SI pin farther than the scan reach (6 um) from its flip-flop on a functional net that is no bus gets a buffer of its own beside the flip-flop, as such pins on bus nets already do. Without it the router took the net ``_0974_`` 9.6 um north on M5 to the SI pin of ``u_regs.status_copy[26]``, which the bus plan's scan row does not allow; 294 SI pins took a buffer.
+
+The release's layouts keep neither, so that they rebuild byte for byte.
