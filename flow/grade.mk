@@ -2,10 +2,10 @@
 #
 # The grade is the released function (the RTL with both ECOs' patches, the copy that ECO 2's sign-off
 # reads) built afresh at an 800 ps core period on the release's outline, macros and pins, under its own
-# folder. A second make runs the release's own stages there with three changes: the core period, which
-# the constraints read from CORE_PERIOD_PS, the grade's layout settings (flow/grade_1250.tcl, read after
-# flow/settings.tcl) and its synthesis settings (by GRADE in the tool include). The released layouts do
-# not see any of them.
+# folder. A second make runs the release's own stages there with two changes: the core period, which
+# the constraints read from CORE_PERIOD_PS, and the grade's layout settings (flow/grade_1250.tcl, read
+# after flow/settings.tcl). Synthesis takes the release's script and settings at that period. The
+# released layouts see neither change.
 
 GRADE_NAME := 1250
 GRADE_PERIOD_PS := 800
