@@ -144,7 +144,7 @@ The faster bin of the SoC takes the grade, built from the same RTL at 800 ps (RE
      - 2.4%
      - 2.35%
 
-The grade's clock arrives 5 to 6 ps later at its port registers than the release's at SS and about 4 ps later at FF, so an SoC that carries both grades balances its tree to each grade's own figures. Its faster flavours and higher clock raise its power, and its own drop takes more of the 3%: the SoC's grid must keep its drop at the grade's supply points within 2.35% on each rail (row S26 of the design review). The figures are from the grade's sign-off run with ``--record`` on its layout and from ``make clock-ends-check`` on the same layout (run record of the grade).
+The grade's clock arrives 5 to 6 ps later at its port registers than the release's at SS and about 4 ps later at FF, so an SoC that carries both grades balances its tree to each grade's own figures. Its faster flavours and higher clock raise its power, and its own drop takes more of the 3%: the SoC's grid must keep its drop at the grade's supply points within 2.35% on each rail (row S26 of the design review). The figures are from the grade's sign-off run with ``--record`` on its layout and from ``make clock-ends-check`` on the same layout (run record of the grade); release 1.5's build gave the same layout byte for byte and the same sign-off figures.
 
 What rests on estimates
 -----------------------

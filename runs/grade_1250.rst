@@ -189,3 +189,8 @@ The plan expected about 119 mW and a drop of about 0.54% and 0.60% (floorplan no
 On the same layout the own checks passed 14 of 14 (``make grade-own-checks``: supply points, floorplan at every stage with the SLVT share at 8.3% of 69,590 logic cells, the SLVT test, the bus plan at 46 of 46 with its tests, clock ends with east minus west +0.7 ps at SS and -2.4 ps at FF and the west port registers spread over 26.5 ps at SS against the limit of 30 ps, scan flush through all 16 chains and the reset check, each with its test). The checks of the grade's views passed 11 of 12 at first: the SDC check's test of output delays against the clock port failed, not the check. The check failed there as it should, with 156 setup slacks off by 363.5 ps, but listed ``ft_out_data[31]`` first where the test expected an ``out_`` port; the test now takes either, and passed on the same views.
 
 Run times: synthesis about 30 s; the layout stages from floorplan to final 266 to 363 s on eight threads; the whole sign-off 33.7 minutes (attempt 1, on a machine shared with other runs) and 41.6 minutes with ``--record`` (attempt 2).
+
+Release build
+-------------
+
+Release 1.5 is commit 38eb174. In a fresh clone of it with the build folder under ``/var/cache``, one ``make signoff`` (10,050 s) built the grade afresh beside the three released layouts. The grade's final DEF was byte for byte attempt 2's, its LEF and pin order the release views, and its timing models those in ``handoff/1250``; its sign-off ended SIGNOFF PASS (30 passed, ``rebuilt`` 5 of 5, ``record`` 20 of 20, with the same figures as above), its own checks passed 14 of 14 and the checks of its views 12 of 12. ``signoff run --release`` on its configuration in the same build ended SIGNOFF PASS (30 passed, 46.5 minutes). Excerpts: ``release_1_5_signoff.txt``.
