@@ -12,7 +12,7 @@ The 1.25 GHz grade's routed layout, drawn the same way from its final DEF (attem
 
 ## Status
 
-Release 1.5 (commit 38eb174, tag `v1.5`) adds the 1.25 GHz speed grade to release 1.4. It is one clean build: a fresh clone with the build folder under `/var/cache`, in which one `make signoff` (10,050 s, with the grade's release run beside it for 47 minutes) rebuilt release 1.2's layout, applied ECO 1 and ECO 2 (the three final DEFs byte for byte those of release 1.4's build), built the grade from synthesis to GDS (its final DEF byte for byte that of its recorded run, and its LEF and pin order byte for byte the release views) and signed off the four configurations one after another. Release 1.2's layout ended with **SIGNOFF PASS** (29 passed), ECO 1's with **SIGNOFF PASS** (30 passed), ECO 2's with **SIGNOFF PASS** (31 passed) and the grade's with **SIGNOFF PASS** (30 passed, `rebuilt` and `record` at 20 of 20 among them). The own checks passed 14 of 14 on ECO 2's layout and 14 of 14 on the grade's, and the checks of the views 12 of 12 on ECO 2's views and 12 of 12 on the grade's, so `make signoff` ended without an error. `signoff run --release` on the grade's configuration in the same build, run beside the make, ended with SIGNOFF PASS (30 passed, 46.5 minutes). Excerpts of the runs are in `runs/release_1_5_signoff.txt`. CI (`bash .ci/run` on a clean clone with an empty HOME) passed 14 of 14 steps on the release commit in 17 min 20 s, while the release build ran beside it.
+Release 1.5 (commit 38eb174, tag `v1.5`) adds the 1.25 GHz speed grade to release 1.4. It is one clean build: a fresh clone with the build folder under `/var/cache`, in which one `make signoff` (10,050 s, with the grade's release run beside it for 47 minutes) rebuilt release 1.2's layout, applied ECO 1 and ECO 2 (the three final DEFs byte for byte those of release 1.4's build), built the grade from synthesis to GDS (its final DEF byte for byte that of its recorded run, and its LEF and pin order byte for byte the release views) and signed off the four configurations one after another. Release 1.2's layout ended with **SIGNOFF PASS** (29 passed), ECO 1's with **SIGNOFF PASS** (30 passed), ECO 2's with **SIGNOFF PASS** (31 passed) and the grade's with **SIGNOFF PASS** (30 passed, `rebuilt` and `record` at 20 of 20 among them). The own checks passed 14 of 14 on ECO 2's layout and 14 of 14 on the grade's, and the checks of the views 12 of 12 on ECO 2's views and 12 of 12 on the grade's, so `make signoff` ended without an error. `signoff run --release` on the grade's configuration in the same build, run beside the make, ended with SIGNOFF PASS (30 passed, 46.5 minutes). Excerpts of the runs are in `runs/release_1_5_signoff.txt`. CI (`bash .ci/run` on a clean clone with an empty HOME) passed 14 of 14 steps on the release commit in 17 min 20 s, while the release build ran beside it, and again on commit 648855b, the last but this README line, in 18 min 19 s on a machine running nothing else.
 
 The 1.25 GHz grade is the SoC's faster bin: the same function (the RTL with both ECOs' patches), built afresh at an 800 ps core period on release 1.4's outline, macros, pins and pin order, so that its LEF abstract and pin order are the release's byte for byte and each copy drops into the same slot. Only the period and the bounds that follow it change in the constraints (`CORE_PERIOD_PS`, floorplan notes "1.25 GHz grade"); the port budgets stay the same in absolute time. Release 1.4's layout timed at 800 ps missed by 57.4 ps (46.4 ps with the sign-off's extraction) on 335 endpoints, every worst path bound by logic depth. The grade's plan was reviewed against the requirements, which gave design review rows S26 to S30 (the IR share left to the SoC, the power estimate, the port skew allowance, the SLVT share counted without the taps, and `out_ready`'s loads). Three runs, each recorded in `runs/grade_1250.rst`: the release's flow at 800 ps met timing but left one gcell edge over capacity at a station wall; a soft keep-out beside the station walls removed it; and a buffer for each SI pin far out on a functional net took the last scan legs off M5, so that the routed bus plan passes every item. The grade's layout signs off with setup +21.7 ps and hold +5.2 ps at 800 ps, 69,590 placed cells, 8.3% SLVT, 119.6 mW at 1.25 GHz and a static IR drop of 0.61%. Its timing models are in `handoff/1250/`, and the integration notes say what differs for the SoC.
 
