@@ -57,7 +57,7 @@ Closed: the specification and interface, with the run mode of the code, `STATUS.
 
 ## Targets
 
-The release column holds the figures of ECO 2's layout in release 1.4 (`make signoff` on a clean clone of commit 945f4e0; the sign-off of ECO 2's configuration on the layout of commit fc86de7 and its run with `--record` gave the same figures). The grade's column holds those of the 1.25 GHz grade's layout, from its sign-off run with `--record` and its own checks (`runs/grade_1250.rst`, attempt 2) and, for the same layout, from release 1.5's build, which gave the same figures (`record` at 20 of 20). The last column names the check. ECO 1's figures are in `runs/eco2.rst`, and release 1.2's in `runs/eco1.rst`.
+The release column holds the figures of ECO 2's layout in release 1.4 (`make signoff` on a clean clone of commit 945f4e0; the sign-off of ECO 2's configuration on the layout of commit fc86de7 and its run with `--record` gave the same figures). The grade's column holds those of the 1.25 GHz grade's layout, from its sign-off run with `--record` and its own checks (`runs/grade_1250.rst`, attempt 2); release 1.5's build (`make signoff` on a clean clone of commit 38eb174) rebuilt that layout byte for byte and gave the same sign-off figures (`record` at 20 of 20) and the same check figures. The SLVT share of both columns is counted over logic cells, as the check has done since design review row S29, and comes from that build's `make floorplan-check-final` on ECO 2's layout and on the grade's. The last column names the check. Closed and open items are in the status section above. ECO 1's figures are in `runs/eco2.rst`, and release 1.2's in `runs/eco1.rst`.
 
 | target | specification | release 1.4 | 1.25 GHz grade | from |
 |---|---|---|---|---|
