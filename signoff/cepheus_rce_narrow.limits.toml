@@ -1,0 +1,110 @@
+# Cepheus-RCE limits, from its specification: the narrow-channel derivative, the block's limits on the
+# narrower channel of the SoC's next floorplan, with the same length and at most 80.0 um of height
+kind = "block"
+kit = "asap7"
+
+# planned size 50,000 cells; ceiling at twice that
+cells = 100000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+
+# each SRAM counted at 2 mW for static IR drop
+[power.macro_mw]
+fakeram_256x64 = 2.0
+
+# core clock: 1.125 GHz at SS 0.63 V 100 C
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.888
+uncertainty_ns = [0.010, 0.027]
+
+# register ring clock: 200 MHz, asynchronous to clk
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.027]
+
+# scan shift: every clock at 100 MHz
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.027]
+
+# west edge: pixel input from the abutting front end
+[[timing.port]]
+name = ["pix_*"]
+modes = ["func"]
+input_ns = [0.0, 0.360]
+
+# east edge: coded output and its ready
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# statistics feedthrough, both edges
+[[timing.port]]
+name = ["ft_in_*", "ft_out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+
+# register ring, both edges
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# drive and load of every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# sustained workload: one 32-row frame
+[[goal]]
+figure = "bench_pixels_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_frame_size_pct"
+min = 98.0
+max = 100.0
+
+[[goal]]
+figure = "bench_rate_loop_cycles"
+max = 10
+
+[[goal]]
+figure = "bench_feedthrough_cycles"
+max = 4
+
+# outline of the narrow channel: the release's length, at most 80.0 um high
+[[goal]]
+figure = "die_area_um2"
+max = 37156.4
+
+[[goal]]
+figure = "die_width_um"
+min = 464.444
+max = 464.464
+
+[[goal]]
+figure = "die_height_um"
+max = 80.000
