@@ -22,13 +22,20 @@ foreach group [$block getGroups] {
   if {$region eq "NULL"} {
     continue
   }
-  set box [lindex [$region getBoundaries] 0]
-  set column_sites [expr {[$box dx] / round($site_width * [$block getDbUnitsPerMicron])}]
-  set column_rows [expr {[$box dy] / round($row_height * [$block getDbUnitsPerMicron])}]
+  # A region of several rectangles counts the sites of all of them, and its narrowest for the width.
+  set site_dbu [expr {round($site_width * [$block getDbUnitsPerMicron])}]
+  set row_dbu [expr {round($row_height * [$block getDbUnitsPerMicron])}]
+  set column_sites {}
+  set region_sites 0
+  foreach box [$region getBoundaries] {
+    lappend column_sites [expr {[$box dx] / $site_dbu}]
+    incr region_sites [expr {([$box dx] / $site_dbu) * ([$box dy] / $row_dbu)}]
+  }
+  set column_sites [tcl::mathfunc::min {*}$column_sites]
   set members [$group getInsts]
   set widths [lmap inst $members {expr {[[$inst getMaster] getWidth] / round($site_width * [$block getDbUnitsPerMicron])}}]
   set mean_width [expr {double([tcl::mathop::+ {*}$widths]) / [llength $widths]}]
-  set padded [expr {min($column_sites / 2.0, $station_fill * $column_sites * $column_rows / [llength $members])}]
+  set padded [expr {min($column_sites / 2.0, $station_fill * $region_sites / [llength $members])}]
   set pad [expr {max(0, int(($padded - $mean_width) / 2.0))}]
   set_placement_padding -instances [get_cells [lmap inst $members {string map {[ \\[ ] \\]} [$inst getName]}]] \
     -left $pad -right $pad
@@ -48,12 +55,13 @@ if {$station_wall_keepout > 0} {
     if {$region eq "NULL"} {
       continue
     }
-    set box [lindex [$region getBoundaries] 0]
-    foreach {left right} [list [expr {[$box xMin] - $keepout}] [$box xMin] [$box xMax] [expr {[$box xMax] + $keepout}]] {
-      set left [expr {max($left, [$core xMin])}]
-      set right [expr {min($right, [$core xMax])}]
-      if {$right > $left} {
-        [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]] setSoft
+    foreach box [$region getBoundaries] {
+      foreach {left right} [list [expr {[$box xMin] - $keepout}] [$box xMin] [$box xMax] [expr {[$box xMax] + $keepout}]] {
+        set left [expr {max($left, [$core xMin])}]
+        set right [expr {min($right, [$core xMax])}]
+        if {$right > $left} {
+          [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]] setSoft
+        }
       }
     }
   }
