@@ -126,7 +126,7 @@ The plan was reviewed twice before the RTL was written, by reading it against th
      - The run mode's cost was not stated. The look-ahead holds 61 positions of 16 bits in each lane (1,952 flip-flops) and shifts on every read, and the estimator's state grows from 4 to 8 bits for each candidate, lane and band (880 flip-flops at 11 candidates).
      - moderate
      - The look-ahead's data shifts on a clock gated by the push, so it needs no load enables. The cell, flip-flop and SLVT figures of the synthesized netlist are recorded against the old code's.
-     - synthesis cell and flip-flop counts (README and run records); sign-off power and IR
+     - synthesis cell and flip-flop counts (specification, section 4.5, and run records); sign-off power and IR
    * - S10
      - Nothing limited the stalls of precinct ``P-2`` after its last body word, and the look-ahead's flush takes 61 cycles of the same margin. A stall of about 6,000 cycles there lets the next frame's writer overwrite the last precinct before it is read.
      - moderate

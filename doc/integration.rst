@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The SoC carries four copies of ``cepheus_rce`` side by side in the channel between the ISP to the north and the display pipeline to the south. Each copy encodes one 2,048-column stripe. This note gives what chip integration needs beyond the interface document: how the copies abut, the budgets at each edge, the clock, resets, scan, power and the SRAM that the layout assumes. The views themselves are described in the README's hand-off section, and every figure below names the run that made it.
+The SoC carries four copies of ``cepheus_rce`` side by side in the channel between the ISP to the north and the display pipeline to the south. Each copy encodes one 2,048-column stripe. This note gives what chip integration needs beyond the interface document: how the copies abut, the budgets at each edge, the clock, resets, scan, power and the SRAM that the layout assumes. The views themselves are described in the hand-off views document, and every figure below names the run that made it.
 
 Four copies side by side
 ------------------------
@@ -111,7 +111,7 @@ The layout clocks each SRAM early against the registers beside it, by what the v
 The 1.25 GHz grade
 ------------------
 
-The faster bin of the SoC takes the grade, built from the same RTL at 800 ps (README, floorplan notes "1.25 GHz grade"). Its LEF abstract and pin order are the release's byte for byte, so each copy drops into the same slot, abuts its neighbours in the same way and is fed at the same supply points. The port budgets in absolute time are the same too, so a neighbour of either grade meets the other. What differs for the SoC:
+The faster bin of the SoC takes the grade, built from the same RTL at 800 ps (release notes, release 1.5, and floorplan notes "1.25 GHz grade"). Its LEF abstract and pin order are the release's byte for byte, so each copy drops into the same slot, abuts its neighbours in the same way and is fed at the same supply points. The port budgets in absolute time are the same too, so a neighbour of either grade meets the other. What differs for the SoC:
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +151,7 @@ What rests on estimates
 
 - Every timing arc into or out of an SRAM rests on its typical-only view, derated by 10% (specification, section 13). The real SS figures may be nearer 320 ps clock-to-output and 72 ps setup, which we planned for by registering every SRAM output. The Liberty models of the hand-off carry the same arcs at every corner.
 - The power and IR figures use the sign-off's default activity and 2 mW for each SRAM.
-- The LEF abstract, Liberty and SDC of the hand-off are written from the signed-off layout. The Liberty models are checked against flat timing of that layout within stated tolerances (README, hand-off section), so timing of the SoC from them is as good as those tolerances.
+- The LEF abstract, Liberty and SDC of the hand-off are written from the signed-off layout. The Liberty models are checked against flat timing of that layout within stated tolerances (hand-off views document), so timing of the SoC from them is as good as those tolerances.
 
 Open items
 ----------

@@ -172,6 +172,43 @@ A zero group writes only its flag. In a coded group each zero before the first n
 
 The coder codes in this order with exactly the estimator's states, so the body that it writes always has the length that the estimator measured for the chosen base index.
 
+4.5 Why the zero groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A plain Rice code writes at least one bit for every coefficient, so it cannot bring a precinct below 131 words. A flat or dark frame, or any target under about one bit a coefficient, could then be met only by escapes. With the zero groups a precinct of zeros costs 25 words (the example of section 4.3 with its header word). On detailed content the flags cost a little, because a coded group carries its flag as overhead, so the workload at base index 20 is 3.4% dearer. The two codes compare as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plain Rice code
+     - with the zero groups
+     - from
+   * - words a precinct, workload scene at base index 20 / 40
+     - 327.4 / 165.5
+     - 338.6 / 74.4
+     - ``model/model_runs.py --short --compare``, model of commit 4999bcd against that of f9c7e63
+   * - words a precinct, smooth gradient at base index 20 / 40
+     - 164.9 / 151.2
+     - 60.6 / 46.6
+     - the same comparison
+   * - words a precinct, flat frame at any base index
+     - 131
+     - 25
+     - the same comparison
+   * - synthesized cells, flip-flops
+     - 49,970, 12,327
+     - 59,770, 15,471
+     - synthesis of the nineteenth and thirty-first full passes (clean builds of commits e550129 and 29719cf)
+   * - SLVT share after layout
+     - 5.6%
+     - 5.2% (6.6% on the thirty-first pass)
+     - ``make floorplan-check-final``, nineteenth and thirty-third passes
+   * - rate loop, throughput
+     - 8 cycles, 1 pixel a cycle
+     - 8 cycles, 1 pixel a cycle
+     - bench ``workload``
+
 5. Rate control
 ---------------
 

@@ -151,7 +151,7 @@ Cells by threshold flavor, taps, fill and decap apart:
 Sign-off of attempt 2
 ---------------------
 
-``signoff run signoff/cepheus_rce_1250.toml --record`` on attempt 2's layout wrote the grade's figures to ``signoff.csv``. Every check passed but ``rebuilt``, which found no pin order in ``build/1250/handoff``: the views had been copied into that folder while a second make was still writing them, so the check had nothing to compare, and the release build runs it again on views that its own make writes (README). The recorded figures:
+``signoff run signoff/cepheus_rce_1250.toml --record`` on attempt 2's layout wrote the grade's figures to ``signoff.csv``. Every check passed but ``rebuilt``, which found no pin order in ``build/1250/handoff``: the views had been copied into that folder while a second make was still writing them, so the check had nothing to compare, and the release build runs it again on views that its own make writes (release notes, release 1.5). The recorded figures:
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +194,11 @@ Release build
 -------------
 
 Release 1.5 is commit 38eb174. In a fresh clone of it with the build folder under ``/var/cache``, one ``make signoff`` (10,050 s) built the grade afresh beside the three released layouts. The grade's final DEF was byte for byte attempt 2's, its LEF and pin order the release views, and its timing models those in ``handoff/1250``; its sign-off ended SIGNOFF PASS (30 passed, ``rebuilt`` 5 of 5, ``record`` 20 of 20, with the same figures as above), its own checks passed 14 of 14 and the checks of its views 12 of 12. ``signoff run --release`` on its configuration in the same build ended SIGNOFF PASS (30 passed, 46.5 minutes). Excerpts: ``release_1_5_signoff.txt``.
+
+Layout picture
+--------------
+
+.. figure:: layout_1250.png
+   :alt: routed layout of the 1.25 GHz grade
+
+   The grade's routed layout, drawn by ``flow/overview.py`` from the final DEF of attempt 2, which release 1.5's build gave byte for byte, with the colours of the release's picture. Outline, macros, pins and stations are the release's. The logic stands a little further from the station columns' walls, where the grade keeps a soft keep-out of 0.54 um.
