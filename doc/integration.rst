@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-The SoC carries four copies of ``cepheus_rce`` side by side in the channel between the ISP to the north and the display pipeline to the south. Each copy encodes one 2,048-column stripe. This note gives what chip integration needs beyond the interface document: how the copies abut, the budgets at each edge, the clock, resets, scan, power and the SRAM that the layout assumes. The views themselves are described in the hand-off views document, and every figure below names the run that made it.
+The SoC carries four copies of ``cepheus_rce`` side by side in the channel between the ISP to the north and the display pipeline to the south. Each copy encodes one 2,048-column stripe. This note gives what chip integration needs beyond the interface document: how the copies are joined, the budgets at each edge, the clock, resets, scan, power and the SRAM that the layout assumes. The views themselves are described in the hand-off views document, and every figure below names the run that made it.
 
 Four copies side by side
 ------------------------
 
-The block is a 5:1 strip, 464.454 um east-west by 94.770 um north-south, with pins on its short edges only. The four copies stand in a row, each one's east edge against the next one's west edge. Three interfaces chain through the abutments, pin to pin, with no wire between the copies:
+The block is a 5:1 strip, 464.454 um east-west by 94.770 um north-south, with pins on its short edges only. The four copies stand in a row with a gap between them, each one's east edge facing the next one's west edge. Three interfaces chain from copy to copy through wires in the gap:
 
 ==================  ========================================  ===========================================================
 interface           west edge of copy ``n+1``                 east edge of copy ``n``
@@ -16,9 +16,9 @@ register ring       ``ring_in_valid``, ``ring_in_data``       ``ring_out_valid``
 scan chains         ``scan_in[15:0]``                         ``scan_out[15:0]``
 ==================  ========================================  ===========================================================
 
-The pins of each pair stand at the same height and on the same layer on both edges (pin order table, hand-off views), so an abutted pair touches. The pixel input of each copy comes from its own stripe of the sensor front end on the west edge, and each copy's coded output goes to the fabric on the east edge. The first copy's west inputs and the last copy's east outputs are the only ones that leave the row.
+The two pins of a chained pair are on the same layer (M6 for the feedthrough and the ring, M4 for scan), but the west pin stands 0.86 um (``scan_in[0]``) to 12.4 um (``ring_in_valid``) higher than the east pin. Each wire therefore joins the two positions that the pin order table of the hand-off views gives. The copies must not abut. Abutted, 15 east pins would touch west pins of other signals (``out_valid`` would touch ``clk``, for example), and the pins of each copy's own signals on those edges could not be reached. Those signals run through the gap as well: the pixel input of each copy comes from its own stripe of the sensor front end to the west edge, each copy's coded output goes from the east edge to the fabric, and each copy takes its clocks, resets and scan controls on its west edge. Of the chained ports, only the first copy's inputs and the last copy's outputs leave the row.
 
-Each port is timed against a budget for the logic outside the block. In the abutted row the two budgets of a chained pair add up to less than one cycle, so the row closes as long as each copy meets its own.
+Each port is timed against a budget for the logic outside the block, and each copy's side of a port path is timed with the full setup uncertainty (27 ps). A chained pair therefore closes when its two budgets add up to at least the period less one uncertainty, and whatever they add up to beyond that is left for the wire between the copies. The feedthrough's 440 ps each way leave about 19 ps for that wire at 888 ps, and the ring's 2.5 ns each way leave 27 ps. In ``shift`` the scan ports' 3.0 ns each way add up to less than the 10 ns period, so the budgets alone do not close a chained scan path, and it must be timed across the two copies.
 
 =========================================  ============  ===================  ====================================================================
 ports                                      clock         budget outside       meaning for the neighbour
@@ -47,20 +47,20 @@ clock         corner  west mean (ps)      east mean (ps)      largest spread at 
 ``ring_clk``  FF      130.7               130.5               0.6 ps
 ============  ======  ==================  ==================  ========================
 
-Deliver ``clk`` to the four copies with matched insertion delay, so that the chained feedthrough and ring see the same clock at both sides of each abutment. A copy whose clock arrives late by ``t`` takes ``t`` from the budget of the copy west of it.
+Deliver both clocks to the four copies with matched insertion delay, so that the chained feedthrough and ring see the same clock at both ends of each wire between copies. Where the sending copy's clock arrives later than the receiving copy's by ``t``, ``t`` comes off the wire's share above, and where it arrives earlier, ``t`` comes off the pair's hold margin.
 
 Resets
 ------
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring and its registers. Each is asserted asynchronously at its synchronizer and released through it, and must be held low for at least two cycles of its clock. Either can be pulsed alone (interface document, "Resets"). At power-up we expect this order:
 
-1. Both resets low while the clocks start.
-2. ``ring_rst_n`` released. The registers hold their defaults, and the ring takes words from the first ``ring_clk`` cycle after the release.
+1. Both resets low while the clocks start and run for at least two cycles each (interface document, "Resets").
+2. ``ring_rst_n`` released. The registers hold their defaults, and the ring takes words once it has left reset.
 3. ``rst_n`` released. The core leaves reset two or three ``clk`` cycles later.
-4. The registers are programmed over the ring. Each write reaches the core within about 60 ns, and ``STATUS.ready`` rises once a transfer made after the core reset has arrived.
+4. The registers are programmed over the ring. Each write reaches the core at most 60 ns after its data word enters the node, and ``STATUS.ready`` rises once a transfer made after the core reset has arrived.
 5. The first frame marker after that starts a frame (with ``CONTROL.enable`` at 1, its default).
 
-Releasing ``rst_n`` first also works: the core then waits for the next settings transfer, which runs continuously.
+Releasing ``rst_n`` first also works, once both clocks have run as in step 1: the core then waits for the next settings transfer, which runs continuously.
 
 Frame status
 ------------
@@ -82,7 +82,7 @@ chains                     clock         flip-flops a chain
 15                         ``ring_clk``  331
 =========================  ============  ==================
 
-ECO 1 stitched its 22 flip-flops into the chain of the nearest released flip-flop of their clock, so chain 13 took 15 of them and is now the longest. ECO 2 stitched its three the same way, two into chain 9 and one into chain 12, 15,492 flip-flops in all. If the four copies are chained through the abutments, chain ``i`` of the row is chain ``i`` of each copy in turn, at most 4,096 flip-flops (1,324 for chain 15), and chain 15 stays on ``ring_clk`` throughout.
+ECO 1 stitched its 22 flip-flops into the chain of the nearest released flip-flop of their clock, so chain 13 took 15 of them and is now the longest. ECO 2 stitched its three the same way, two into chain 9 and one into chain 12, 15,492 flip-flops in all. If the four copies' chains are joined through the wires between them, chain ``i`` of the row is chain ``i`` of each copy in turn, at most 4,096 flip-flops (1,324 for chain 15), and chain 15 stays on ``ring_clk`` throughout.
 
 Power
 -----
@@ -111,7 +111,7 @@ The layout clocks each SRAM early against the registers beside it, by what the v
 The 1.25 GHz grade
 ------------------
 
-The faster bin of the SoC takes the grade, built from the same RTL at 800 ps (release notes, release 1.5, and floorplan notes "1.25 GHz grade"). Its LEF abstract and pin order are the release's byte for byte, so each copy drops into the same slot, abuts its neighbours in the same way and is fed at the same supply points. The port budgets in absolute time are the same too, so a neighbour of either grade meets the other. What differs for the SoC:
+The faster bin of the SoC takes the grade, built from the same RTL at 800 ps (release notes, release 1.5, and floorplan notes "1.25 GHz grade"). Its LEF abstract and pin order are the release's byte for byte, so each copy drops into the same slot, is joined to its neighbours by the same wires and is fed at the same supply points. The port budgets in absolute time are the same too, so a neighbour of either grade meets the other. At 800 ps the feedthrough's 440 ps each way leave about 107 ps for the wire between two copies of the grade. What differs for the SoC:
 
 .. list-table::
    :header-rows: 1

@@ -66,7 +66,7 @@ Malformed markers. Inside a frame the count decides where rows and the frame end
 Coded output
 ------------
 
-A word moves in a cycle in which ``out_valid`` and ``out_ready`` are both high. While ``out_valid`` is high and ``out_ready`` low, ``out_data`` and ``out_last`` hold. ``out_valid`` does not depend on ``out_ready`` in the same cycle. The output may run at one word a cycle with ``out_ready`` held high or toggling.
+A word moves in a cycle in which ``out_valid`` and ``out_ready`` are both high. Once high, ``out_valid`` stays high until its word is taken (or the core is reset), and ``out_data`` and ``out_last`` hold until then. ``out_valid`` does not depend on ``out_ready`` in the same cycle. The output may run at one word a cycle with ``out_ready`` held high or toggling. While ``out_ready`` is high, the filler words after a precinct leave one a cycle. Between any other two words ``out_valid`` may be low.
 
 Each frame's stream is its precincts in order. Each precinct is a header word, its body words, and then its filler words, if any. ``out_last`` is high on the frame's last word, which is the last precinct's last body word, or its header when the body is empty, or its last filler word when filler follows it.
 
@@ -148,7 +148,7 @@ address  name              type  default      contents
 0x14     ``LOOP_MAX``      RO    0            longest rate-loop latency since the core reset, in cycles (spec 9)
 =======  ================  ====  ===========  ===========================================================
 
-Band ``b`` is ``5 * lane + level`` (spec 2.2). Reads of ``TARGET_LO`` and ``TARGET_HI`` return the committed target. ``busy`` is 1 while a frame is between its marker and its last word. ``ready`` is 1 once the core holds a transfer of the settings made after its last reset.
+Bits outside the listed fields read as 0, and writes to them are ignored. Band ``b`` is ``5 * lane + level`` (spec 2.2). Reads of ``TARGET_LO`` and ``TARGET_HI`` return the committed target. ``busy`` is 1 while a frame is between its marker and its last word. ``ready`` is 1 once the core holds a transfer of the settings made after its last reset.
 
 Overrun. ``STATUS.overrun`` is set when the coefficient store writes over a word that the coder has not read, or when a precinct is dropped (see "Coded output"), both of which happen only beyond the stall limits. Each such write and each drop is an overrun. Every overrun sets the bit, and several between two reads leave one set bit. The store's writer never leads the coder by more than 4,096 words, because a dropped precinct counts as read, so every overwrite is reported. A write of 1 to bit 4 clears the bit at the end of its ``ring_clk`` cycle, unless an overrun reaches the bit in that same cycle, in which case the bit stays set. A clear therefore takes every overrun that reached the bit in an earlier cycle, including those that arrived after software last read the register.
 
@@ -159,7 +159,7 @@ Checked writes. A write to ``HEIGHT``, or to ``TARGET_HI`` (with the held ``TARG
 Order of events
 ~~~~~~~~~~~~~~~
 
-Register writes reach the core through the settings transfer, within about 60 ns. They never change a frame already started: the frame uses the settings copied at its marker (spec 11). A write and a frame marker in the same window give the frame either the old or the new settings, never a mixture. Status crosses back the same way, so a read shows the core's state of up to about 60 ns earlier. An overrun is copied to the ring side with the status and sets ``STATUS.overrun`` at most ten ``ring_clk`` cycles (50 ns) after the store's write or the dropped precinct's command (spec 11).
+Register writes reach the core through the settings transfer. A write reaches the core at most 60 ns after its data word enters the node, or after the core leaves reset if that is later. A frame whose marker comes after those 60 ns uses the new value, a frame whose marker comes before that data word never does, and a frame in between has either the old or the new value, never a mixture. A write never changes a frame already started, because the frame uses the settings copied at its marker (spec 11). Status crosses back the same way, so a read shows the core's state of up to about 60 ns earlier. An overrun is copied to the ring side with the status and sets ``STATUS.overrun`` at most ten ``ring_clk`` cycles (50 ns) after the store's write or the dropped precinct's command (spec 11).
 
 Resets
 ------
@@ -167,10 +167,10 @@ Resets
 =======================  ======================================================================================
 event                    outcome
 =======================  ======================================================================================
-``rst_n`` low            The datapath empties, the coder's waiting commands with it. ``out_valid`` and ``ft_out_valid`` drop in the next cycle at the latest and stay low. Pixels and statistics words are dropped. The core's copies of the settings and ``LOOP_MAX`` clear. The ring and its registers go on, and ``STATUS.overrun`` keeps its value, but an overrun (an overwrite or a drop) not yet copied to the ring side may be lost. The first frame after the reset is coded from its own coefficients.
+``rst_n`` low            The datapath empties, the coder's waiting commands with it. ``out_valid`` and ``ft_out_valid`` drop in the next cycle at the latest and stay low. Pixels and statistics words are dropped. The core's copies of the settings, ``LOOP_MAX``, ``FRAMES`` and ``SIZE`` clear. The ring and its registers go on, and ``STATUS.overrun`` keeps its value, but an overrun (an overwrite or a drop) not yet copied to the ring side may be lost. The first frame after the reset is coded from its own coefficients.
 ``rst_n`` released       The core leaves reset two or three ``clk`` cycles later. It takes pixels again at the first frame marker after a full transfer of the settings has completed (``STATUS.ready``). Statistics words are taken from the first cycle after the reset ends.
 ``ring_rst_n`` low       The registers return to their defaults, the sticky status bits clear, and ``ring_out_valid`` drops. Ring words are dropped. An overrun that the ring side had already copied is lost with its bit. The core goes on; frames in flight keep their settings.
-``ring_rst_n`` released  The ring takes words from the first ``ring_clk`` cycle after the release completes, and the first valid word is a header. The next transfer carries the defaults to the core. An overrun not yet copied when the ring reset began, or made during it, sets ``STATUS.overrun`` within twelve ``ring_clk`` cycles (60 ns) of the release.
+``ring_rst_n`` released  The ring leaves reset two or three ``ring_clk`` cycles after the release and takes words from the next cycle. The first valid word is a header. The next transfer carries the defaults to the core. An overrun not yet copied when the ring reset began, or made during it, sets ``STATUS.overrun`` within twelve ``ring_clk`` cycles (60 ns) of the release.
 =======================  ======================================================================================
 
-Each reset must be held low for at least two cycles of its clock. No port takes a transfer while the logic behind it is in reset.
+Each reset must be held low for at least two cycles of its clock. The registers behind the reset synchronizers reset synchronously, so at power-up both clocks must run for at least two cycles each, with both resets low, before either reset is released. No port takes a transfer while the logic behind it is in reset.

@@ -398,7 +398,7 @@ Each stage keeps its own copy of the settings for a frame: the pixel input copie
 
 Reset of one domain alone:
 
-- ``rst_n`` alone empties the datapath, drops ``out_valid`` and ``ft_out_valid``, and clears the core's copies of the settings. The ring and its registers keep their values. The pixel input ignores pixels until a full transfer of the settings has completed after the reset and a frame marker then arrives.
+- ``rst_n`` alone empties the datapath, drops ``out_valid`` and ``ft_out_valid``, and clears the core's copies of the settings. ``LOOP_MAX``, ``FRAMES`` and ``SIZE`` restart from 0. The ring and its other registers keep their values. The pixel input ignores pixels until a full transfer of the settings has completed after the reset and a frame marker then arrives.
 - ``ring_rst_n`` alone returns the ring registers to their defaults and drops ``ring_out_valid``. The next transfer carries the defaults to the core. Frames already started keep their copies.
 
 ``STATUS.overrun`` reports single events, so it takes a path of its own across the handshake. The fabric can hold ``out_ready`` low beyond the limits of section 8.3 and the block cannot prevent it, so the block must at least tell software when it happened. The coefficient store keeps the words read less the words written in a 13-bit count, two ``clk`` cycles behind the macro ports, with a skipped precinct counted as 1,024 words read. The count steps by one word at most in its ten low bits, so each of them toggles on an AND of the bits below it, because a carry chain through all 13 bits would not fit in a cycle. A write issued while the count is at -1,024 or below overwrites a word that the coder has not read (section 8.2), and the store pulses ``overrun`` three cycles after issuing it, two cycles after the macro takes the word. The coder pulses its own ``cmd_dropped`` in the cycle after it drops a command (section 8.3). Either pulse sets a pending flag on the core side. The next status load moves the flag into the holding register and clears it, so each event rides exactly one transfer, and a pulse in the cycle of a load stays pending for the next one. On the ring side the copied flag sets the sticky bit in the cycle after the copy, as a changed marker count sets ``STATUS.marker``, and a clearing write in that cycle loses to it. The core reset clears the store's count, the coder's command queue and the pending flag, and the ring reset clears the ring side's copy along with the sticky bit.
@@ -406,6 +406,8 @@ Reset of one domain alone:
 We use a pending flag rather than an event count compared between copies, as for the marker. Such a count wraps, so a number of events equal to its range between two copies would look like none, and the first copy after a core reset only sets the reference, which would drop the events it carries. The store's own count would wrap as well, at 8,192, but the writer's lead never passes 4,096 words (section 8.3), so the count stays in the range that reports.
 
 A round of the status handshake takes exactly six ``ring_clk`` cycles. The ring side copies two cycles after it first samples the request and raises the acknowledge at once, then lowers it three cycles later, when the request's fall has passed its synchronizer. The core answers each edge of the acknowledge within four ``clk`` cycles (3.6 ns), well inside a ring cycle, so the request always settles long before the next ring edge samples it. An overrun pulse in the cycle of a load misses that load and rides the next, which is copied six ring cycles after the missed one, and the bit is set one cycle after the copy. From the edge at which the macro takes the word to the set bit this is at most ten ``ring_clk`` cycles (50 ns). After a ring reset, the two cycles of its synchronizer come first, so an event held on the core side is reported within twelve ``ring_clk`` cycles (60 ns) of the release.
+
+The settings handshake runs the same six-cycle round from the ring side, which loads the holding register at the start of each round, and the core copies within four ``clk`` cycles of the load. A write whose register changes at the edge of a load misses it and rides the next, so it reaches the core at most six ``ring_clk`` and four ``clk`` cycles (34 ns) after its data word enters the node, inside the 60 ns that the interface gives.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. Every flip-flop but those of the reset synchronizers is a scan flip-flop, in 16 chains stitched by placement from ``scan_in[15:0]`` (west) to ``scan_out[15:0]`` (east). Chain 15 holds the ``ring_clk`` flip-flops and is timed on ``ring_clk``. No chain mixes clocks.
 
