@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, by reading it against the requirements and working concrete cases through it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second, S7 from the reference model, which found a fault in the code while the RTL was being written, S8 from the first sign-off of a routed layout, and S9 to S15 from the review of the run mode of the code. That review was made on the requirements and the changed sections of the specification alone, by working concrete cases with an encoder and decoder written for it (7,046 whole precincts and 1.9 million single-band patterns, all of which decoded to their own coefficients with the estimated length). Rows S16 to S22 come from a review of the ``STATUS.overrun`` change (ECO 1) against the requirements and the changed sections of the interface document, the specification and the integration notes, in which the RTL was read and ``rce_regs``, ``rce_coef_store`` and the whole block were simulated in Verilator. Rows S23 onwards come from the same kind of review of ECO 2, which mends S16 and S17: a probe bench traced every command through the coder's queue and judged about 60 whole-block Verilator runs with the design's assertions on, against runs of the same stimulus without stalls. Rows S26 onwards come from a review of the 1.25 GHz grade's plan (floorplan notes, "1.25 GHz grade"), in which the budgets were worked again from the requirements and checked against the survey of release 1.4's layout at 800 ps, the grade's first layout and the release's sign-off reports. Each row names the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. Where a row says "open", the covering test has not yet passed on the integrated design.
+The plan was reviewed twice before the RTL was written, by reading it against the requirements and working concrete cases through it. Rows R1 to R14 come from the first review, rows S1 to S6 from the second, S7 from the reference model, which found a fault in the code while the RTL was being written, S8 from the first sign-off of a routed layout, and S9 to S15 from the review of the run mode of the code. That review was made on the requirements and the changed sections of the specification alone, by working concrete cases with an encoder and decoder written for it (7,046 whole precincts and 1.9 million single-band patterns, all of which decoded to their own coefficients with the estimated length). Rows S16 to S22 come from a review of the ``STATUS.overrun`` change (ECO 1) against the requirements and the changed sections of the interface document, the specification and the integration notes, in which the RTL was read and ``rce_regs``, ``rce_coef_store`` and the whole block were simulated in Verilator. Rows S23 onwards come from the same kind of review of ECO 2, which mends S16 and S17: a probe bench traced every command through the coder's queue and judged about 60 whole-block Verilator runs with the design's assertions on, against runs of the same stimulus without stalls. Rows S26 onwards come from a review of the 1.25 GHz grade's plan (floorplan notes, "1.25 GHz grade"), in which the budgets were worked again from the requirements and checked against the survey of release 1.4's layout at 800 ps, the grade's first layout and the release's sign-off reports. Rows S31 to S35 record faults found in release 1.5's RTL and hand-off abstract after it shipped, each with a failing case run on the whole block, and the repairs that both new layouts carry. Each row names the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. Where a row says "open", the covering test has not yet passed on the integrated design.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +232,28 @@ The plan was reviewed twice before the RTL was written, by reading it against th
      - minor
      - Plan corrected; the repair buffers the net from the port buffer as a tree.
      - the grade's sign-off (``slack``, paths from ``out_ready``)
+   * - S31
+     - ``STATUS.busy`` stays 1 for good after a frame of which every precinct was dropped. With 8-row noise frames at 4,096 words and ``out_ready`` low for 40,000 cycles from precinct 1 of frame 0, one later frame was dropped whole, and after a normal frame and 50,000 idle cycles ``STATUS`` read 0x001c. The top level's count of open frames fell only at an ``out_last`` handshake, and a frame dropped whole hands its ``frame_last`` to a command that already ends an earlier frame. The two-bit count could also wrap beyond the stall limits.
+     - moderate
+     - RTL (ECO 3): the coder pulses ``frame_dropped`` when it drops the last command of a frame none of whose commands it took, which closes that frame too, and the count has four bits, enough for the 15 frames that can be open beyond the limits. Simulation assertions guard the count.
+     - ``noise`` (its phase ``frame_drop``), which fails on release 1.5's RTL
+   * - S32
+     - Marker errors were lost after a core reset and in multiples of 256 across a ring reset. The ring side compared an 8-bit error count between two status copies, the first copy after a core reset only set the reference, and the status sender waits 32 ``clk`` cycles after its reset. A frame whose first pixel carried a bad ``pix_eol`` 13 to 27 ns after a core reset left ``STATUS.marker`` at 0, as did 256, 512, 768 and 1,024 bad row starts inside a ring reset.
+     - moderate
+     - RTL (ECO 3): the core side sets a pending flag whenever the error count changes, and the flag rides the next status transfer and sets the bit, as the overrun's does (specification, section 11). An error not yet sent when the core is reset is lost with the flag, as an overrun is.
+     - ``markers`` (its phase ``marker_resets``), which fails on release 1.5's RTL
+   * - S33
+     - After a stall that left the coder a frame or more behind, a frame was coded with a later frame's weights. With seven flat 8-row frames, each with its own weights, and ``out_ready`` low for 45,000 cycles, frames 2 and 3 were dropped whole and frame 1's bodies were exactly the coding of its coefficients with frame 3's band 4 weight. The coder copied the rate controller's current copy of the weights when it took a frame's first command.
+     - serious
+     - RTL (ECO 3): each entry of the coder's command queue keeps the weights of its frame, copied as the command arrives, and the coder takes them from the entry. No other setting that the coder or packer reads has the same fault, since the rest come in the command.
+     - ``flat`` (its phase ``late_settings``), which fails on release 1.5's RTL
+   * - S34
+     - During a core reset, ``STATUS`` and ``LOOP_MAX`` kept showing the state from before it (0x000c and 8 in 32 reads over 2 to 4 us of reset), so software that pulses ``rst_n`` and polls ``ready`` read 1 throughout. The ring side's copy changed only when a status transfer arrived, and the core sends none in reset.
+     - moderate
+     - RTL (ECO 3): a third reset synchronizer brings ``rst_n`` to ``ring_clk``, and while it is asserted the status fields of the ring side's copy read 0 (``busy``, ``ready``, ``FRAMES``, ``SIZE``, ``LOOP_MAX``); the marker and overrun flags of the copy are kept.
+     - ``resets`` (its phase ``reset_status``), which fails on release 1.5's RTL; register unit bench
+   * - S35
+     - The SoC could not reach the block's supply pins. The abstract gave VDD and VSS on the M6 straps under an obstruction on M1 to M7 over the whole die, and the block routes signals on M7 with no free tracks at the supply columns, so an SoC strap on M7 broke the obstruction and an SoC grid on M8 could not come down to M6. The signed-off IR drop rested on via stacks that could not be built.
+     - serious
+     - Layout: a VDD and a VSS strap on M7 in each of the 22 supply columns are the supply pins, the abstract leaves M7 open over them only, and the IR drop is signed off with the SoC's M8 straps landing on them every 10.8 um (floorplan notes, "Supply points").
+     - sign-off ``grid``, ``drc``, ``ir`` of both repaired layouts; the hand-off LEF check (columns open, no signal of the block in them)

@@ -61,7 +61,7 @@ A frame starts at a pixel with ``pix_sof`` and ``pix_sol`` while the pixel input
 
 Once started, a frame takes exactly ``HEIGHT * 2048`` pixels, counted by the pixel input, and then the pixel input is idle again. The next frame's first pixel may follow in the next cycle.
 
-Malformed markers. Inside a frame the count decides where rows and the frame end. A marker that disagrees with the count (``pix_sol`` away from column 0, ``pix_eol`` away from column 2,047, ``pix_sof`` after the first pixel, ``pix_eof`` away from the frame's last pixel), or a missing marker where the count expects one, sets ``STATUS.marker``. The pixel is still taken. A front end that sends too few pixels therefore leaves the frame open until enough pixels have arrived; a frame marker inside a frame does not restart it.
+Malformed markers. Inside a frame the count decides where rows and the frame end. A marker that disagrees with the count (``pix_sol`` away from column 0, ``pix_eol`` away from column 2,047, ``pix_sof`` after the first pixel, ``pix_eof`` away from the frame's last pixel), or a missing marker where the count expects one, sets ``STATUS.marker``. Every such marker sets the bit, at most as late as an overrun sets ``STATUS.overrun`` (see "Order of events" and "Resets"), unless the core is reset before the error reaches the ring side. The pixel is still taken. A front end that sends too few pixels therefore leaves the frame open until enough pixels have arrived; a frame marker inside a frame does not restart it.
 
 Coded output
 ------------
@@ -148,7 +148,7 @@ address  name              type  default      contents
 0x14     ``LOOP_MAX``      RO    0            longest rate-loop latency since the core reset, in cycles (spec 9)
 =======  ================  ====  ===========  ===========================================================
 
-Bits outside the listed fields read as 0, and writes to them are ignored. Band ``b`` is ``5 * lane + level`` (spec 2.2). Reads of ``TARGET_LO`` and ``TARGET_HI`` return the committed target. ``busy`` is 1 while a frame is between its marker and its last word. ``ready`` is 1 once the core holds a transfer of the settings made after its last reset.
+Bits outside the listed fields read as 0, and writes to them are ignored. Band ``b`` is ``5 * lane + level`` (spec 2.2). Reads of ``TARGET_LO`` and ``TARGET_HI`` return the committed target. ``busy`` is 1 while a frame is between its marker and its last word, or until its last command is dropped when every precinct of the frame is dropped. ``ready`` is 1 once the core holds a transfer of the settings made after its last reset.
 
 Overrun. ``STATUS.overrun`` is set when the coefficient store writes over a word that the coder has not read, or when a precinct is dropped (see "Coded output"), both of which happen only beyond the stall limits. Each such write and each drop is an overrun. Every overrun sets the bit, and several between two reads leave one set bit. The store's writer never leads the coder by more than 4,096 words, because a dropped precinct counts as read, so every overwrite is reported. A write of 1 to bit 4 clears the bit at the end of its ``ring_clk`` cycle, unless an overrun reaches the bit in that same cycle, in which case the bit stays set. A clear therefore takes every overrun that reached the bit in an earlier cycle, including those that arrived after software last read the register.
 
@@ -167,7 +167,7 @@ Resets
 =======================  ======================================================================================
 event                    outcome
 =======================  ======================================================================================
-``rst_n`` low            The datapath empties, the coder's waiting commands with it. ``out_valid`` and ``ft_out_valid`` drop in the next cycle at the latest and stay low. Pixels and statistics words are dropped. The core's copies of the settings, ``LOOP_MAX``, ``FRAMES`` and ``SIZE`` clear. The ring and its registers go on, and ``STATUS.overrun`` keeps its value, but an overrun (an overwrite or a drop) not yet copied to the ring side may be lost. The first frame after the reset is coded from its own coefficients.
+``rst_n`` low            The datapath empties, the coder's waiting commands with it. ``out_valid`` and ``ft_out_valid`` drop in the next cycle at the latest and stay low. Pixels and statistics words are dropped. The core's copies of the settings, ``LOOP_MAX``, ``FRAMES`` and ``SIZE`` clear. From about 60 ns after ``rst_n`` falls until the core's first status transfer after the release, ``STATUS.busy``, ``STATUS.ready``, ``FRAMES``, ``SIZE`` and ``LOOP_MAX`` read 0. The ring and its registers go on, and ``STATUS.overrun`` keeps its value, but an overrun (an overwrite or a drop) not yet copied to the ring side may be lost. The first frame after the reset is coded from its own coefficients.
 ``rst_n`` released       The core leaves reset two or three ``clk`` cycles later. It takes pixels again at the first frame marker after a full transfer of the settings has completed (``STATUS.ready``). Statistics words are taken from the first cycle after the reset ends.
 ``ring_rst_n`` low       The registers return to their defaults, the sticky status bits clear, and ``ring_out_valid`` drops. Ring words are dropped. An overrun that the ring side had already copied is lost with its bit. The core goes on; frames in flight keep their settings.
 ``ring_rst_n`` released  The ring leaves reset two or three ``ring_clk`` cycles after the release and takes words from the next cycle. The first valid word is a header. The next transfer carries the defaults to the core. An overrun not yet copied when the ring reset began, or made during it, sets ``STATUS.overrun`` within twelve ``ring_clk`` cycles (60 ns) of the release.

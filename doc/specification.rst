@@ -394,16 +394,16 @@ clock             port            ``func``                ``shift``   drives
 
 Configuration crosses from ``ring_clk`` to ``clk`` by a request and acknowledge handshake that runs continuously: the ring side loads a holding register from its registers while both request and acknowledge are low, raises the request, and the core side copies the holding register on the request's rising edge and acknowledges. Status crosses back the same way. The holding registers have no reset and change only while the handshake is idle. A reset of the sending side can still cut a request short while the far side's synchronizer holds it, so the sender waits after its reset before it loads again: the status sender 32 ``clk`` cycles (about 28 ns, longer than the ring side's three-cycle copy), and the settings sender the length of the ring reset itself, which must last at least two ``ring_clk`` cycles (far longer than the core's copy of about 2.7 ns). With these, a reset of either side never tears a copy.
 
-Each stage keeps its own copy of the settings for a frame: the pixel input copies the core's settings at the frame marker, the estimator and the controller copy the pixel input's copy at the frame's first coefficient, and the coder copies theirs at the frame's first precinct. One frame is therefore coded with one set of settings from its marker to its last word, whenever the registers are written.
+Each stage keeps its own copy of the settings for a frame: the pixel input copies the core's settings at the frame marker, the estimator and the controller copy the pixel input's copy at the frame's first coefficient, and the coder's command queue keeps the controller's weights with each command as it arrives, so the coder takes a frame's weights with its first precinct even when it is a frame or more behind. One frame is therefore coded with one set of settings from its marker to its last word, whenever the registers are written.
 
 Reset of one domain alone:
 
-- ``rst_n`` alone empties the datapath, drops ``out_valid`` and ``ft_out_valid``, and clears the core's copies of the settings. ``LOOP_MAX``, ``FRAMES`` and ``SIZE`` restart from 0. The ring and its other registers keep their values. The pixel input ignores pixels until a full transfer of the settings has completed after the reset and a frame marker then arrives.
+- ``rst_n`` alone empties the datapath, drops ``out_valid`` and ``ft_out_valid``, and clears the core's copies of the settings. ``LOOP_MAX``, ``FRAMES`` and ``SIZE`` restart from 0. The ring and its other registers keep their values. A third synchronizer brings ``rst_n`` to ``ring_clk``, and while it holds the reset the status fields of the ring side's copy (``busy``, ``ready``, the counts and ``LOOP_MAX``) read 0, as they do after it until the core's first status transfer. The copy's marker and overrun flags are kept. The pixel input ignores pixels until a full transfer of the settings has completed after the reset and a frame marker then arrives.
 - ``ring_rst_n`` alone returns the ring registers to their defaults and drops ``ring_out_valid``. The next transfer carries the defaults to the core. Frames already started keep their copies.
 
-``STATUS.overrun`` reports single events, so it takes a path of its own across the handshake. The fabric can hold ``out_ready`` low beyond the limits of section 8.3 and the block cannot prevent it, so the block must at least tell software when it happened. The coefficient store keeps the words read less the words written in a 13-bit count, two ``clk`` cycles behind the macro ports, with a skipped precinct counted as 1,024 words read. The count steps by one word at most in its ten low bits, so each of them toggles on an AND of the bits below it, because a carry chain through all 13 bits would not fit in a cycle. A write issued while the count is at -1,024 or below overwrites a word that the coder has not read (section 8.2), and the store pulses ``overrun`` three cycles after issuing it, two cycles after the macro takes the word. The coder pulses its own ``cmd_dropped`` in the cycle after it drops a command (section 8.3). Either pulse sets a pending flag on the core side. The next status load moves the flag into the holding register and clears it, so each event rides exactly one transfer, and a pulse in the cycle of a load stays pending for the next one. On the ring side the copied flag sets the sticky bit in the cycle after the copy, as a changed marker count sets ``STATUS.marker``, and a clearing write in that cycle loses to it. The core reset clears the store's count, the coder's command queue and the pending flag, and the ring reset clears the ring side's copy along with the sticky bit.
+``STATUS.overrun`` reports single events, so it takes a path of its own across the handshake. The fabric can hold ``out_ready`` low beyond the limits of section 8.3 and the block cannot prevent it, so the block must at least tell software when it happened. The coefficient store keeps the words read less the words written in a 13-bit count, two ``clk`` cycles behind the macro ports, with a skipped precinct counted as 1,024 words read. The count steps by one word at most in its ten low bits, so each of them toggles on an AND of the bits below it, because a carry chain through all 13 bits would not fit in a cycle. A write issued while the count is at -1,024 or below overwrites a word that the coder has not read (section 8.2), and the store pulses ``overrun`` three cycles after issuing it, two cycles after the macro takes the word. The coder pulses its own ``cmd_dropped`` in the cycle after it drops a command (section 8.3). Either pulse sets a pending flag on the core side. The next status load moves the flag into the holding register and clears it, so each event rides exactly one transfer, and a pulse in the cycle of a load stays pending for the next one. On the ring side the copied flag sets the sticky bit in the cycle after the copy, and a clearing write in that cycle loses to it. The core reset clears the store's count, the coder's command queue and the pending flag, and the ring reset clears the ring side's copy along with the sticky bit.
 
-We use a pending flag rather than an event count compared between copies, as for the marker. Such a count wraps, so a number of events equal to its range between two copies would look like none, and the first copy after a core reset only sets the reference, which would drop the events it carries. The store's own count would wrap as well, at 8,192, but the writer's lead never passes 4,096 words (section 8.3), so the count stays in the range that reports.
+We use a pending flag rather than an event count compared between copies. Such a count wraps, so a number of events equal to its range between two copies would look like none, and the first copy after a core reset only sets the reference, which would drop the events it carries. ``STATUS.marker`` is reported the same way: the core side compares the pixel input's error count with its value one cycle earlier, a change sets a marker pending flag, and the flag rides the next status load into the holding register and sets the bit on the ring side in the cycle after the copy. The earlier value has no reset and follows the count to zero while the core is in reset, so the count's restart is no error. An error, or an overrun, not yet loaded when the core is reset is lost with its flag. The store's own count would wrap as well, at 8,192, but the writer's lead never passes 4,096 words (section 8.3), so the count stays in the range that reports.
 
 A round of the status handshake takes exactly six ``ring_clk`` cycles. The ring side copies two cycles after it first samples the request and raises the acknowledge at once, then lowers it three cycles later, when the request's fall has passed its synchronizer. The core answers each edge of the acknowledge within four ``clk`` cycles (3.6 ns), well inside a ring cycle, so the request always settles long before the next ring edge samples it. An overrun pulse in the cycle of a load misses that load and rides the next, which is copied six ring cycles after the missed one, and the bit is set one cycle after the copy. From the edge at which the macro takes the word to the set bit this is at most ten ``ring_clk`` cycles (50 ns). After a ring reset, the two cycles of its synchronizer come first, so an event held on the core side is reported within twelve ``ring_clk`` cycles (60 ns) of the release.
 
