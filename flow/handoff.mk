@@ -87,7 +87,7 @@ HANDOFF_TEST_DIR = $(HANDOFF_DIR)/tests
 handoff-lef-check: $(HANDOFF_DIR)/cepheus_rce.lef $(FINAL_DEF)
 	$(PYTHON) scripts/check_handoff_lef.py --lef $(HANDOFF_DIR)/cepheus_rce.lef --def $(FINAL_DEF)
 
-# one pin moved by three M4 tracks, and no obstruction on M5
+# one pin moved by three M4 tracks and no obstruction on M5, then a signal wire in a supply column
 handoff-lef-check-test: $(HANDOFF_DIR)/cepheus_rce.lef $(FINAL_DEF)
 	mkdir -p $(HANDOFF_TEST_DIR)
 	awk -f tests/cases/handoff_lef_broken.awk $(HANDOFF_DIR)/cepheus_rce.lef >$(HANDOFF_TEST_DIR)/broken.lef
@@ -95,6 +95,11 @@ handoff-lef-check-test: $(HANDOFF_DIR)/cepheus_rce.lef $(FINAL_DEF)
 	  >$(HANDOFF_TEST_DIR)/lef.log 2>&1
 	grep -E '^FAIL pin_shapes: 1 pins .* pix_eof$$' $(HANDOFF_TEST_DIR)/lef.log
 	grep -E '^FAIL obstruction: .* missing on M5$$' $(HANDOFF_TEST_DIR)/lef.log
+	awk -v column_x=$$(awk '/^  PIN VDD$$/ { pin = 1 } pin && $$1 == "RECT" { printf "%d", ($$2 + $$4) * 500; exit }' \
+	  $(HANDOFF_DIR)/cepheus_rce.lef) -f tests/cases/handoff_def_column_wire.awk $(FINAL_DEF) >$(HANDOFF_TEST_DIR)/column_wire.def
+	! $(PYTHON) scripts/check_handoff_lef.py --lef $(HANDOFF_DIR)/cepheus_rce.lef --def $(HANDOFF_TEST_DIR)/column_wire.def \
+	  >$(HANDOFF_TEST_DIR)/column_wire.log 2>&1
+	grep -E '^FAIL supply_columns: .*, 1 in a column: ' $(HANDOFF_TEST_DIR)/column_wire.log
 
 handoff-pins-check: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cepheus_rce.lef $(FINAL_NETLIST)
 	$(PYTHON) scripts/check_handoff_pins.py --lef $(HANDOFF_DIR)/cepheus_rce.lef --netlist $(FINAL_NETLIST) $(HANDOFF_LIBS)

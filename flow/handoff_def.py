@@ -88,3 +88,51 @@ def edge_of(box, die, tolerance=1e-6):
     if abs(y2 - die[3]) < tolerance:
         return 'north'
     return 'none'
+
+
+# half widths in database units of a default wire and of the top enclosure of a via onto each layer
+WIRE_HALF_WIDTH = {'M7': 16}
+VIA_ONTO = {'M7': ('M6', 'VIA67', 16)}
+
+
+def read_wires(path, layer):
+    """Signal wires, patches and vias onto a layer, as (net, x1, x2) in microns, from a routed DEF's NETS."""
+    units = None
+    shapes = []
+    net = None
+    inside = False
+    via_layer, via_name, via_half = VIA_ONTO[layer]
+    with open(path) as stream:
+        for line in stream:
+            text = line.strip()
+            if not inside:
+                if text.startswith('UNITS DISTANCE MICRONS'):
+                    units = int(text.split()[3])
+                elif re.match(r'NETS \d+ ;', text):
+                    inside = True
+                continue
+            if text.startswith('END NETS'):
+                break
+            if text.startswith('- '):
+                net = text.split()[1]
+                continue
+            element = re.match(r'(?:\+ ROUTED|NEW) (\S+)((?: \( [-\d*]+ [-\d*]+(?: [-\d]+)? \))+)(?: (\S+))?(?: \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \))?', text)
+            if not element:
+                continue
+            wire_layer, points, tail, *patch = element.groups()
+            xs = []
+            last_x = None
+            for x, _ in re.findall(r'\( ([-\d*]+) ([-\d*]+)', points):
+                last_x = last_x if x == '*' else int(x)
+                xs.append(last_x)
+            if wire_layer == layer and tail == 'RECT':
+                shapes.append((net, xs[0] + int(patch[0]), xs[0] + int(patch[2])))
+            elif wire_layer == layer:
+                shapes.append((net, min(xs) - WIRE_HALF_WIDTH[layer], max(xs) + WIRE_HALF_WIDTH[layer]))
+            elif wire_layer == via_layer and tail and tail.startswith(via_name):
+                shapes.append((net, xs[-1] - via_half, xs[-1] + via_half))
+            elif tail and tail != 'RECT' and wire_layer != via_layer and layer in tail:
+                raise ValueError(f'{path}: via {tail} of net {net} is not read')
+    if units is None or not inside:
+        raise ValueError(f'{path}: no units or nets')
+    return [(name, x1 / units, x2 / units) for name, x1, x2 in shapes]

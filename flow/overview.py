@@ -29,12 +29,14 @@ for path in lef_files:
 bus_layers = ("M4", "M6")
 point_pattern = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 wire_pattern = re.compile(r"(?:ROUTED|NEW)\s+(M\d+)\s+((?:\(\s*(?:-?\d+|\*)\s+(?:-?\d+|\*)(?:\s+-?\d+)?\s*\)\s*)+)")
+supply_pattern = re.compile(r"(?:ROUTED|NEW)\s+M7\s+\d+\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(?:\*|-?\d+)\s+(-?\d+)\s*\)")
 units = None
 die = None
 regions = {}
 components = []
 pins = []
 wires = []
+supply_straps = []
 section = None
 statement = ""
 with open(def_file) as design:
@@ -48,11 +50,15 @@ with open(def_file) as design:
             elif words[0] == "DIEAREA":
                 numbers = [int(word) / units for word in words if re.fullmatch(r"-?\d+", word)]
                 die = db.DBox(min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
-            elif words[0] in ("REGIONS", "COMPONENTS", "PINS", "NETS"):
+            elif words[0] in ("REGIONS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
                 section = words[0]
             continue
         if words[0] == "END" and len(words) > 1 and words[1] == section:
             section = None
+            continue
+        if section == "SPECIALNETS":
+            for x, y1, y2 in supply_pattern.findall(line):
+                supply_straps.append((int(x) / units, int(y1) / units, int(y2) / units))
             continue
         if section == "NETS":
             for wire_layer, points in wire_pattern.findall(line):
@@ -166,6 +172,10 @@ for wire_layer, points in wires:
             shapes("wire_" + wire_layer).insert(db.DBox(min(x, previous[0]), y - 0.02, max(x, previous[0]), y + 0.02))
         previous = (x, y)
 
+# supply straps on M7, drawn wider than they are so that each column shows
+for x, y1, y2 in supply_straps:
+    shapes("supply_M7").insert(db.DBox(x - 0.4, min(y1, y2), x + 0.4, max(y1, y2)))
+
 # pin ticks by interface group
 pin_groups = (
     ("clock", r"(ring_)?(clk|rst_n)$"),
@@ -224,7 +234,7 @@ legend = (
                     ("station_length", "length")))),
     (("pins:", (("pin_clock", "clocks, resets"), ("pin_pixel", "pixel in"), ("pin_ring", "ring"),
                 ("pin_feedthrough", "feedthrough"), ("pin_scan", "scan"), ("pin_output", "coded out"))),),
-)
+) + (((("", (("supply_M7", "M7 supply columns"),)),),) if supply_straps else ())
 for line, groups in enumerate(legend):
     y = legend_top - (line + 1) * legend_pitch
     x = die.left
@@ -255,6 +265,7 @@ styles = (
     ("station_lane", 0xffa62b, 0xb06800, 0),
     ("station_feedthrough", 0xe8384f, 0x9c1428, 0),
     ("macro", 0x5b7fa6, 0x1c3450, 0),
+    ("supply_M7", 0x303030, 0x303030, 0),
     ("die", 0xffffff, 0x606060, 1),
     ("pin_output", 0xe377c2, 0xe377c2, 0),
     ("pin_scan", 0x8c564b, 0x8c564b, 0),

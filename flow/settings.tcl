@@ -80,6 +80,7 @@ set macro_grid_halo 1.080
 
 # The SoC grid crosses the strip with M7 straps every 1/22 of its length, and each
 # crossing with one of our M6 straps of the same net is a supply point.
+set supply_pin_layer M6
 set supply_point_columns 22
 set supply_point_size 1.0
 set supply_voltage 0.63

@@ -11,6 +11,24 @@ import handoff_def
 import handoff_lef
 
 BLOCKED_LAYERS = ['M1', 'M2', 'M3', 'M4', 'M5', 'M6', 'M7']
+SUPPLY_COLUMN_LAYER = 'M7'
+COLUMN_SPACING = 0.072
+
+
+def supply_gaps(boxes):
+    """Gaps of the obstruction as (x1, x2): each supply pin widened by the spacing, overlaps merged."""
+    gaps = []
+    for _, x1, _, x2, _ in sorted(boxes, key=lambda box: box[1]):
+        low, high = round(x1 - COLUMN_SPACING, 4), round(x2 + COLUMN_SPACING, 4)
+        if gaps and low <= gaps[-1][1]:
+            gaps[-1] = (gaps[-1][0], max(gaps[-1][1], high))
+        else:
+            gaps.append((low, high))
+    return gaps
+
+
+def in_gap(x1, x2, gaps):
+    return any(x1 < high and x2 > low for low, high in gaps)
 
 
 def main():
@@ -67,11 +85,32 @@ def main():
            f'{west} signal pins on the west edge, {east} on the east edge, {len(elsewhere)} elsewhere {elsewhere[:4]}')
     print('  signal pin layers: ' + ', '.join(f'{"+".join(key)} {len(names)}' for key, names in sorted(layers.items())))
 
+    # M1 to M7 blocked over the whole die; where the supply pins are on M7, the M7 obstruction leaves
+    # a gap at each supply column, its pins widened by the wide-metal spacing.
     whole = (round(0.0, 4), round(0.0, 4), round(width, 4), round(height, 4))
-    unblocked = [layer for layer in BLOCKED_LAYERS if (layer, *whole) not in obstructions]
+    supply_boxes = [box for pin in lef_pins.values() if pin['use'] in ('POWER', 'GROUND')
+                    for box in pin['shapes'] if box[0] == SUPPLY_COLUMN_LAYER]
+    gaps = supply_gaps(supply_boxes)
+    expected = {layer: [whole] for layer in BLOCKED_LAYERS}
+    if gaps:
+        edges = [0.0] + [edge for gap in gaps for edge in gap] + [width]
+        expected[SUPPLY_COLUMN_LAYER] = [(round(edges[i], 4), 0.0, round(edges[i + 1], 4), round(height, 4))
+                                         for i in range(0, len(edges), 2)]
+    unblocked = [layer for layer in BLOCKED_LAYERS
+                 if sorted(box[1:] for box in obstructions if box[0] == layer) != sorted(expected[layer])]
     result('obstruction', not unblocked,
-           f'whole-die obstruction on {len(BLOCKED_LAYERS) - len(unblocked)} of M1 to M7'
+           f'obstruction as the rule gives on {len(BLOCKED_LAYERS) - len(unblocked)} of M1 to M7, '
+           f'{len(gaps)} supply columns open on {SUPPLY_COLUMN_LAYER}'
            f'{", missing on " + " ".join(unblocked) if unblocked else ""}')
+
+    # Only supply pins, and no signal wire or via of the block, may stand in a supply column.
+    intruders = [name for name, pin in lef_pins.items() if pin['use'] not in ('POWER', 'GROUND')
+                 for box in pin['shapes'] if box[0] == SUPPLY_COLUMN_LAYER and in_gap(box[1], box[3], gaps)]
+    wires = handoff_def.read_wires(args.def_file, SUPPLY_COLUMN_LAYER)
+    intruders += [name for name, x1, x2 in wires if in_gap(x1 - die[0], x2 - die[0], gaps)]
+    result('supply_columns', bool(gaps) and not intruders,
+           f'{len(gaps)} supply columns, {len(wires)} signal shapes on {SUPPLY_COLUMN_LAYER}, '
+           f'{len(intruders)} in a column{": " + " ".join(sorted(set(intruders))[:6]) if intruders else ""}')
 
     print(f'check_handoff_lef: {"failed" if failed else "passed"}')
     return 1 if failed else 0
