@@ -81,6 +81,7 @@ proc scan_legs_pull {} {
 # chain's head beside the flip-flop, so that the leg lies on nets of its own, which take the scan
 # chains' layers. The ECO stage repairs the shift-mode hold that this moves.
 set ::scan_leg_buffer_master BUFx2_ASAP7_75t_R
+set ::scan_leg_inverter_master INVx2_ASAP7_75t_R
 set ::scan_leg_count 0
 # An SI pin far out on a functional net that is no bus also gets a buffer of its own where the settings
 # ask for it: the router may take such a net up to M5 or M6 on the way north or south to the pin (the
@@ -98,11 +99,14 @@ proc scan_leg_distance {first second} {
   return [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
 }
 
-proc scan_leg_buffer {root si source} {
+proc scan_leg_buffer {root si source {master ""}} {
   set block [ord::get_db_block]
   set name scan_leg_$::scan_leg_count
   incr ::scan_leg_count
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_leg_buffer_master] $name]
+  if {$master eq ""} {
+    set master $::scan_leg_buffer_master
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $si disconnect
   [$buffer findITerm A] connect $root
@@ -120,6 +124,7 @@ proc scan_legs_split {} {
   set reach [expr {round($::scan_bus_reach * [$block getDbUnitsPerMicron])}]
   set rehung 0
   set buffered 0
+  set inverted_legs 0
   set legs {}
   foreach inst [$block getInsts] {
     set si [$inst findITerm SI]
@@ -166,6 +171,7 @@ proc scan_legs_split {} {
         set root $net
       }
     }
+    set flop_net $net
     set source [$root getFirstOutput]
     if {$source eq "NULL"} {
       continue
@@ -188,9 +194,17 @@ proc scan_legs_split {} {
       scan_leg_buffer $root $si [$source getInst]
       incr buffered
       lappend legs "[$inst getName]/SI onto [$root getName]"
+    } elseif {$head ne "NULL" && $inverted && $::scan_leg_buffer_functional
+              && [set flop_driver [$flop_net getFirstOutput]] ne "NULL"} {
+      # The chain hangs on a net that an inverting repeater drives from the flip-flop's own net, which
+      # has the other polarity, so it takes that net through an inverter of its own.
+      scan_leg_buffer $flop_net $leg_input [$flop_driver getInst] $::scan_leg_inverter_master
+      incr inverted_legs
+      lappend legs "[$head getName] onto [$flop_net getName] through an inverter"
     }
   }
-  puts "scan legs: $rehung repeater chains taken off functional repeaters, $buffered SI pins given a buffer of their own"
+  puts "scan legs: $rehung repeater chains taken off functional repeaters, $buffered SI pins given a buffer of their own,\
+    $inverted_legs chains given an inverter of their own"
   foreach leg $legs {
     puts "scan legs:   $leg"
   }
