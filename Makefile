@@ -40,6 +40,7 @@ include tools/tools.mk
 include flow/handoff.mk
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/eco3.mk
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -58,7 +59,7 @@ synth: $(SYNTH_NETLIST)
 SUPPLY_POINTS := signoff/cepheus_rce.supply.toml
 
 define supply_points_text
-	{ echo '# SoC supply points on the M6 straps, written by the floorplan stage and copied by make supply-points'; \
+	{ echo "# SoC supply points on the $$(grep -o -m 1 'M[0-9]' $(LAYOUT_DIR)/supply_points.toml) straps, written by the floorplan stage and copied by make supply-points"; \
 	  echo '[power]'; cat $(LAYOUT_DIR)/supply_points.toml; }
 endef
 
@@ -116,18 +117,17 @@ own-checks:
 	@$(run_steps); for step in $(OWN_CHECKS); do run $$step || true; done; \
 	echo "own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The release's layout, ECO 1's, ECO 2's and the 1.25 GHz grade's are all signed off, one run at a time,
-# since two whole sign-offs do not fit in memory side by side. The hand-off views, the own checks and the
-# checks of the views are those of the two layouts that ship, ECO 2's and the grade's.
-signoff: eco-layout eco2-layout grade-layout
-	status=0; $(MAKE) --no-print-directory eco2-handoff || status=1; \
+# The two shipped layouts, both built afresh from the repaired RTL, are signed off one run at a time, since
+# two whole sign-offs do not fit in memory side by side. Their hand-off views come first, and the own checks
+# and the checks of the views last. Release 1.2's layout and the two ECOs on it (flow/eco1.mk, flow/eco2.mk)
+# are no longer part of this build.
+signoff: eco3-layout grade-layout
+	status=0; $(MAKE) --no-print-directory eco3-handoff || status=1; \
 	$(MAKE) --no-print-directory grade-handoff || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) || status=1; \
-	signoff run $(ECO2_SIGNOFF_CONFIG) || status=1; \
-	signoff run $(GRADE_SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco2-handoff-checks || status=1; \
+	signoff run $(eco3_SIGNOFF_CONFIG) || status=1; \
+	signoff run $(grade_SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory eco3-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco3-handoff-checks || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	$(MAKE) --no-print-directory grade-handoff-checks || status=1; exit $$status
 
@@ -146,29 +146,18 @@ endef
 ci:
 	@$(run_steps); \
 	skip() { failed=$$((failed + 1)); echo "=== $$1: FAILED, not run because $$2 failed"; }; \
-	run signoff-function; \
-	run signoff-eco-bench; \
-	run signoff-eco2-bench; \
-	run eco2-unit-benches; \
-	run signoff-grade-lock; \
-	if run grade-place; then \
-	  run grade-eq-placed; \
-	  run grade-early; \
-	  run grade-floorplan-check; \
-	else \
-	  for step in grade-eq-placed grade-early grade-floorplan-check; do skip $$step grade-place; done; \
-	fi; \
-	if run synth; then \
-	  if run $(PLACE_TARGET); then \
-	    run eq-placed; \
-	    run early; \
-	    run $(FLOORPLAN_CHECK_TARGET); \
+	run signoff-eco3-function; \
+	run eco3-unit-benches; \
+	run grade-signoff-lock; \
+	for layout in eco3 grade; do \
+	  if run $$layout-place; then \
+	    run $$layout-eq-placed; \
+	    run $$layout-early; \
+	    run $$layout-floorplan-check; \
 	  else \
-	    for step in eq-placed early $(FLOORPLAN_CHECK_TARGET); do skip $$step $(PLACE_TARGET); done; \
+	    for step in eq-placed early floorplan-check; do skip $$layout-$$step $$layout-place; done; \
 	  fi; \
-	else \
-	  for step in $(PLACE_TARGET) eq-placed early $(FLOORPLAN_CHECK_TARGET); do skip $$step synth; done; \
-	fi; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -1,9 +1,9 @@
 Building
 ========
 
-The block is built by make from the top ``Makefile``, which includes the layout stages (``flow/flow.mk`` through placement, ``flow/route.mk`` from the clock tree to the GDS), the hand-off (``flow/handoff.mk``), the two ECOs (``flow/eco1.mk``, ``flow/eco2.mk``), the 1.25 GHz grade (``flow/grade.mk``) and the tool commands (``tools/tools.mk``). Every stage depends on a stamp of its inputs' checksums, so it is redone when their content changes and not when only their dates do.
+The block is built by make from the top ``Makefile``, which includes the layout stages (``flow/flow.mk`` through placement, ``flow/route.mk`` from the clock tree to the GDS), the hand-off (``flow/handoff.mk``), the repaired RTL (``flow/eco3.mk``), the two shipped layouts (``flow/grade.mk``), the two ECOs of release 1.2's layout (``flow/eco1.mk``, ``flow/eco2.mk``) and the tool commands (``tools/tools.mk``). Every stage depends on a stamp of its inputs' checksums, so it is redone when their content changes and not when only their dates do.
 
-Results go under ``build/``: release 1.2's layout in ``build/layout``, ECO 1's copy, synthesis and layout in ``build/eco1``, ECO 2's in ``build/eco2`` and the grade's in ``build/1250``. The grade's stages, and the views and checks of each ECO's layout, run in a second make with their own folders, so that the released layouts see none of their settings.
+Results go under ``build/``: the repaired copy of the RTL and bench in ``build/eco3``, with the 1.125 GHz layout's synthesis, layout and views beside it, and the 1.25 GHz grade's in ``build/1250_eco3``. Each layout's stages run in a second make with its own folders, period and settings. Release 1.2's layout of the frozen RTL (``build/layout``) and ECO 1's and ECO 2's layouts on it (``build/eco1``, ``build/eco2``) are no longer part of the sign-off or CI. Their targets stay, and they last ran in release 1.5's build, at commit 38eb174.
 
 What the build needs
 --------------------
@@ -15,19 +15,18 @@ Continuous integration
 
 ``bash .ci/run`` creates the build folder and runs ``make ci``, which runs each step on its own and ends with a line ``N passed, N failed``. A step whose input another step failed to make is counted as failed without running. The steps, in order:
 
-1. ``signoff-function``: lock, design, bench, coverage and mutants of the release's configuration.
-2. ``signoff-eco-bench`` and ``signoff-eco2-bench``: lock, design and bench of ECO 1's and ECO 2's configurations on their patched copies.
-3. ``eco2-unit-benches``: ECO 2's unit benches.
-4. ``signoff-grade-lock``: lock and design of the grade's configuration.
-5. ``grade-place``, then ``grade-eq-placed``, ``grade-early`` and ``grade-floorplan-check``: the grade's synthesis and layout through placement, the equivalence of its placed netlist with the RTL, its early sign-off and its floorplan check.
-6. ``synth`` and ``place``, then ``eq-placed``, ``early`` and ``floorplan-check``: the same for release 1.2's design.
+1. ``signoff-eco3-function``: lock, design, bench, coverage and mutants of the 1.125 GHz configuration on the repaired copy.
+2. ``eco3-unit-benches``: the unit benches on the repaired copy.
+3. ``grade-signoff-lock``: lock and design of the grade's configuration.
+4. ``eco3-place``, then ``eco3-eq-placed``, ``eco3-early`` and ``eco3-floorplan-check``: the 1.125 GHz layout's synthesis and layout through placement, the equivalence of its placed netlist with the RTL, its early sign-off and its floorplan check.
+5. ``grade-place``, then ``grade-eq-placed``, ``grade-early`` and ``grade-floorplan-check``: the same for the grade.
 
-The grade's bench is left out, because it is ECO 2's bench on the same RTL, which step 2 already runs, and the grade's whole sign-off runs it again. Release 1.5's CI passed all 14 steps in 17 min 20 s (release notes). A start race inside the sign-off's mutants check failed the first step once, and the step is neither retried nor wrapped (release notes, release 1.1).
+The grade's bench is left out, because it is the same bench on the same RTL as step 1, and the grade's whole sign-off runs it again. A start race inside the sign-off's mutants check failed the first step once, and the step is neither retried nor wrapped (release notes, release 1.1).
 
 Sign-off
 --------
 
-``make signoff`` rebuilds release 1.2's layout from a clean checkout to GDS, applies ECO 1 (``make eco-layout``) and ECO 2 (``make eco2-layout``) on the routed databases, and builds the grade afresh from the RTL of both patches at 800 ps (``make grade-layout``). It then builds the hand-off views from ECO 2's layout and from the grade's, and runs the whole sign-off on the four configurations one after another, because two whole sign-offs side by side do not fit in the machine's memory. Last come the own checks and the checks of the views on ECO 2's layout and on the grade's. Every step runs, and the target fails if any of them does. It took 10,050 s in release 1.5's build.
+``make signoff`` builds both shipped layouts from a clean checkout to GDS (``make eco3-layout``, ``make grade-layout``) and their hand-off views. It then runs the whole sign-off on the two configurations one after the other, because two whole sign-offs side by side do not fit in the machine's memory, and last the own checks and the checks of the views on both layouts. Every step runs, and the target fails if any of them does.
 
 A partial run with ``signoff run --only`` needs an ``--out`` folder of its own, since a run empties its folder.
 
@@ -45,7 +44,7 @@ Targets
    * - ``outline``
      - The strip's outline from the synthesized cell area at the starting utilization.
    * - ``floorplan``, ``place``, ``cts``, ``route``, ``final``
-     - The layout stages of release 1.2's design. ``final`` writes the final DEF, netlist, SPEF and GDS and draws the layout pictures.
+     - The layout stages, on release 1.2's design unless a second make names another. ``final`` writes the final DEF, netlist, SPEF and GDS and draws the layout pictures.
    * - ``ir-estimate``
      - The static IR drop of the placed design.
    * - ``eq-synth``, ``eq-placed``
@@ -55,7 +54,7 @@ Targets
    * - ``signoff``
      - The whole build and sign-off, described above.
    * - ``signoff-validate``
-     - Validation of the release's sign-off configuration.
+     - Validation of a sign-off configuration (``SIGNOFF_CONFIG``).
    * - ``signoff-design``, ``signoff-bench``, ``signoff-function``
      - Sign-off of lock and design, then with the bench, then with coverage and mutants as well.
    * - ``early``, ``early-synth``
@@ -63,7 +62,7 @@ Targets
    * - ``supply-points``, ``supply-points-check``, ``supply-points-check-test``
      - Copy of the floorplan's supply points into the sign-off configuration, the check that the committed points are the floorplan's, and its test.
    * - ``own-checks``
-     - Every own check with its test, on release 1.2's layout.
+     - Every own check with its test, on a layout.
    * - ``floorplan-check``, ``floorplan-check-final``, ``floorplan-check-test``, ``floorplan-check-slvt-test``
      - The floorplan check after the floorplan and placement, on the final DEF, and its tests on a turned macro and on a raised SLVT share.
    * - ``bus-plan-check``, ``bus-plan-check-routed``, ``bus-plan-check-test``, ``bus-plan-table-test``
@@ -76,27 +75,25 @@ Targets
      - The hand-off views in ``build/handoff``, and the copy of the LEF, Liberty models and pin order into ``handoff/`` after a pass that is to be released.
    * - ``handoff-checks``
      - The six checks of the views (LEF, pins, timing, SDC, pin order, copies), each with its test.
-   * - ``eco-copy``, ``eco-synth``, ``eco-layout``
-     - ECO 1's patched copy of the RTL and bench, its synthesis, and its layout on release 1.2's routed database.
-   * - ``eco-handoff``, ``eco-own-checks``, ``eco-handoff-checks``, ``signoff-eco-bench``
-     - The views, own checks and view checks on ECO 1's layout, and the patched bench as CI runs it.
-   * - ``eco2-copy``, ``eco2-synth``, ``eco2-compare``, ``eco2-layout``
-     - ECO 2's copy with both patches, its synthesis, the register-by-register comparison with ECO 1's synthesis, and its layout on ECO 1's routed database.
-   * - ``eco2-handoff``, ``eco2-own-checks``, ``eco2-handoff-checks``, ``signoff-eco2-bench``
-     - The same for ECO 2's layout.
-   * - ``eco2-unit-benches``, ``eco2-unit-mutants``
-     - ECO 2's unit benches, and the hand-made mutants of both ECOs on them (about 20 minutes, not in CI).
+   * - ``eco3-copy``, ``signoff-eco3-function``, ``eco3-unit-benches``
+     - The repaired copy of the RTL and bench (all three patch sets of ``eco/``), its bench with coverage and mutants as CI runs it, and the unit benches on it.
+   * - ``eco3-synth``, ``eco3-place``, ``eco3-cts``, ``eco3-route``, ``eco3-layout``
+     - The 1.125 GHz layout's stages at 888 ps under ``build/eco3``. ``eco3-layout`` runs them to the GDS.
    * - ``grade-synth``, ``grade-place``, ``grade-cts``, ``grade-route``, ``grade-layout``
-     - The grade's stages at 800 ps under ``build/1250``. ``grade-layout`` runs them to the GDS.
-   * - ``grade-eq-placed``, ``grade-early``, ``grade-floorplan-check``
-     - Equivalence, early sign-off and floorplan check of the grade's placed design.
-   * - ``grade-handoff``, ``grade-handoff-release``
-     - The grade's views, and the copy of its timing models into ``handoff/1250`` after a pass that is to be released.
-   * - ``grade-own-checks``, ``grade-handoff-checks``, ``grade-signoff``
-     - Own checks, view checks and the whole sign-off on the grade's layout.
-   * - ``signoff-grade-lock``
-     - Lock and design of the grade's configuration, as CI runs them.
+     - The grade's stages at 800 ps under ``build/1250_eco3``.
+   * - ``eco3-eq-placed``, ``eco3-early``, ``eco3-floorplan-check``, and the same for ``grade-``
+     - Equivalence, early sign-off and floorplan check of a placed layout.
+   * - ``eco3-supply-points``
+     - Copy of the floorplan's supply points into ``signoff/cepheus_rce_eco3.supply.toml``, which both layouts share.
+   * - ``eco3-handoff``, ``eco3-handoff-release``, and the same for ``grade-``
+     - A layout's views, and their copy into ``handoff/`` (the 1.125 GHz layout's LEF, pin order and timing models) or ``handoff/1250`` (the grade's timing models) after a pass that is to be released.
+   * - ``eco3-own-checks``, ``eco3-handoff-checks``, ``eco3-signoff``, ``eco3-signoff-lock``, and the same for ``grade-``
+     - Own checks, view checks, the whole sign-off, and lock and design as CI runs them, on a layout.
    * - ``grade-survey``, ``grade-survey-release``
-     - Timing of the grade's or release 1.4's routed layout at 800 ps, one corner at a time, without rebuilding it.
+     - Timing of the grade's or the 1.125 GHz layout at 800 ps, one corner at a time, without rebuilding it.
+   * - ``eco-copy``, ``eco-synth``, ``eco-layout``, ``eco-handoff``, ``eco-own-checks``, ``eco-handoff-checks``, ``signoff-eco-bench``
+     - ECO 1's copy, synthesis and layout on release 1.2's routed database, its views and checks (not in the sign-off or CI).
+   * - ``eco2-copy``, ``eco2-synth``, ``eco2-compare``, ``eco2-layout``, ``eco2-handoff``, ``eco2-own-checks``, ``eco2-handoff-checks``, ``signoff-eco2-bench``, ``eco2-unit-benches``, ``eco2-unit-mutants``
+     - The same for ECO 2 on ECO 1's layout, with the register comparison and the hand-made mutants of both ECOs on the unit benches (not in the sign-off or CI).
    * - ``ci``
      - The CI steps above.

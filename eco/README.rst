@@ -53,3 +53,25 @@ Synthesis of the patched RTL uses the release's script and settings (``make eco2
 ``flow/eco2.tcl`` runs on ECO 1's final database, with the procedures that it shares with ECO 1's script in ``flow/eco_common.tcl`` (ECO 1's script keeps its own copy, since it is an input of release 1.3's build). It adds the cells, moves each changed register's D pin from its released net to the new cone, and then removes every released gate that is left without a load, working back from the old D nets. A register, a macro, a clock gate or a cell of the clock tree is never removed. The new cells are placed and legalized with every released cell locked, a new flip-flop becomes a scan flip-flop on the clock leaf, scan enable and chain of the nearest released scan flip-flop with the same clock root (a port, or a clock gate such as the coder's), repair may size and buffer only the new cells and nets, and the touched nets are routed again incrementally. The list of removed cells is written to ``build/eco2/layout/eco2_removed.txt``.
 
 ``signoff/cepheus_rce_eco2.toml`` signs the layout off against the RTL with both patches, with ECO 1's final DEF as the start of its ``[frozen]`` checks, the removed cells and the three new sinks named one by one, and its own goals on the cells added, removed, moved and resized and on the nets routed again.
+
+ECO 3: busy, marker, weights and status across a core reset
+============================================================
+
+ECO 3's patches mend four faults of the RTL that both shipped layouts carried (design review rows S31 to S34). They go onto the copy under ``build/eco3`` after ECO 1's and ECO 2's patches, and the frozen RTL and the earlier patches stay as they are.
+
+===================  =======================================================================================
+patch                contents
+===================  =======================================================================================
+``eco3_rtl.patch``   ``frames_open`` widened to four bits and closed also by the coder's new ``frame_dropped``
+                     pulse, for a frame whose commands were all dropped; a core-side marker pending flag, set
+                     when the pixel input's error count changes and carried in the status transfer in place of
+                     the first-copy bit, as the overrun flag is; each queue entry of the coder keeping its own
+                     frame's weights; and a third reset synchronizer that brings ``rst_n`` to ``ring_clk`` and
+                     clears the status fields of the ring side's copy while the core is in reset
+``eco3_tb.patch``    the top-level bench's runs ``frame_drop``, ``marker_resets``, ``late_settings`` and
+                     ``reset_status``, and the register unit bench's reset rounds judged by the new rule
+===================  =======================================================================================
+
+These changes are not laid into an earlier database. The repaired RTL is synthesized and laid out afresh, once at 888 ps and once as the 1.25 GHz grade at 800 ps (``make eco3-layout``, ``make grade-layout``, both in ``flow/grade.mk``), with the supply columns on M7 that the floorplan notes describe. The two layouts are signed off by ``signoff/cepheus_rce_eco3.toml`` and ``signoff/cepheus_rce_1250_eco3.toml``, with the release's and the grade's limits and no ``[frozen]`` table.
+
+ECO 1's and ECO 2's layout scripts (``flow/eco1.mk``, ``flow/eco2.mk`` and the scripts that they name) and release 1.2's layout stages on the frozen RTL stay in the tree but are no longer part of ``make signoff`` or CI. They last ran in release 1.5's build, at commit 38eb174, and the sign-off configurations ``cepheus_rce``, ``cepheus_rce_eco1``, ``cepheus_rce_eco2`` and ``cepheus_rce_1250`` are those of that build.

@@ -1,30 +1,90 @@
-# The 1.25 GHz speed grade, included by the top Makefile
+# Layouts built afresh from the repaired RTL, included by the top Makefile
 #
-# The grade is the released function (the RTL with both ECOs' patches, the copy that ECO 2's sign-off
-# reads) built afresh at an 800 ps core period on the release's outline, macros and pins, under its own
-# folder. A second make runs the release's own stages there with two changes: the core period, which
-# the constraints read from CORE_PERIOD_PS, and the grade's layout settings (flow/grade_1250.tcl, read
-# after flow/settings.tcl). Synthesis takes the release's script and settings at that period. The
-# released layouts see neither change.
+# The shipped function is the RTL with the three patches of eco/ (the copy under $(ECO3_DIR)). It is laid
+# out afresh twice on the release's outline, macros and pins: at the release's 888 ps and as the 1.25 GHz
+# grade at 800 ps, each under its own folder. A second make runs the release's own stages there with two
+# changes: the core period, which the constraints read from CORE_PERIOD_PS, and the layout settings of
+# the repaired layouts (flow/layout_eco3.tcl, read after flow/settings.tcl). Synthesis takes the release's
+# script and settings at that period. Release 1.2's layout, which ECO 1 and ECO 2 changed, sees neither.
 
-GRADE_NAME := 1250
-GRADE_PERIOD_PS := 800
-GRADE_DIR := $(BUILD)/$(GRADE_NAME)
-GRADE_LAYOUT_DIR := $(GRADE_DIR)/layout
-GRADE_SYNTH_DIR := $(GRADE_DIR)/syn
-GRADE_HANDOFF_DIR := $(GRADE_DIR)/handoff
-GRADE_SETTINGS := flow/grade_$(GRADE_NAME).tcl
-GRADE_SIGNOFF_CONFIG := signoff/cepheus_rce_$(GRADE_NAME).toml
-# the grade's committed timing models; LEF and pin order are the release's
-GRADE_RELEASE_DIR := handoff/$(GRADE_NAME)
+REPAIRED_SETTINGS := flow/layout_eco3.tcl
+REPAIRED_SUPPLY_POINTS := signoff/cepheus_rce_eco3.supply.toml
 
-GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(GRADE_NAME) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
-  LAYOUT_GRADE_SETTINGS=$(GRADE_SETTINGS) RTL_FILES="$(ECO2_RTL_FILES)" SYNTH_DIR=$(GRADE_SYNTH_DIR) \
-  LAYOUT_DIR=$(GRADE_LAYOUT_DIR) STAMP_DIR=$(GRADE_DIR)/stamps HANDOFF_DIR=$(GRADE_HANDOFF_DIR) \
-  HANDOFF_RELEASE_DIR=$(GRADE_RELEASE_DIR) EQ_DIR=$(GRADE_DIR)/eq
+# $(1): target prefix, $(2): folder under $(BUILD), $(3): core period in ps, $(4): sign-off configuration,
+# $(5): folder of the committed views that the build replaces with handoff-release, $(6): the views that it
+# commits besides the timing models
+define repaired_layout
+$(1)_DIR := $$(BUILD)/$(2)
+$(1)_SIGNOFF_CONFIG := $(4)
+$(1)_MAKE = $$(MAKE) --no-print-directory GRADE=$(2) CORE_PERIOD_PS=$(3) \
+  LAYOUT_GRADE_SETTINGS=$$(REPAIRED_SETTINGS) RTL_FILES="$$(ECO3_RTL_FILES)" SYNTH_DIR=$$(BUILD)/$(2)/syn \
+  LAYOUT_DIR=$$(BUILD)/$(2)/layout STAMP_DIR=$$(BUILD)/$(2)/stamps HANDOFF_DIR=$$(BUILD)/$(2)/handoff \
+  HANDOFF_RELEASE_DIR=$(5) EQ_DIR=$$(BUILD)/$(2)/eq SUPPLY_POINTS=$$(REPAIRED_SUPPLY_POINTS) \
+  SIGNOFF_CONFIG=$(4)
 
-# Inside the second make, the grade's layout settings and its period (in a file rewritten only when it
-# changes) count among every stage's inputs.
+ifeq ($$(GRADE),)
+$(1)-synth: eco3-copy
+	$$($(1)_MAKE) synth
+
+$(1)-place: eco3-copy
+	$$($(1)_MAKE) place
+
+$(1)-eq-placed: eco3-copy
+	$$($(1)_MAKE) eq-placed
+
+$(1)-early: eco3-copy
+	$$($(1)_MAKE) early EARLY_OUT=$$(BUILD)/$(2)/signoff-early
+
+$(1)-floorplan-check: eco3-copy
+	$$($(1)_MAKE) floorplan-check
+
+$(1)-cts: eco3-copy
+	$$($(1)_MAKE) cts
+
+$(1)-route: eco3-copy
+	$$($(1)_MAKE) route
+
+$(1)-layout: eco3-copy
+	$$($(1)_MAKE) final
+
+$(1)-supply-points: eco3-copy
+	$$($(1)_MAKE) supply-points
+
+# Made views do not follow an old layout, so they are removed first and always made again.
+$(1)-handoff: $(1)-layout
+	rm -rf $$(BUILD)/$(2)/handoff
+	$$($(1)_MAKE) handoff
+
+# the views into the repository, after a pass that is to be released
+$(1)-handoff-release: $(1)-handoff
+	mkdir -p $(5)
+	cp $$(addprefix $$(BUILD)/$(2)/handoff/cepheus_rce.,slow.lib typical.lib fast.lib $(6)) $(5)/
+
+$(1)-own-checks: $(1)-layout
+	$$($(1)_MAKE) own-checks
+
+$(1)-handoff-checks: $(1)-handoff
+	$$($(1)_MAKE) handoff-checks
+
+$(1)-signoff: $(1)-layout
+	signoff run $(4)
+
+# lock and design of the configuration, as CI runs them
+$(1)-signoff-lock: eco3-copy
+	signoff run $(4) --only lock,design --out $$(BUILD)/$(2)/signoff-lock
+
+.PHONY: $(addprefix $(1)-,synth place eq-placed early floorplan-check cts route layout supply-points handoff \
+  handoff-release own-checks handoff-checks signoff signoff-lock)
+endif
+endef
+
+# the shipped layout at 1.125 GHz, whose views are the release's, and the 1.25 GHz grade, which ships the
+# release's LEF and pin order with timing models of its own
+$(eval $(call repaired_layout,eco3,eco3,888,signoff/cepheus_rce_eco3.toml,handoff,lef pins.txt))
+$(eval $(call repaired_layout,grade,1250_eco3,800,signoff/cepheus_rce_1250_eco3.toml,handoff/1250,))
+
+# Inside the second make, the layout settings and the period (in a file rewritten only when it changes)
+# count among every stage's inputs.
 ifneq ($(GRADE),)
 GRADE_INPUTS := $(LAYOUT_GRADE_SETTINGS) $(STAMP_DIR)/core_period.txt
 
@@ -34,64 +94,11 @@ $(STAMP_DIR)/core_period.txt: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endif
 
-ifeq ($(GRADE),)
-grade-synth: eco2-copy
-	$(GRADE_MAKE) synth
-
-grade-place: eco2-copy
-	$(GRADE_MAKE) place
-
-grade-eq-placed: eco2-copy
-	$(GRADE_MAKE) eq-placed
-
-grade-early: eco2-copy
-	$(GRADE_MAKE) early SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) EARLY_OUT=$(GRADE_DIR)/signoff-early
-
-grade-floorplan-check: eco2-copy
-	$(GRADE_MAKE) floorplan-check
-
-grade-cts: eco2-copy
-	$(GRADE_MAKE) cts
-
-grade-route: eco2-copy
-	$(GRADE_MAKE) route
-
-grade-layout: eco2-copy
-	$(GRADE_MAKE) final
-
-# Made views do not follow an old layout, so they are removed first and always made again.
-grade-handoff: grade-layout
-	rm -rf $(GRADE_HANDOFF_DIR)
-	$(GRADE_MAKE) handoff
-
-# the grade's timing models into the repository, after a pass that is to be released
-grade-handoff-release: grade-handoff
-	mkdir -p $(GRADE_RELEASE_DIR)
-	cp $(GRADE_HANDOFF_DIR)/cepheus_rce.slow.lib $(GRADE_HANDOFF_DIR)/cepheus_rce.typical.lib \
-	  $(GRADE_HANDOFF_DIR)/cepheus_rce.fast.lib $(GRADE_RELEASE_DIR)/
-
-grade-own-checks: grade-layout
-	$(GRADE_MAKE) own-checks
-
-grade-handoff-checks: grade-handoff
-	$(GRADE_MAKE) handoff-checks
-
-grade-signoff: grade-layout
-	signoff run $(GRADE_SIGNOFF_CONFIG)
-
-# Lock and design of the grade's configuration, as CI runs them. Its bench would repeat ECO 2's on the same
-# RTL, which CI already runs (signoff-eco2-bench), so it is left to the whole sign-off.
-signoff-grade-lock: eco2-copy
-	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design --out $(BUILD)/signoff-grade-lock
-
-.PHONY: grade-synth grade-place grade-eq-placed grade-early grade-floorplan-check grade-cts grade-route grade-layout \
-  grade-handoff grade-handoff-release grade-own-checks grade-handoff-checks grade-signoff signoff-grade-lock
-endif
-
 # Planning survey: a routed database timed at the grade's period, one corner a session (scripts/timing_survey.tcl),
-# summarized by scripts/timing_survey.py. grade-survey-release times release 1.4's layout (ECO 2's) as it
-# stands; grade-survey times the grade's own. Neither rebuilds the layout that it reads.
-GRADE_SURVEY_DIR := $(GRADE_DIR)/survey
+# summarized by scripts/timing_survey.py. grade-survey-release times the 1.125 GHz layout as it stands;
+# grade-survey times the grade's own. Neither rebuilds the layout that it reads.
+GRADE_PERIOD_PS := 800
+GRADE_SURVEY_DIR := $(grade_DIR)/survey
 
 # $(1): layout folder, $(2): results folder
 define timing_survey
@@ -105,9 +112,9 @@ define timing_survey
 endef
 
 grade-survey-release:
-	$(call timing_survey,$(ECO2_LAYOUT_DIR),$(GRADE_SURVEY_DIR)/release)
+	$(call timing_survey,$(eco3_DIR)/layout,$(GRADE_SURVEY_DIR)/release)
 
 grade-survey:
-	$(call timing_survey,$(GRADE_LAYOUT_DIR),$(GRADE_SURVEY_DIR)/grade)
+	$(call timing_survey,$(grade_DIR)/layout,$(GRADE_SURVEY_DIR)/grade)
 
 .PHONY: grade-survey-release grade-survey
