@@ -73,31 +73,33 @@ Power grid
 
 The grid is defined in ``flow/pdn.tcl``.
 
-=======  ========  ===========  =========  ======================================
+=======  ========  ===========  =========  ======================================================
 layer    width     pitch        offset     use
-=======  ========  ===========  =========  ======================================
+=======  ========  ===========  =========  ======================================================
 M1, M2   0.018 um  0.54 um      0          rails on the cell rows
 M5       0.120 um  5.4 um       0.300 um   straps north-south, cut over the macros
 M6       0.288 um  5.4 um       0.513 um   straps east-west, over the whole core
-=======  ========  ===========  =========  ======================================
+M7       0.288 um  20.992 um    10.395 um  a VDD and a VSS strap north-south in each of 22 supply
+                                           columns, 0.096 um apart, over the whole core
+=======  ========  ===========  =========  ======================================================
 
-The M2 rails join the M5 straps and the M5 straps join the M6 straps. A turned macro has its M4 supply stripes running north-south, parallel to M5, so M5 straps would meet them only by chance. The macro grid therefore joins the M6 straps, which cross every macro east-west, down to the macro's M4 stripes by stacked vias through M5. A macro of 16.72 um depth is crossed by three VDD and three VSS straps. ``check_power_grid`` passes on VDD and VSS at the floorplan (``make floorplan``), and the flow stops if it does not. The grid ends on M6, so no ``-cut_pitch`` is needed for the M6 to M7 vias.
+The M2 rails join the M5 straps and the M5 straps join the M6 straps. A turned macro has its M4 supply stripes running north-south, parallel to M5, so M5 straps would meet them only by chance. The macro grid therefore joins the M6 straps, which cross every macro east-west, down to the macro's M4 stripes by stacked vias through M5. A macro of 16.72 um depth is crossed by three VDD and three VSS straps. The M7 straps join every M6 strap of their net through bar vias at a cut pitch of 0.096 um, because the DRC deck wants 45 nm between V6 cuts and the via generator's own pitch leaves 34 nm. ``check_power_grid`` passes on VDD and VSS at the floorplan (``make floorplan``), and the flow stops if it does not.
 
 Supply points
 ~~~~~~~~~~~~~
 
-The SoC feeds the block from above. Its grid crosses the strip with M7 straps, and every crossing of one of its VDD or VSS straps with one of our M6 straps of the same net is a via stack, so a supply point. We take the SoC's M7 straps of each net to stand every 20.7 um, which puts 22 columns along the strip. Each column crosses all 17 M6 straps of a net, over the macros as well as over the channel, so each net has 374 supply points. The floorplan stage finds the straps by query and writes the points to ``supply_points.toml`` in its build folder, in the form of sign-off's ``[power]`` table, and to one CSV file a net for the router's own grid analysis.
+The SoC feeds the block from above, with its grid on M8 and up. The block's M7 straps are its supply pins: 22 columns along the strip, 328 M7 tracks (20.992 um) apart, each a VDD and a VSS strap over the core's height. The LEF abstract blocks M1 to M6 over the whole die and M7 everywhere but the columns, which it leaves open by the pins widened by the wide-metal spacing (0.072 um). The SoC lands V7 vias from its M8 straps on the pins, and nothing of it runs on M7 over the block. The block's own signals also use M7 (the drops of the bus plan), and the router treats the straps as fixed shapes, so no signal wire or via of the block enters a column. The hand-off LEF check confirms this on the final DEF.
 
-The spacing follows from the drop. ``make ir-estimate`` solves the placed grid at the slow corner (0.63 V) with every input toggling once in ten cycles and each SRAM at 2 mW, 54.5 mW in all. These figures are estimates, because the activity is not the workload's and the placement has no clock tree yet.
+We take the SoC's M8 straps of each net to cross every column at least every 10.8 um, and sign off with that spacing. Each supply point is a crossing of an M7 strap with one of the SoC's straps of the same net, placed on the M7 strap above every second M6 strap of that net, so each column has 9 points a net and each net 198. A denser SoC grid only lowers the drop. The floorplan stage finds the straps by query and writes the points to ``supply_points.toml`` in its build folder, in the form of sign-off's ``[power]`` table, and to one CSV file a net for the router's own grid analysis. ``make eco3-supply-points`` copies them into ``signoff/cepheus_rce_eco3.supply.toml``, which both layouts' configurations include.
 
-=======================================================  ========  ========
-supply points of a net                                   VDD drop  VSS drop
-=======================================================  ========  ========
-10 columns, 3 straps each (30 points)                    6.39%     6.46%
-22 columns, every M6 strap (374 points)                  0.89%     1.07%
-=======================================================  ========  ========
+=========================================================  ==========================  ========  ========
+supply points of a net                                     run                         VDD drop  VSS drop
+=========================================================  ==========================  ========  ========
+M7 columns, every second M6 strap, 198                     sign-off, 1.125 GHz         0.67%     0.67%
+M7 columns, every second M6 strap, 198                     sign-off, 1.25 GHz grade    0.72%     0.71%
+=========================================================  ==========================  ========  ========
 
-With only a few points the current has to run along the M6 straps for tens of microns, and the thin M5 straps spread it poorly between them. Feeding every strap from above every 20.7 um keeps the estimate well under the 3% limit of the specification, which leaves room for the SoC's own share of the drop. Sign-off's own IR check, with the workload's activity, has not been run on this grid yet.
+The M7 straps spread the current of each SoC via along the column to the M6 straps, so the drop stays well under the 3% of the specification and leaves the SoC's grid its share (integration notes, "Power").
 
 Taps
 ----
@@ -312,9 +314,9 @@ Plan
 Settings of the grade
 ~~~~~~~~~~~~~~~~~~~~~
 
-The grade runs the release's stages with two settings of its own (``flow/grade_1250.tcl``), each taken from a run that missed a flow criterion (run record of the grade):
+The grade was first built with two settings of its own, each taken from a run that missed a flow criterion (run record of the grade). Both shipped layouts of ECO 3's RTL, at 888 ps and at 800 ps, now take them, with the M7 supply columns, the inverter for a scan leg that hangs behind an inverting repeater, and six reset-synchronizer flip-flops (``flow/layout_eco3.tcl``, run record of the layouts of ECO 3's RTL):
 
 - A soft placement keep-out of 0.54 um on either side of every station column's walls. The release's flow at 800 ps left one gcell edge one track over its capacity on M2 at the lengths station's east wall, where the station's registers stand in one file towards their loads and the estimator's logic, sized up for 800 ps, packs against the other side. With the keep-out, global routing ends without overflow after the first route and after repair.
 - An SI pin farther than the scan reach (6 um) from its flip-flop on a functional net that is no bus gets a buffer of its own beside the flip-flop, as such pins on bus nets already do. Without it the router took the net ``_0974_`` 9.6 um north on M5 to the SI pin of ``u_regs.status_copy[26]``, which the bus plan's scan row does not allow; 294 SI pins took a buffer.
 
-The release's layouts keep neither, so that they rebuild byte for byte.
+Release 1.2's layout, which ECO 1 and ECO 2 changed, keeps neither, so that it rebuilds byte for byte at the commits of those releases.

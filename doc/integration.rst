@@ -36,15 +36,15 @@ Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF in the constr
 Clock at each edge
 ------------------
 
-``clk`` runs at 1.125 GHz (888 ps) and ``ring_clk`` at 200 MHz, asynchronous to it. Inside the block the clock enters on the west edge and runs east in a trunk with balanced taps, so that the port registers of both short edges see the same mean arrival. Every port budget counts from that mean arrival, which is the insertion delay that the SoC's tree must allow for at each copy. The figures are from ECO 2's routed layout of release 1.4, with extracted parasitics and one corner a session (``make clock-ends-check`` in the own checks of ECO 2's layout, in ``make signoff`` on a clean clone of the release commit):
+``clk`` runs at 1.125 GHz (888 ps) and ``ring_clk`` at 200 MHz, asynchronous to it. Inside the block the clock enters on the west edge and runs east in a trunk with balanced taps, so that the port registers of both short edges see the same mean arrival. Every port budget counts from that mean arrival, which is the insertion delay that the SoC's tree must allow for at each copy. The figures are from the 1.125 GHz layout of ECO 3's RTL, with extracted parasitics and one corner a session (``make clock-ends-check`` in its own checks):
 
 ============  ======  ==================  ==================  ========================
 clock         corner  west mean (ps)      east mean (ps)      largest spread at an edge
 ============  ======  ==================  ==================  ========================
-``clk``       SS      386.4               386.4               23.1 ps
-``clk``       FF      240.1               241.7               13.0 ps
-``ring_clk``  SS      205.2               205.0               1.0 ps
-``ring_clk``  FF      130.7               130.5               0.6 ps
+``clk``       SS      401.1               388.1               20.7 ps
+``clk``       FF      254.0               237.4               18.9 ps
+``ring_clk``  SS      243.2               243.0               1.4 ps
+``ring_clk``  FF      149.9               149.7               1.5 ps
 ============  ======  ==================  ==================  ========================
 
 Deliver both clocks to the four copies with matched insertion delay, so that the chained feedthrough and ring see the same clock at both ends of each wire between copies. Where the sending copy's clock arrives later than the receiving copy's by ``t``, ``t`` comes off the wire's share above, and where it arrives earlier, ``t`` comes off the pair's hold margin.
@@ -65,29 +65,29 @@ Releasing ``rst_n`` first also works, once both clocks have run as in step 1: th
 Frame status
 ------------
 
-Software reads ``STATUS`` after each frame. A set ``overrun`` (bit 4) means that the fabric held ``out_ready`` low beyond the interface's stall limits: a precinct body may have come out corrupt, or, after a stall of more than two precinct periods, whole precincts were dropped. The SoC then drops or flags that frame, and software clears the bit by writing 1 to bit 4. Whatever the stall, the stream still parses: every precinct has its header's length, the frame ends with ``out_last`` and is no longer than its target, and a dropped precinct shows as a gap in the headers' precinct numbers, with the first- and last-precinct flags moved to the frame's first and last precincts that were sent (interface document, "Coded output"). A receiver that stores frames at fixed offsets must therefore take the frame's size from its words or from ``SIZE``, not from the target. The clear should follow the read closely, because it also takes any overrun that arrived between the two (interface document, "Registers"). The bit is not tied to a frame: an overrun in the next frame's first precinct can reach it before ``FRAMES`` counts the earlier frame, and a clear can take a report that arrived after the read (design review, rows S20 and S21, which stay open in release 1.4).
+Software reads ``STATUS`` after each frame. A set ``overrun`` (bit 4) means that the fabric held ``out_ready`` low beyond the interface's stall limits: a precinct body may have come out corrupt, or, after a stall of more than two precinct periods, whole precincts were dropped. The SoC then drops or flags that frame, and software clears the bit by writing 1 to bit 4. Whatever the stall, the stream still parses: every precinct has its header's length, the frame ends with ``out_last`` and is no longer than its target, and a dropped precinct shows as a gap in the headers' precinct numbers, with the first- and last-precinct flags moved to the frame's first and last precincts that were sent (interface document, "Coded output"). A receiver that stores frames at fixed offsets must therefore take the frame's size from its words or from ``SIZE``, not from the target. The clear should follow the read closely, because it also takes any overrun that arrived between the two (interface document, "Registers"). The bit is not tied to a frame: an overrun in the next frame's first precinct can reach it before ``FRAMES`` counts the earlier frame, and a clear can take a report that arrived after the read (design review, rows S20 and S21, which stay open). A frame of which every precinct was dropped is not sent and not counted in ``FRAMES``, and ``busy`` falls once its last precinct is dropped. Software that pulses ``rst_n`` alone can poll ``STATUS.ready``: it reads 0 from about 60 ns after the fall until a settings transfer made after the release has reached the core.
 
 Scan
 ----
 
-The block has 16 chains, from ``scan_in[15:0]`` on the west edge to ``scan_out[15:0]`` on the east edge. In ``shift`` both clocks run at 100 MHz, and ``scan_mode`` and ``scan_en`` are held at 1. Chains 0 to 14 are clocked by ``clk`` and chain 15, which holds every ``ring_clk`` flip-flop, by ``ring_clk``. The reset synchronizers are in no chain, and ``scan_mode`` holds their outputs released. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at each flip-flop, and the scan flush (``make scan-flush``) shifts through every chain with that in mind. In ECO 2's layout of release 1.4 the chains hold (scan flush of its final netlist, ``make scan-flush`` in ``make signoff`` of release 1.4):
+The block has 16 chains, from ``scan_in[15:0]`` on the west edge to ``scan_out[15:0]`` on the east edge. In ``shift`` both clocks run at 100 MHz, and ``scan_mode`` and ``scan_en`` are held at 1. Chains 0 to 14 are clocked by ``clk`` and chain 15, which holds every ``ring_clk`` flip-flop, by ``ring_clk``. The reset synchronizers are in no chain, and ``scan_mode`` holds their outputs released. ASAP7's scan flip-flop has only an inverted output, so a chain inverts at each flip-flop, and the scan flush (``make scan-flush``) shifts through every chain with that in mind. Both layouts of ECO 3's RTL stitch 15,598 flip-flops by placement, the same in each:
 
 =========================  ============  ==================
 chains                     clock         flip-flops a chain
 =========================  ============  ==================
-0 to 8, 10, 11             ``clk``       1,009 or 1,010
-9, 12                      ``clk``       1,012 and 1,011
-13                         ``clk``       1,024
-14                         ``clk``       1,012
-15                         ``ring_clk``  331
+0                          ``clk``       1,018
+1 to 14                    ``clk``       1,019
+15                         ``ring_clk``  314
 =========================  ============  ==================
 
-ECO 1 stitched its 22 flip-flops into the chain of the nearest released flip-flop of their clock, so chain 13 took 15 of them and is now the longest. ECO 2 stitched its three the same way, two into chain 9 and one into chain 12, 15,492 flip-flops in all. If the four copies' chains are joined through the wires between them, chain ``i`` of the row is chain ``i`` of each copy in turn, at most 4,096 flip-flops (1,324 for chain 15), and chain 15 stays on ``ring_clk`` throughout.
+If the four copies' chains are joined through the wires between them, chain ``i`` of the row is chain ``i`` of each copy in turn, at most 4,076 flip-flops (1,256 for chain 15), and chain 15 stays on ``ring_clk`` throughout.
 
 Power
 -----
 
-The block has one supply and one ground. The SoC feeds them at the supply points of the hand-off (the M6 straps of the block's grid, 374 for VDD and 396 for VSS, listed in ``signoff/cepheus_rce.supply.toml``). The specification allows a static IR drop of 3% on each rail, and the drops of the SoC's grid and the block's grid add. With the supply points held ideal, the block's own drop is 0.50% on VDD and 0.56% on VSS in the sign-off of ECO 2's layout (``make signoff`` on a clean clone of release 1.4's commit), at 110.7 mW with each SRAM counted at 2 mW. Release 1.3 gave the same drops at the same power, and release 1.2 at 110.6 mW. The SoC's grid must therefore keep its own drop at the supply points within 2.4% of the supply on each rail, which leaves the block about 0.04% of margin over its measured figure.
+The block has one supply and one ground. Its supply pins are M7 straps in 22 supply columns along the strip, a VDD and a VSS strap 0.288 um wide in each, 20.992 um from column to column, over the core's height (floorplan notes, "Supply points"). The LEF abstract leaves M7 open over each column and blocks the rest of M7 and all of M1 to M6, and no signal of the block runs in a column. The SoC connects from its grid on M8 with V7 vias onto the pins, and must not route on M7 over the block. Its M8 straps of each net must cross every column at least every 10.8 um, which is what the signed-off drop assumes: 198 supply points a net, listed in ``signoff/cepheus_rce_eco3.supply.toml``.
+
+The specification allows a static IR drop of 3% on each rail, and the drops of the SoC's grid and the block's grid add. With the supply points held ideal, the block's own drop is 0.67% on VDD and 0.67% on VSS in the sign-off of the 1.125 GHz layout of ECO 3's RTL, at 111.2 mW with each SRAM counted at its view's power and 2 mW. The SoC's grid must therefore keep its own drop at the supply points within 2.3% of the supply on each rail.
 
 SRAM macros
 -----------
@@ -106,18 +106,18 @@ pins, size and the rest of the supply                  as the kit's view
 
 A memory supplier can check a real macro against this table. If its pins cannot be reached this way, the pin access has to be drawn again.
 
-The layout clocks each SRAM early against the registers beside it, by what the view's 50 ps of hold at its inputs asks: in release 1.4, whose clock tree is release 1.2's with the flip-flops of ECO 1 and ECO 2 added as sinks, 14 of the 16 SRAMs stand 14.5 to 38.4 ps ahead of their neighbours at FF, as measured on the thirty-third pass (floorplan notes, "Clock tree"). The clock tree stage measures that lead afresh from the macro's view on every build, so a real macro with other hold and setup times gets its own lead, and its hold buffers change with it.
+The layout clocks each SRAM early against the registers beside it, by what the view's 50 ps of hold at its inputs asks (floorplan notes, "Clock tree", which give the lead measured on release 1.4's layout; the current layouts' lead has not been measured separately). The clock tree stage measures that lead afresh from the macro's view on every build, so a real macro with other hold and setup times gets its own lead, and its hold buffers change with it.
 
 The 1.25 GHz grade
 ------------------
 
-The faster bin of the SoC takes the grade, built from the same RTL at 800 ps (release notes, release 1.5, and floorplan notes "1.25 GHz grade"). Its LEF abstract and pin order are the release's byte for byte, so each copy drops into the same slot, is joined to its neighbours by the same wires and is fed at the same supply points. The port budgets in absolute time are the same too, so a neighbour of either grade meets the other. At 800 ps the feedthrough's 440 ps each way leave about 107 ps for the wire between two copies of the grade. What differs for the SoC:
+The faster bin of the SoC takes the grade, built from the same RTL (ECO 3's) at 800 ps (floorplan notes, "1.25 GHz grade"). Its LEF abstract and pin order are the 1.125 GHz layout's byte for byte, so each copy drops into the same slot, is joined to its neighbours by the same wires and is fed at the same supply points. The port budgets in absolute time are the same too, so a neighbour of either grade meets the other. At 800 ps the feedthrough's 440 ps each way leave about 107 ps for the wire between two copies of the grade. What differs for the SoC:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 1.4
+     - 1.125 GHz layout
      - 1.25 GHz grade
    * - ``clk``
      - 888 ps
@@ -126,25 +126,25 @@ The faster bin of the SoC takes the grade, built from the same RTL at 800 ps (re
      - ``handoff/``
      - ``handoff/1250/``, and the grade's hand-off SDC with the clock and the bounds that follow it at 800 ps
    * - clock arrival at the port registers, SS, west and east mean
-     - 386.4, 386.4 ps
-     - 391.7, 392.4 ps
+     - 401.1, 388.1 ps
+     - 406.0, 404.3 ps
    * - the same at FF
-     - 240.1, 241.7 ps
-     - 244.4, 242.0 ps
+     - 254.0, 237.4 ps
+     - 256.7, 255.1 ps
    * - largest spread of the port registers of one edge, SS
-     - 23.1 ps
-     - 26.5 ps
+     - 20.7 ps
+     - 10.9 ps
    * - power on the workload, each SRAM at its view's power and 2 mW
-     - 110.7 mW
-     - 119.6 mW
+     - 111.2 mW
+     - 120.0 mW
    * - static IR drop of the block, VDD and VSS
-     - 0.50%, 0.56%
-     - 0.55%, 0.61%
+     - 0.67%, 0.67%
+     - 0.72%, 0.71%
    * - share of the 3% left to the SoC's grid
-     - 2.4%
-     - 2.35%
+     - 2.3%
+     - 2.25%
 
-The grade's clock arrives 5 to 6 ps later at its port registers than the release's at SS and about 4 ps later at FF, so an SoC that carries both grades balances its tree to each grade's own figures. Its faster flavours and higher clock raise its power, and its own drop takes more of the 3%: the SoC's grid must keep its drop at the grade's supply points within 2.35% on each rail (row S26 of the design review). The figures are from the grade's sign-off run with ``--record`` on its layout and from ``make clock-ends-check`` on the same layout (run record of the grade); release 1.5's build gave the same layout byte for byte and the same sign-off figures.
+The grade's clock arrives about 5 to 16 ps later at its port registers than the 1.125 GHz layout's at SS, so an SoC that carries both grades balances its tree to each grade's own figures. Its faster flavours and higher clock raise its power, and its own drop takes more of the 3%: the SoC's grid must keep its drop at the supply points within 2.25% on each rail (row S26 of the design review). The figures are from each layout's sign-off with ``--record`` and from ``make clock-ends-check`` on the same layouts (run record of the layouts of ECO 3's RTL).
 
 What rests on estimates
 -----------------------

@@ -19,4 +19,4 @@ column                   contents
 ``cells``                placed standard cells
 =======================  =============================================================================================
 
-An empty field means that the stage's report did not give the figure. The ``signoff`` rows take slack, area and cells from the sign-off's own report. Its cell count leaves out the tap cells, which the flow's rows include (59,080 against 61,937 on the nineteenth pass, which placed 2,857 taps). Neither counts filler or decap cells. The ``eco1`` rows are ECO 1's layout: its ``final`` row is the ECO script's own report of the finished database, and its ``signoff`` row the sign-off of the ECO's configuration (``eco1.rst``). The ``eco2`` rows are ECO 2's layout in the same way (``eco2.rst``). The ``grade_1250_attempt_0`` to ``_2`` rows are the three runs of the 1.25 GHz grade, the last of which is its layout, with the sign-offs of attempts 1 and 2 (``grade_1250.rst``; attempt 1's row has no cell count, which its log did not print).
+An empty field means that the stage's report did not give the figure. The ``signoff`` rows take slack, area and cells from the sign-off's own report. Its cell count leaves out the tap cells, which the flow's rows include (59,080 against 61,937 on the nineteenth pass, which placed 2,857 taps). Neither counts filler or decap cells. The ``eco1`` rows are ECO 1's layout: its ``final`` row is the ECO script's own report of the finished database, and its ``signoff`` row the sign-off of the ECO's configuration (``eco1.rst``). The ``eco2`` rows are ECO 2's layout in the same way (``eco2.rst``). The ``grade_1250_attempt_0`` to ``_2`` rows are the three runs of the 1.25 GHz grade, the last of which is its layout, with the sign-offs of attempts 1 and 2 (``grade_1250.rst``; attempt 1's row has no cell count, which its log did not print). The ``repair_*`` rows are the layouts of ECO 3's RTL: a trial of the M7 supply columns on ECO 2's RTL, and two attempts each at 888 ps and 800 ps, whose second attempts are the shipped layouts (``repaired_layouts.rst``).

@@ -175,3 +175,19 @@ grade_1250_attempt_2,cts,final,7.2,0.0,8.0,,,,10847.9,70842
 grade_1250_attempt_2,global_route,final,17.8,0.0,4.3,0,,,10966.3,72447
 grade_1250_attempt_2,final,final,15.0,0.0,8.3,,0,,10966.3,72447
 grade_1250_attempt_2,signoff,final,21.7,,5.2,,0,0,10883.0,69590
+repair_trial_eco2_rtl,global_route,final,22.7,0.0,8.3,0,,,,
+repair_trial_eco2_rtl,final,final,30.5,0.0,7.8,,0,,10836.0,71482
+repair_888_1,global_route,final,26.0,0.0,8.2,0,,,10968.5,72240
+repair_888_1,final,final,27.2,0.0,8.4,,0,,10968.5,72240
+repair_800_1,global_route,final,15.3,0.0,8.0,0,,,11066.4,73242
+repair_800_1,final,final,5.2,0.0,6.3,,0,,11066.4,73242
+repair_888_2,place,final,20.1,0.0,0.4,,,,10572.3,68962
+repair_888_2,cts,final,18.7,0.0,7.6,,,,10815.8,70445
+repair_888_2,global_route,final,26.0,0.0,8.2,0,,,10968.6,72241
+repair_888_2,final,final,27.5,0.0,8.2,,0,,10968.6,72241
+repair_800_2,place,final,1.7,0.0,0.3,,,,10536.0,68908
+repair_800_2,cts,final,-53.9,-53.9,8.2,,,,10867.8,71130
+repair_800_2,global_route,final,15.3,0.0,8.0,0,,,11066.4,73243
+repair_800_2,final,final,14.1,0.0,8.2,,0,,11095.6,73589
+repair_888_2,signoff,final,36.1,,7.8,,0,0,10885.3,69384
+repair_800_2,signoff,final,17.9,,8.0,,0,0,11012.3,70732

@@ -35,6 +35,24 @@ cepheus_rce_1250,setup_slack_ns,0.021719
 cepheus_rce_1250,synth_cells,60260
 cepheus_rce_1250,timed_endpoints,64582
 cepheus_rce_1250,wire_length_um,467175
+cepheus_rce_1250_eco3,bench_cycles,70971
+cepheus_rce_1250_eco3,bench_feedthrough_cycles,4
+cepheus_rce_1250_eco3,bench_frame_size_pct,99.12
+cepheus_rce_1250_eco3,bench_pixels_per_cycle,1
+cepheus_rce_1250_eco3,bench_rate_loop_cycles,8
+cepheus_rce_1250_eco3,cell_area_um2,11012.3
+cepheus_rce_1250_eco3,core_area_um2,42813
+cepheus_rce_1250_eco3,die_area_um2,44016.3
+cepheus_rce_1250_eco3,excepted_endpoints,724
+cepheus_rce_1250_eco3,exceptions,24
+cepheus_rce_1250_eco3,hold_slack_ns,0.008011
+cepheus_rce_1250_eco3,max_delays_ns,15.8
+cepheus_rce_1250_eco3,period_ns,0.8
+cepheus_rce_1250_eco3,power_mw,119.952
+cepheus_rce_1250_eco3,setup_slack_ns,0.017921
+cepheus_rce_1250_eco3,synth_cells,60646
+cepheus_rce_1250_eco3,timed_endpoints,65012
+cepheus_rce_1250_eco3,wire_length_um,477318
 cepheus_rce_eco1,bench_cycles,70880
 cepheus_rce_eco1,bench_feedthrough_cycles,4
 cepheus_rce_eco1,bench_frame_size_pct,99.12
@@ -71,3 +89,21 @@ cepheus_rce_eco2,setup_slack_ns,0.04159
 cepheus_rce_eco2,synth_cells,60030
 cepheus_rce_eco2,timed_endpoints,64582
 cepheus_rce_eco2,wire_length_um,464690
+cepheus_rce_eco3,bench_cycles,70880
+cepheus_rce_eco3,bench_feedthrough_cycles,4
+cepheus_rce_eco3,bench_frame_size_pct,99.12
+cepheus_rce_eco3,bench_pixels_per_cycle,1
+cepheus_rce_eco3,bench_rate_loop_cycles,8
+cepheus_rce_eco3,cell_area_um2,10885.3
+cepheus_rce_eco3,core_area_um2,42813
+cepheus_rce_eco3,die_area_um2,44016.3
+cepheus_rce_eco3,excepted_endpoints,724
+cepheus_rce_eco3,exceptions,24
+cepheus_rce_eco3,hold_slack_ns,0.007831
+cepheus_rce_eco3,max_delays_ns,15.888
+cepheus_rce_eco3,period_ns,0.888
+cepheus_rce_eco3,power_mw,111.229
+cepheus_rce_eco3,setup_slack_ns,0.036091
+cepheus_rce_eco3,synth_cells,60031
+cepheus_rce_eco3,timed_endpoints,65012
+cepheus_rce_eco3,wire_length_um,466764
