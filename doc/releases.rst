@@ -6,6 +6,7 @@ Each release is one tagged commit and one clean build of it, made in a fresh clo
 =======  =======  =====  =========================================================
 release  commit   tag    what ships
 =======  =======  =====  =========================================================
+1.6      1fec508  v1.6   both layouts built afresh from ECO 3's RTL, supply pins on M7
 1.5      38eb174  v1.5   ECO 2's layout at 1.125 GHz and the 1.25 GHz grade
 1.4      945f4e0  v1.4   ECO 2's layout (release 1.3 changed by ECO 2)
 1.3      732f351  v1.3   ECO 1's layout (release 1.2 changed by ECO 1)
@@ -15,6 +16,33 @@ release  commit   tag    what ships
 =======  =======  =====  =========================================================
 
 The tags exist in the local repository only.
+
+Release 1.6
+-----------
+
+Release 1.6 ships both layouts built afresh from the RTL with ECO 3's patches, which mend four faults of release 1.5's RTL (design review rows S31 to S34): ``STATUS.busy`` stuck at 1 after a frame of which every precinct was dropped, marker errors lost after a core reset and in multiples of 256 across a ring reset, a frame coded with a later frame's weights after a long stall, and ``STATUS``, ``LOOP_MAX``, ``FRAMES`` and ``SIZE`` showing the state from before a core reset. Each mend has a bench phase that fails on release 1.5's RTL. It also mends the supply connection (row S35). Release 1.5's abstract gave VDD and VSS on M6 under an obstruction on M1 to M7, which no SoC grid could reach. The block now has a VDD and a VSS strap on M7 in each of 22 supply columns as its supply pins, the abstract leaves M7 open over them only, and the static IR drop is signed off at the points where the SoC's M8 straps land (floorplan notes, "Supply points").
+
+Both layouts are new runs, at 888 ps and at 800 ps, with the settings of ``flow/layout_eco3.tcl`` (the grade's station-wall keep-outs and SI buffers, the M7 columns, and an inverter for a scan leg behind an inverting repeater), and share one LEF abstract and the pin order of every earlier release. They are signed off by ``signoff/cepheus_rce_eco3.toml`` and ``signoff/cepheus_rce_1250_eco3.toml`` with the release's and the grade's limits. ECO 1's and ECO 2's layout scripts and release 1.2's layout of the frozen RTL stay in the tree but are no longer built; they ran last in release 1.5's build (run record of the layouts of ECO 3's RTL, ECO notes).
+
+In the clean build, ``make signoff`` built both layouts from synthesis to GDS (their final DEFs byte for byte those of the recorded runs) and their views (byte for byte the committed ones), and signed off both configurations one after the other.
+
+=====================================  ========================================================================
+run                                    result
+=====================================  ========================================================================
+``make signoff``, 2,834 s              the 1.125 GHz layout SIGNOFF PASS (29 passed), the grade SIGNOFF PASS
+                                       (29 passed), each with ``rebuilt`` and ``record`` passed
+own checks                             14 of 14 on each layout
+checks of the views                    12 of 12 on each layout
+``signoff run --release``              SIGNOFF PASS on both configurations (29 passed
+                                       each, about 17 and 19 minutes, after the make)
+CI                                     11 of 11 on commit 62d884c in 836 s; the commits from
+                                       there to 1fec508 change views, records and
+                                       documents only
+=====================================  ========================================================================
+
+The clean clone stood outside the project's folder tree, where the sign-off finds no locked copy to compare, so ``lock`` was not applicable in those runs. It passed in the recorded runs of both configurations and in CI. The excerpts are in ``runs/release_1_6_signoff.txt``.
+
+Open at release 1.6: the items of the README's status. Release 1.5's open items about the grade's flow settings and its hold slack are closed, since both layouts now take the settings and the grade's hold slack is +8.0 ps.
 
 Release 1.5
 -----------

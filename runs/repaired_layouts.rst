@@ -98,7 +98,7 @@ Figures
 
 Both sign-offs (``signoff run --record``, excerpts in ``repaired_signoff.txt``) gave SIGNOFF PASS with 29 checks passed, and ``record`` wrote the figures of both configurations to ``signoff.csv``. The bench gave 1.000 pixel a cycle, 99.12% of the frame's target, 8 cycles of rate loop and 4 of feedthrough on both. The drop rose by about 0.1% to 0.17% against the layouts with their pins on M6, since half as many points feed the grid and each through an M7 strap. The 888 ps layout's trunk reaches its east port registers 13 to 17 ps earlier than its west ones, against about 0 in release 1.4's layout, which is inside the 30 ps of the own check and the 44.4 ps of the sign-off's port skew. That tree was not tuned further.
 
-What was not run: ``make signoff`` from a clean clone of these commits is recorded separately when it has run (README, status), and the unit benches' hand-made mutants (``eco2-unit-mutants``) were not run again on ECO 3's RTL.
+``make signoff`` on a clean clone of commit 1fec508 (release 1.6) rebuilt both final DEFs byte for byte and gave the same verdicts, with ``record`` passed against these figures (release notes, release 1.6). What was not run: the unit benches' hand-made mutants (``eco2-unit-mutants``) on ECO 3's RTL.
 
 Layout pictures
 ---------------

@@ -8,7 +8,7 @@ The 1.125 GHz layout (464.454 x 94.770 um, west on the left), drawn by `flow/ove
 
 ## Targets
 
-Both columns are the whole sign-off with `--record` of each layout and the own checks on the same layouts, built from commit 62d884c ([run record](runs/repaired_layouts.rst)).
+Both columns are the whole sign-off with `--record` of each layout and the own checks on the same layouts, built from commit 62d884c ([run record](runs/repaired_layouts.rst)) and rebuilt byte for byte by release 1.6's clean build.
 
 | target | specification | 1.125 GHz layout | 1.25 GHz grade | from |
 |---|---|---|---|---|
@@ -32,7 +32,7 @@ Both columns are the whole sign-off with `--record` of each layout and the own c
 
 ## Status
 
-Both layouts of ECO 3's RTL are signed off: SIGNOFF PASS in `signoff/cepheus_rce_eco3.toml` and `signoff/cepheus_rce_1250_eco3.toml` (29 checks passed each), own checks 14 of 14 and view checks 12 of 12 on each, CI 11 of 11 on commit 62d884c (836 s). These figures come from runs on the build of commit 62d884c with the views committed after it. A `make signoff` from a clean clone of these commits has not run yet. The last release is 1.5 (commit 38eb174, tag `v1.5`, [release notes](doc/releases.rst)).
+The current release is 1.6, commit 1fec508 (tag `v1.6`, [release notes](doc/releases.rst)). Both layouts of ECO 3's RTL are signed off: `make signoff` on a clean clone of it gave SIGNOFF PASS in `signoff/cepheus_rce_eco3.toml` and `signoff/cepheus_rce_1250_eco3.toml` (29 checks passed each, `record` included), own checks 14 of 14 and view checks 12 of 12 on each, and `signoff run --release` passed on both (`runs/release_1_6_signoff.txt`). That build rebuilt the final DEFs of the recorded runs byte for byte. Later commits change only the release notes, records and this page.
 
 Closed:
 
@@ -51,7 +51,7 @@ Open:
 - Survivors of the hand-made mutants of ECO 1 and ECO 2 (`copy_no_ring_reset`, `full_zero_body`) and of the release draw (93, 108) stay, and the hand-made mutants were not run again on ECO 3's RTL. ECO 3's new bench phases check noise bodies by code and length only, and flat frames exercise only the band 4 weight ([testbench notes](tb/README.rst), in ECO 3's patch).
 - Past a stall limit the bench switches off all design assertions (row S25); how far the store's writer runs ahead is checked in the unit benches only.
 - The hand-off SDC checks cannot see a difference that shows only through common-clock pessimism removal ([hand-off views](handoff/README.rst)).
-- The tags `v1.0` to `v1.5` exist in the local repository only.
+- The tags `v1.0` to `v1.6` exist in the local repository only.
 
 `signoff/pending` is empty. No locked limit was found to misstate the requirements, and no item stands open for the sign-off tool.
 
