@@ -106,7 +106,7 @@ pins, size and the rest of the supply                  as the kit's view
 
 A memory supplier can check a real macro against this table. If its pins cannot be reached this way, the pin access has to be drawn again.
 
-The layout clocks each SRAM early against the registers beside it, by what the view's 50 ps of hold at its inputs asks (floorplan notes, "Clock tree", which give the lead measured on release 1.4's layout; the current layouts' lead has not been measured separately). The clock tree stage measures that lead afresh from the macro's view on every build, so a real macro with other hold and setup times gets its own lead, and its hold buffers change with it.
+The layout clocks each SRAM early against the registers beside it, by what the view's 50 ps of hold at its inputs asks (floorplan notes, "Clock tree", which give that advance as measured on release 1.4's layout; it has not been measured on the current layouts). The clock tree stage measures the advance afresh from the macro's view on every build, so a real macro with other hold and setup times gets its own advance, and its hold buffers change with it.
 
 The 1.25 GHz grade
 ------------------

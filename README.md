@@ -43,7 +43,7 @@ Closed:
 Open:
 
 - ECO 1's and ECO 2's layout scripts and release 1.2's layout of the frozen RTL no longer ship. They stay in the tree outside the sign-off and CI and ran last at commit 38eb174 (release 1.5); their configurations `cepheus_rce`, `cepheus_rce_eco1`, `cepheus_rce_eco2` and `cepheus_rce_1250` are those of that build ([ECO notes](eco/README.rst)).
-- The 1.125 GHz layout's trunk reaches the east port registers 13 to 17 ps before the west ones (limit 30 ps), against about 0 ps in release 1.4's layout. The SRAM clock lead has not been measured again on these layouts.
+- The 1.125 GHz layout's trunk reaches the east port registers 13 to 17 ps before the west ones (limit 30 ps), against about 0 ps in release 1.4's layout. The SRAMs' clock advance has not been measured again on these layouts.
 - Figures through the SRAM rest on its typical-only view and are estimates ([floorplan notes](doc/floorplan.rst)).
 - The drop assumes the SoC's M8 straps of each net cross every supply column at least every 10.8 um. The SoC's grid keeps 2.3% (2.25% for the grade) of the 3%.
 - The macro finally used must leave the room around each pin that the layout's SRAM view has, and the layout clocks each SRAM early by its view's hold (integration notes).
