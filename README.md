@@ -50,7 +50,9 @@ Open:
 - Rows S20 and S21 stay open. Clearing `STATUS.overrun` also takes an overrun that reached the bit after software's read, and the bit is not tied to a frame. After a drop, precincts of the next frame can also come out corrupt, keeping their lengths and setting the bit (row S24). An error or overrun not yet carried to the ring side when the core is reset is lost.
 - Survivors of the hand-made mutants of ECO 1 and ECO 2 (`copy_no_ring_reset`, `full_zero_body`) and of the release draw (93, 108) stay, and the hand-made mutants were not run again on ECO 3's RTL. ECO 3's new bench phases check noise bodies by code and length only, and flat frames exercise only the band 4 weight ([testbench notes](tb/README.rst), in ECO 3's patch).
 - Past a stall limit the bench switches off all design assertions (row S25); how far the store's writer runs ahead is checked in the unit benches only.
+- The register unit bench's new reads around a core reset move its later ring-reset rounds, so the longest time from a ring reset's release to `STATUS.overrun` that it reaches is now 27.5 ns, where ECO 2's bench came to 57.5 ns of the 60.1 ns limit.
 - The hand-off SDC checks cannot see a difference that shows only through common-clock pessimism removal ([hand-off views](handoff/README.rst)).
+- ECO 2's scripts repeat ECO 1's sequence and cone walk, and `flow/eco1.tcl` copies procedures of `flow/eco_common.tcl`. `flow/layout_eco3.tcl` repeats the two settings of `flow/grade_1250.tcl`, which release 1.5's grade still needs at its commit. None of them is folded, since those scripts stay as they ran.
 - The tags `v1.0` to `v1.6` exist in the local repository only.
 
 `signoff/pending` is empty. No locked limit was found to misstate the requirements, and no item stands open for the sign-off tool.
